@@ -399,3 +399,100 @@ lists      fakeram_256x64      4     {slot[2:0],w} two per pipeline, slots 0-7 a
 SRAM read data goes straight into a register. The macros' timing views are
 typical-only and are derated by 10%. Power and IR figures that depend on the
 macros' models are estimates.
+
+Units and internal interfaces
+-----------------------------
+
+
+Internal reset: every unit gets `rst` (active-high, synchronous, from fpe_reset_sync of its domain) and `scan_en` (for fpe_clock_gate). Core units run on `clk`.
+
+fpe_pred (instance u_pred)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Holds the eight j-record banks (fpe_ram_256x128, instances under u_pred named u_jmem_s<set>_b<bank>, e.g. u_jmem_s0_b0), the predictor datapath and the sweep sequencer that walks j = 0..255 and slot = 0..15.
+::
+
+    module fpe_pred (
+      input  logic         clk,
+      input  logic         rst,
+      input  logic         scan_en,
+      // j-record write port, from u_load (one beat a cycle)
+      input  logic         jw_valid,
+      input  logic         jw_set,
+      input  logic [1:0]   jw_bank,
+      input  logic [7:0]   jw_addr,
+      input  logic [127:0] jw_data,
+      // sweep command from u_ctrl; values are static from sweep_start to the end of the sweep
+      input  logic         sweep_start,     // one-cycle pulse; ignored unless idle
+      input  logic         sweep_jset,
+      input  logic [23:0]  sweep_tblk,
+      input  logic [15:0]  sweep_jbase,     // JBASE of sweep_jset, already selected
+      output logic         jset_busy,       // high from sweep_start until the last j-record of the sweep has been read
+      output logic         predict_sat,     // one-cycle event per saturating displacement conversion
+      // pair stream to the pipelines: one pair slot per cycle, 4,096 cycles per sweep, gaps allowed
+      output logic         pair_valid,
+      output logic [3:0]   pair_slot,
+      output logic         pair_first,      // j == 0
+      output logic         pair_last,       // j == 255 and slot == 15
+      output logic [63:0]  bc_x,
+      output logic [63:0]  bc_y,
+      output logic [63:0]  bc_z,
+      output logic [31:0]  bc_mass,
+      output logic [15:0]  bc_index         // (sweep_jbase + j) mod 2^16
+    );
+
+bc_* are valid whenever pair_valid is high and hold for the 16 pairs of one j-particle. The loads never write the j-set under sweep (u_load holds such headers), so the bank address mux needs no arbitration beyond the set select.
+
+fpe_pipe (instances u_pipe0 and u_pipe1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Holds its i-data memory (fpe_ram_64x256, instance u_imem), the head copy of the broadcast particle, and the force datapath of the specification's "Force pipeline", "Seed table", "Skipped pairs" and the neighbor compare s2 < h2.
+::
+
+    module fpe_pipe (
+      input  logic         clk,
+      input  logic         rst,
+      input  logic         scan_en,
+      // i-data write port, from u_load; never active during a sweep
+      input  logic         iw_valid,
+      input  logic [5:0]   iw_addr,         // {iset, slot}
+      input  logic [255:0] iw_data,
+      // static during a sweep
+      input  logic [1:0]   sweep_iset,
+      input  logic [31:0]  sweep_eps2,
+      // pair stream from u_pred
+      input  logic         pair_valid,
+      input  logic [3:0]   pair_slot,
+      input  logic         pair_first,
+      input  logic         pair_last,
+      input  logic [63:0]  bc_x,
+      input  logic [63:0]  bc_y,
+      input  logic [63:0]  bc_z,
+      input  logic [31:0]  bc_mass,
+      input  logic [15:0]  bc_index,
+      // look-ahead: the same pair's valid and slot exactly two cycles before out_valid
+      output logic         pre_valid,
+      output logic [3:0]   pre_slot,
+      // results, one per pair, in pair order, fixed latency; a skipped pair gives zeros, no flags, no hit
+      output logic         out_valid,
+      output logic [3:0]   out_slot,
+      output logic         out_first,
+      output logic         out_last,
+      output logic [63:0]  out_fx,
+      output logic [63:0]  out_fy,
+      output logic [63:0]  out_fz,
+      output logic [63:0]  out_pot,
+      output logic [3:0]   out_sat,         // {pot, fz, fy, fx} conversion saturated
+      output logic         out_hit,
+      output logic [15:0]  out_index
+    );
+
+Every out_* and pre_* is driven straight from a register.
+
+Other units
+~~~~~~~~~~~
+
+ripple_fpe (top, with parameter PIPES = 2, legal 1 or 2; generate u_pipe1 only for PIPES == 2), fpe_load (u_load), fpe_apb (u_apb, pclk domain), fpe_ctrl (u_ctrl: command crossing core side, queue-take rules, status and counters), fpe_nbr (u_nbr: gathers, count register files u_count0/1, list banks), fpe_acc (u_acc: accumulator register files, readback and result port). u_acc reads the register files at pre_slot (raddr from a register) so that read data lands in a register aligned with out_*, adds in one cycle, and writes back; read to write-back is three cycles. A clearing sweep takes 0 in place of the read value when out_first is high.
+
+Wrappers already committed in rtl/: fpe_ram_256x128, fpe_ram_64x256, fpe_ram_256x64, fpe_rf_64x64, fpe_clock_gate (ICGx1_ASAP7_75t_R, test enable on scan_en), fpe_sync (WIDTH parameter, two stages, no reset), fpe_reset_sync. Macro simulation models are in models/ (fakeram_256x128.sv, fakeram7_64x256.sv, fakeram_256x64.sv, fakeregfile_64x64.sv) and a simulation model of the clock-gate cell for the project's own runs in models/ICGx1_ASAP7_75t_R.sv.
+
