@@ -617,6 +617,8 @@ def group_lists():
         group.equal(sums[1 + 5 * p][0], sums[1][0], "same i-position, same fx")
     group.check(sums[1][0] > 0 and sums[1][0] >> 63 == 0, "fx positive towards the j-particles")
 
+    group.equal(max(len(entries) for entries in engine.lists), 128, "lists stop at 128 entries")
+
     # readback changes nothing, a second one is identical
     group.equal(engine.readback(0, 0x5A), out["packets"], "readback repeats")
 
@@ -875,26 +877,35 @@ def group_events():
     return group
 
 
+def run_group(function, *arguments):
+    try:
+        return function(*arguments)
+    except Exception as error:
+        group = Group(function.__name__[len("group_"):].replace("_", " "))
+        group.check(False, "crashed: %s: %s" % (type(error).__name__, error))
+        return group
+
+
 def main():
     rnd = random.Random(20240611)
     start = time.time()
     groups = [
-        group_binary(rnd, "fmul", m.fmul, ref_fmul),
-        group_binary(rnd, "fadd", m.fadd, ref_fadd),
-        group_binary(rnd, "fsub", m.fsub, ref_fsub),
-        group_unary(rnd),
-        group_itof(rnd),
-        group_ftoi(rnd),
-        group_conversions(rnd),
-        group_seed(rnd),
-        group_records(rnd),
-        group_predict(rnd),
-        group_pair(rnd),
-        group_lists(),
-        group_refusal_and_passes(rnd),
-        group_wrap(),
-        group_load(rnd),
-        group_events(),
+        run_group(group_binary, rnd, "fmul", m.fmul, ref_fmul),
+        run_group(group_binary, rnd, "fadd", m.fadd, ref_fadd),
+        run_group(group_binary, rnd, "fsub", m.fsub, ref_fsub),
+        run_group(group_unary, rnd),
+        run_group(group_itof, rnd),
+        run_group(group_ftoi, rnd),
+        run_group(group_conversions, rnd),
+        run_group(group_seed, rnd),
+        run_group(group_records, rnd),
+        run_group(group_predict, rnd),
+        run_group(group_pair, rnd),
+        run_group(group_lists),
+        run_group(group_refusal_and_passes, rnd),
+        run_group(group_wrap),
+        run_group(group_load, rnd),
+        run_group(group_events),
     ]
 
     passed = failed = 0
