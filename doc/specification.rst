@@ -60,7 +60,8 @@ Every float operation below is defined as its exact result, rounded once to
 a 24-bit significand with ties to even, then limited:
 
 * a rounded magnitude below ``2^-126`` gives +0 (all bits zero);
-* a rounded magnitude of ``2^128`` or more gives the largest magnitude with
+* a rounded magnitude of ``2^129`` or more, which exponent 255 cannot hold,
+  gives the largest magnitude with
   the exact result's sign (exponent 255, fraction all ones);
 * an exact zero gives +0.
 
@@ -216,8 +217,9 @@ Neighbor test
 -------------
 
 A pair that is not skipped is a neighbor hit when ``s2 < h2``, compared as
-nonnegative floats (sign of ``h2`` ignored). Note that the unsoftened ``s2`` is
-compared, not ``r2``.
+nonnegative floats (sign of ``h2`` ignored). An ``h2`` word with exponent
+field 0 is zero, so it never hits, even where ``s2`` is zero. Note that the
+unsoftened ``s2`` is compared, not ``r2``.
 
 Each i-particle has a list of up to 128 16-bit entries, packed four to a
 64-bit word, first entry in bits 15:0. A hit appends the j-particle's list

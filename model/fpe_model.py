@@ -79,7 +79,7 @@ def _encode(sign, mantissa, exp2):
     biased = exp2 + 150
     if biased < 1:
         return 0
-    if biased >= 255:
+    if biased > 255:
         return (sign << 31) | F32_LARGEST
     return (sign << 31) | (biased << 23) | (kept & 0x7FFFFF)
 

@@ -71,7 +71,7 @@ def ref_round(x):
         exponent += 1
     if exponent < -126:
         return 0
-    if exponent >= 128:
+    if exponent > 128:
         return (sign << 31) | 0x7FFFFFFF
     return (sign << 31) | ((exponent + 127) << 23) | (significand - (1 << 23))
 
@@ -144,7 +144,7 @@ def random_word(rnd):
 
 
 def mul_boundary_pair(rnd, target):
-    # product exponent near the target (flush at -126, saturation at 128)
+    # product exponent near the target (flush at -126, saturation at 129)
     ea = rnd.randint(1, 255)
     eb = target + rnd.randint(-2, 1) + 254 - ea
     if not 1 <= eb <= 255:
