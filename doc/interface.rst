@@ -67,7 +67,9 @@ from ``first``. A burst that closes in mid-record leaves the beats already
 written in place. Beats past the last record of the set (255 for j, and
 ``16 * PIPES - 1`` for i) are discarded and raise the load overrun event. A
 header with any other target discards its burst and raises the load target
-event. Both events still close the burst and count it.
+event. A burst raises at most one overrun event. Both kinds still close the
+burst, and an overrun burst counts in its set, while a burst with an unknown
+target counts in no set.
 
 The port accepts data beats of an open burst at one a cycle. It holds a
 header at the port, with ``ld_ready`` low, while the set cannot be opened:
@@ -174,6 +176,8 @@ Bit   Name               Set when
 5     ``load_overrun``   a burst ran past the last record of its set
 6     ``predict_sat``    a predicted displacement saturated
 ===== ================== ================================================
+
+A refused sweep does not count in SWEEPS and sends no readback.
 
 IRQ bit 0 is set when SWEEPS changes, bit 1 when a readback ends, and bit 2
 when any ERROR bit is set. ``apb_irq`` is high while ``IRQ & IRQ_ENABLE`` is
