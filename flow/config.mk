@@ -1,0 +1,51 @@
+# Layout settings of ripple_fpe for OpenROAD-flow-scripts
+
+LAYOUT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME     = ripple_fpe
+export DESIGN_NICKNAME = ripple_fpe
+export PLATFORM        = asap7
+
+# Timing at the slow corner by default
+export CORNER ?= WC
+
+# Memories
+FPE_MACROS = fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeram_256x64
+export ADDITIONAL_LEFS += $(foreach macro,$(FPE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS ?= $(foreach macro,$(FPE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY ?= fake.*
+
+# Floorplan
+# Outline, fixed at RTL freeze (derived in the floorplan description, Outline)
+export DIE_AREA  = 0 0 189.108 262.440
+export CORE_AREA = 2.160 2.160 186.948 260.280
+
+export POST_FLOORPLAN_TCL  = $(LAYOUT_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(LAYOUT_DIR)/tapcell.tcl
+export PDN_TCL             = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(LAYOUT_DIR)/bumps.tcl
+
+# Parasitic estimates, clock wires and the power layers
+export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/parasitics.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(LAYOUT_DIR)/pins.tcl
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+export PLACE_DENSITY         ?= 0.62
+export GPL_TIMING_DRIVEN     ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+
+# Clock tree
+export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing: signals on M1 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
