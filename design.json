@@ -16,7 +16,34 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "ripple_fpe_tb",
+    "files": [
+      "tb/tb_clock_source.sv",
+      "tb/tb_reset_driver.sv",
+      "tb/tb_apb_master.sv",
+      "tb/tb_load_source.sv",
+      "tb/tb_result_sink.sv",
+      "tb/tb_apb_checker.sv",
+      "tb/tb_core_port_checker.sv",
+      "tb/ripple_fpe_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +verilator+error+limit+100",
+      "+test=passes +seed=2 +verilator+error+limit+100",
+      "+test=backpressure +seed=3 +verilator+error+limit+100",
+      "+test=arith +seed=4 +verilator+error+limit+100",
+      "+test=core_reset +seed=5 +verilator+error+limit+100",
+      "+test=apb_reset +seed=6 +verilator+error+limit+100",
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+error+limit+100",
+      "+test=crossing +seed=8 +verilator+error+limit+100",
+      "+test=registers +seed=9 +verilator+error+limit+100",
+      "+test=ordering +seed=10 +verilator+error+limit+100"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/fpe_model.py",
   "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64", "fakeram_256x64"],
