@@ -1,0 +1,75 @@
+#!/bin/bash
+# Unit tests of the arithmetic units, the force pipeline and the predictor
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/arith
+build=${1:-$root/build/arith/unit}
+count=${UNIT_VECTORS:-20000}
+mkdir -p "$build"
+
+rtl=$root/rtl
+units="$rtl/fpe_fmul.sv $rtl/fpe_round_product.sv $rtl/fpe_fsquare.sv $rtl/fpe_fadd.sv $rtl/fpe_fsum.sv
+  $rtl/fpe_itof.sv $rtl/fpe_ftoi.sv $rtl/fpe_diff.sv $rtl/fpe_rsqrt.sv $rtl/fpe_seed_rom.sv $rtl/fpe_delay.sv"
+gates="$rtl/fpe_clock_gate.sv $root/models/ICGx1_ASAP7_75t_R.sv"
+
+build_bench() {
+  local top=$1
+  shift
+  verilator --binary --timing -Wno-fatal -Wno-INITIALDLY --top-module "$top" -Mdir "$build/obj_$top" \
+    -o "$top" "$@" > "$build/$top.build.log" 2>&1
+}
+
+# Totals over every run, read from each run's closing line
+passed=0
+failed=0
+
+run() {
+  local log=$1
+  shift
+  "$@" > "$log" 2>&1 || true
+  local line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
+  if [ -z "$line" ]; then
+    echo "no result line in $log"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "$(basename "$log" .log): $line"
+  passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+  failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+}
+
+# A run on one corrupted expected word per file must fail, or the check is void.
+expect_failure() {
+  local log=$1
+  local want=$2
+  shift 2
+  "$@" > "$log" 2>&1 || true
+  if grep -qE "^[0-9]+ passed, $want failed$" "$log"; then
+    echo "$(basename "$log" .log): the corrupted vectors were caught"
+  else
+    echo "$(basename "$log" .log): the corrupted vectors were not caught"
+    failed=$((failed + 1))
+  fi
+}
+
+build_bench tb_arith $here/tb_arith.sv $here/unit_check.sv $units
+build_bench tb_pipe $here/tb_pipe.sv $rtl/fpe_pipe.sv $units $gates $rtl/fpe_ram_64x256.sv \
+  $root/models/fakeram7_64x256.sv
+
+python3 $here/gen_vectors.py "$build/units" --count "$count"
+run "$build/units.log" "$build/obj_tb_arith/tb_arith" +vectors="$build/units"
+
+for seed in 1 2 3; do
+  python3 $here/gen_pipe_vectors.py "$build/pipe$seed" --seed $seed --sweeps 8 --particles 128 > /dev/null
+  run "$build/pipe$seed.log" "$build/obj_tb_pipe/tb_pipe" +vectors="$build/pipe$seed"
+done
+
+python3 $here/gen_vectors.py "$build/units_bad" --count 2000 --inject
+expect_failure "$build/units_bad.log" 13 "$build/obj_tb_arith/tb_arith" +vectors="$build/units_bad"
+python3 $here/gen_pipe_vectors.py "$build/pipe_bad" --inject > /dev/null
+expect_failure "$build/pipe_bad.log" 1 "$build/obj_tb_pipe/tb_pipe" +vectors="$build/pipe_bad"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
