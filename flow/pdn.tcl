@@ -21,10 +21,25 @@ add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grid
-# Narrow M5 straps cross the macros' M4 rails and climb to M8.
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeram_256x64} \
-  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Macro grids
+# Narrow M5 straps cross the macros' M4 rails and climb to M8. Each macro's straps sit
+# midway between the cell grid's M3 straps, whose via stacks land on M5 beside a macro's
+# edge and would otherwise come too close to a macro strap there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m3_first [expr {$core_x0 + 1.35}]
+set strap_step 2.7
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set offset [expr {fmod($m3_first + $strap_step / 2 - $x0 + 10 * $strap_step, $strap_step)}]
+  set grid macro_[$inst getId]
+  define_pdn_grid -name $grid -macro -instances [list [$inst getName]] -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing [expr {$strap_step - 0.12}] -pitch [expr {2 * $strap_step}] \
+    -offset [format %.3f $offset]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.34 0.08}
+}

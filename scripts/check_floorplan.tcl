@@ -361,7 +361,7 @@ if {$stage eq "floorplan"} {
   finish
 }
 
-# Placed stage: regions
+# Placed stage: regions, as cell area over the row area that each region holds
 set unplaced 0
 foreach inst $cells {
   if {![$inst isPlaced]} {
@@ -373,9 +373,9 @@ result [expr {$unplaced == 0}] cells_placed "[llength $cells] cells, $unplaced u
 foreach region [lsort [array names plan_region]] {
   set region_box $plan_region($region)
   lassign $region_box rx0 ry0 rx1 ry1
-  set free [expr {($rx1 - $rx0) * ($ry1 - $ry0)}]
-  foreach inst $macros {
-    set free [expr {$free - [overlap $region_box [box_um [$inst getBBox]]]}]
+  set free 0.0
+  foreach row [$block getRows] {
+    set free [expr {$free + [overlap $region_box [box_um [$row getBBox]]]}]
   }
   set used 0.0
   foreach inst $cells {
@@ -387,7 +387,7 @@ foreach region [lsort [array names plan_region]] {
     }
   }
   set local [expr {$free > 0 ? 100.0 * $used / $free : 0.0}]
-  result [expr {$local <= 70.0}] region_$region [format "%.1f%% of %.0f um2 free (%.0f um2 of cells, at most 70%%)" $local $free $used]
+  result [expr {$local <= 70.0}] region_$region [format "%.1f%% of %.0f um2 of rows (%.0f um2 of cells, at most 70%%)" $local $free $used]
 }
 
 # Keep-outs: no cell within the macros' halo
