@@ -61,7 +61,6 @@ puts "check_floorplan: $stage checks on $database"
 source [file join $project flow plan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tap_master [expr {[info exists ::env(TAP_CELL_NAME)] ? $::env(TAP_CELL_NAME) : "TAPCELL_ASAP7_75t_R"}]
 
 proc um {value} {
   global dbu
@@ -217,7 +216,7 @@ if {$stage eq "floorplan"} {
   set tap_count 0
   foreach inst $cells {
     set master [$inst getMaster]
-    if {[$master getName] eq $tap_master} {
+    if {[$master getType] eq "CORE_WELLTAP"} {
       incr tap_count
       continue
     }
@@ -237,7 +236,7 @@ if {$stage eq "floorplan"} {
   set tap_reach 30.0
   set tap_spans [dict create]
   foreach inst $cells {
-    if {[[$inst getMaster] getName] eq $tap_master} {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
       set tap_box [$inst getBBox]
       dict lappend tap_spans [$tap_box yMin] [expr {([$tap_box xMin] + [$tap_box xMax]) / 2}]
     }
