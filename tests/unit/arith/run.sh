@@ -58,6 +58,9 @@ build_bench tb_arith $here/tb_arith.sv $here/unit_check.sv $units
 build_bench tb_pipe $here/tb_pipe.sv $rtl/fpe_pipe.sv $units $gates $rtl/fpe_ram_64x256.sv \
   $root/models/fakeram7_64x256.sv
 
+build_bench tb_pred $here/tb_pred.sv $rtl/fpe_pred.sv $units $gates $rtl/fpe_ram_256x128.sv \
+  $root/models/fakeram_256x128.sv
+
 python3 $here/gen_vectors.py "$build/units" --count "$count"
 run "$build/units.log" "$build/obj_tb_arith/tb_arith" +vectors="$build/units"
 
@@ -66,10 +69,17 @@ for seed in 1 2 3; do
   run "$build/pipe$seed.log" "$build/obj_tb_pipe/tb_pipe" +vectors="$build/pipe$seed"
 done
 
+for seed in 1 2; do
+  python3 $here/gen_pred_vectors.py "$build/pred$seed" --seed $seed --sweeps 4 > /dev/null
+  run "$build/pred$seed.log" "$build/obj_tb_pred/tb_pred" +vectors="$build/pred$seed"
+done
+
 python3 $here/gen_vectors.py "$build/units_bad" --count 2000 --inject
 expect_failure "$build/units_bad.log" 13 "$build/obj_tb_arith/tb_arith" +vectors="$build/units_bad"
 python3 $here/gen_pipe_vectors.py "$build/pipe_bad" --inject > /dev/null
 expect_failure "$build/pipe_bad.log" 1 "$build/obj_tb_pipe/tb_pipe" +vectors="$build/pipe_bad"
+python3 $here/gen_pred_vectors.py "$build/pred_bad" --inject > /dev/null
+expect_failure "$build/pred_bad.log" 16 "$build/obj_tb_pred/tb_pred" +vectors="$build/pred_bad"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
