@@ -446,6 +446,8 @@ module ripple_fpe_tb;
       outcome = 0;
       name = "neither";
     end
+    if (outcome == 0)
+      name = "neither run nor reported";
     $display("%0t ns: core reset %0d pclk cycles from the start's completion: %s", $realtime, offset, name);
     if (outcome == 0 || (outcome & allowed) == 0)
       fail($sformatf("start with a core reset %0d pclk cycles from its completion: apb_slverr %b, REFUSED %0d to %0d, ERROR 0x%02h, SWEEPS %0d, IRQ 0x%01h, readbacks %0d to %0d, allowed outcomes 0x%0h",
@@ -636,7 +638,7 @@ module ripple_fpe_tb;
         @(posedge clk);
         sweep_cycles += sink_start_cycle;
         $display("FIGURE sweep_cycles %0d", sweep_cycles);
-        if (sweep_cycles > SWEEP_CYCLES_LIMIT || sweep_cycles <= 0)
+        if (sweep_cycles > longint'(SWEEP_CYCLES_LIMIT) || sweep_cycles <= 0)
           fail($sformatf("sweep_cycles %0d, limit %0d", sweep_cycles, SWEEP_CYCLES_LIMIT));
       end
 
@@ -663,7 +665,7 @@ module ripple_fpe_tb;
         @(posedge clk);
         $display("FIGURE peak_start_ns %0d", (start_ps + 999) / 1000);
         $display("FIGURE peak_end_ns %0d", end_ps / 1000);
-        if (start_ps < 0 || end_ps <= start_ps || start_ps / 1000 < previous + 100 || end_ps >= sink_start_ps)
+        if (start_ps < 0 || end_ps <= start_ps || start_ps / 1000 < longint'(previous + 100) || end_ps >= sink_start_ps)
           fail($sformatf("peak window %0d to %0d ps lies outside the sweep from %0d ns to %0d ps",
                          start_ps, end_ps, previous, sink_start_ps));
       end
@@ -721,7 +723,7 @@ module ripple_fpe_tb;
     void'($value$plusargs("test=%s", test));
     trace = $test$plusargs("trace");
     $readmemh({"tests/cases/", test, "/ops.hex"}, ops);
-    if (ops[0][127:120] != OP_HEADER) begin
+    if (int'(ops[0][127:120]) != OP_HEADER) begin
       $error("no script for run %s in tests/cases/%s/ops.hex", test, test);
       $display("BENCH FAIL");
       $finish;

@@ -73,7 +73,7 @@ module tb_core_port_checker (
       words = 0;
       if (kind != expected_kind)
         report($sformatf("header 0x%016h has kind %0d, expected %0d", data, kind, expected_kind));
-      if (data[39:32] != PIPES)
+      if (int'(data[39:32]) != PIPES)
         report($sformatf("header 0x%016h gives PIPES %0d", data, data[39:32]));
       if (data[47:40] > 3)
         report($sformatf("header 0x%016h names i-set %0d", data, data[47:40]));

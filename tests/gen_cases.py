@@ -417,7 +417,7 @@ def random_jrecords(rnd, count, tblk, spread=1 << 39):
         acceleration = [f32(rnd.uniform(-0.5, 0.5)) for _ in range(3)]
         jerk = [f24(rnd.uniform(-0.1, 0.1)) for _ in range(3)]
         mass = f32(rnd.uniform(1e-3, 1e-2))
-        tj = (tblk - rnd.randrange(0, 1 << 16)) & 0xFFFFFF
+        tj = (tblk + rnd.randrange(-(1 << 16), 1 << 16)) & 0xFFFFFF
         records.append(fm.pack_jrecord(x, y, z, *velocity, *acceleration, *jerk, mass, tj))
     return records
 
@@ -507,7 +507,7 @@ def passes():
     run.powerup()
     run.sink(70)
     run.gaps(25)
-    tblk = 0x0FF000
+    tblk = 0x000800
     run.config(ENGINE=0x21, EPS2=f32(0.01), TBLK=tblk, JBASE0=0x0200, JBASE1=0x0300)
     jsets = [random_jrecords(rnd, 256, tblk) for _ in range(3)]
     isets = [random_irecords(rnd, PARTICLES) for _ in range(3)]
@@ -634,13 +634,18 @@ def arith_data(tblk):
         fm.pack_jrecord(0, position(-zone), 0, f32(2.0 ** 40), 0, 0, 0, 0, 0, 0, 0, 0, f32(1e-3),
                         (tblk - (1 << 20)) & 0xFFFFFF),
     ]
+
+    # largest acceleration and jerk: the predictor's sums saturate at the largest float
+    specials.append(fm.pack_jrecord(position(zone), position(zone), 0, 0, 0, 0, 0x7FFFFFFF,
+                                    0xFFFFFFFF, 0, 0xFFFFFF, 0x7FFFFF, 0, f32(1e-3),
+                                    (tblk + (1 << 20)) & 0xFFFFFF))
     zgroup = [still_jrecord(10 * k, zone, 0, 1e-2, tblk) for k in range(9)]
     jset0 = ladder0 + specials + zgroup
     jset0 += [still_jrecord(rnd.uniform(-1e5, 1e5), rnd.uniform(-1e5, 1e5),
                             rnd.choice((-1, 1)) * zone * 2, 1e-3, tblk)
               for _ in range(256 - len(jset0))]
     index0 = {name: (jbase0 + number) & 0xFFFF for name, number in
-              (('wrap', 200), ('sat_x', 202), ('sat_yz', 203), ('predict', 204), ('z0', 205))}
+              (('wrap', 200), ('sat_x', 202), ('sat_yz', 203), ('predict', 204), ('z0', 206))}
 
     ladder1 = [still_jrecord(0, Fraction(1005, 1000) + Fraction(k, 100), 0, 1e-3, tblk)
                for k in range(100)]
