@@ -8,20 +8,27 @@ module fpe_delay #(
   output logic [W-1:0] q
 );
 
+  // Every other stage holds the complement. The library's flip-flops have only
+  // an inverted output, so each stage then takes the one before it straight
+  // from that output, where equal polarity would need an inverter per bit.
   for (genvar k = 0; k < N; k++) begin : g_stage
     logic [W-1:0] held;
 
     if (k == 0) begin : g_first
       always_ff @(posedge stage_clk[k]) begin
-        held <= d;
+        held <= ~d;
       end
     end else begin : g_next
       always_ff @(posedge stage_clk[k]) begin
-        held <= g_stage[k-1].held;
+        held <= ~g_stage[k-1].held;
       end
     end
   end
 
-  assign q = g_stage[N-1].held;
+  if (N % 2 == 1) begin : g_odd
+    assign q = ~g_stage[N-1].held;
+  end else begin : g_even
+    assign q = g_stage[N-1].held;
+  end
 
 endmodule

@@ -10,16 +10,18 @@ module fpe_diff #(
   output logic         zero
 );
 
-  logic [W:0] forward;
-  logic [W-1:0] backward;
+  // b - a is formed as ~(a + ~b). Written as b - a beside a - b, synthesis
+  // shares one carry network between the two and builds a very slow chain.
+  logic [W:0]   forward;
+  logic [W-1:0] short_sum;
 
   assign forward = {a[W-1], a} - {b[W-1], b};
-  assign backward = b - a;
+  assign short_sum = a + ~b;
 
   always_ff @(posedge clk) begin
-    magnitude <= forward[W] ? backward : forward[W-1:0];
+    magnitude <= forward[W] ? ~short_sum : forward[W-1:0];
     negative <= forward[W];
-    zero <= a == b;
+    zero <= forward == '0;
   end
 
 endmodule

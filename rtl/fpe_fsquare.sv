@@ -2,7 +2,8 @@
 //
 // With SPLIT the significand is cut into a high and a low half, and the
 // square is formed from two half-width squares and one mixed product, which
-// needs about half the partial products of a general multiply.
+// needs about half the partial products of a general multiply. Bit 1 of a
+// square is always zero, so the half-width squares are stored without it.
 module fpe_fsquare #(
   parameter int W = 24,
   parameter bit SPLIT = 1'b1,
@@ -23,21 +24,29 @@ module fpe_fsquare #(
 
   // Partial squares
   logic [PW-1:0]     sum_1;
-  logic signed [9:0] exp_1;
-  logic              zero_1;
+  logic [7:0]        exp_1;
 
   if (SPLIT) begin : g_split
+    // verilator lint_off UNUSEDSIGNAL
     logic [2*HW-1:0]  high_square;
     logic [2*LW-1:0]  low_square;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [2*HW-2:0]  high_kept;
+    logic [2*LW-2:0]  low_kept;
     logic [HW+LW-1:0] mixed;
 
+    assign high_square = sig[W-1:LW] * sig[W-1:LW];
+    assign low_square = sig[LW-1:0] * sig[LW-1:0];
+
     always_ff @(posedge stage_clk[0]) begin
-      high_square <= sig[W-1:LW] * sig[W-1:LW];
-      low_square <= sig[LW-1:0] * sig[LW-1:0];
+      high_kept <= {high_square[2*HW-1:2], high_square[0]};
+      low_kept <= {low_square[2*LW-1:2], low_square[0]};
       mixed <= sig[W-1:LW] * sig[LW-1:0];
     end
 
-    assign sum_1 = (PW'(high_square) << (2 * LW)) + (PW'(mixed) << (LW + 1)) + PW'(low_square);
+    assign sum_1 = (PW'({high_kept[2*HW-2:1], 1'b0, high_kept[0]}) << (2 * LW))
+                 + (PW'(mixed) << (LW + 1))
+                 + PW'({low_kept[2*LW-2:1], 1'b0, low_kept[0]});
   end else begin : g_whole
     logic [PW-1:0] whole_square;
 
@@ -49,25 +58,21 @@ module fpe_fsquare #(
   end
 
   always_ff @(posedge stage_clk[0]) begin
-    exp_1 <= $signed({1'b0, a[W+6:W-1], 1'b0}) - 10'sd127;
-    zero_1 <= a[W+6:W-1] == 8'd0;
+    exp_1 <= a[W+6:W-1];
   end
 
   // Square sum
   logic [PW-1:0]     full;
-  logic signed [9:0] exp_2;
-  logic              zero_2;
+  logic [7:0]        exp_2;
 
   if (STAGES == 3) begin : g_sum_stage
     always_ff @(posedge stage_clk[1]) begin
       full <= sum_1;
       exp_2 <= exp_1;
-      zero_2 <= zero_1;
     end
   end else begin : g_sum_comb
     assign full = sum_1;
     assign exp_2 = exp_1;
-    assign zero_2 = zero_1;
   end
 
   // Round and limit
@@ -77,8 +82,8 @@ module fpe_fsquare #(
     .PW (PW)
   ) u_round (
     .full      (full),
-    .exponent  (exp_2),
-    .zero      (zero_2),
+    .exponent  ($signed({1'b0, exp_2, 1'b0}) - 10'sd127),
+    .zero      (exp_2 == 8'd0),
     .magnitude (magnitude)
   );
 

@@ -1,7 +1,9 @@
 // Signed integer to float in two stages, scaled by 2^-K
 //
 // The integer arrives as sign and magnitude. The first stage normalizes the
-// magnitude by its leading zeros; the second rounds and limits.
+// magnitude by its leading zeros; the second rounds. A nonzero result lies
+// between 2^-K and 2^(W-K), which for the widths in use (64 and 32, 24 and
+// 20) never reaches the flush or saturation limits.
 module fpe_itof #(
   parameter int W = 64,
   parameter int K = 32
@@ -31,14 +33,14 @@ module fpe_itof #(
 
   logic              sign_1;
   logic              zero_1;
-  logic signed [9:0] exp_1;
+  logic [7:0]        exp_1;
   logic [KEEP-2:0]   kept_1;
   logic              sticky_1;
 
   always_ff @(posedge stage_clk[0]) begin
     sign_1 <= negative;
     zero_1 <= magnitude == '0;
-    exp_1 <= 10'sd127 + 10'(W - 1 - K) - $signed({{(10 - ZW){1'b0}}, zeros});
+    exp_1 <= 8'(127 + W - 1 - K) - 8'(zeros);
     kept_1 <= moved[W-2:W-KEEP];
   end
 
@@ -56,7 +58,7 @@ module fpe_itof #(
   logic              round_up;
   logic              carry;
   logic [22:0]       fraction;
-  logic signed [9:0] exp_out;
+  logic [7:0]        exp_out;
 
   if (W >= 25) begin : g_round
     assign kept = kept_1[23:1];
@@ -68,15 +70,13 @@ module fpe_itof #(
 
   assign round_up = round_bit && (sticky_1 || kept[0]);
   assign {carry, fraction} = {1'b0, kept} + 24'(round_up);
-  assign exp_out = exp_1 + 10'(carry);
+  assign exp_out = exp_1 + 8'(carry);
 
   always_ff @(posedge stage_clk[1]) begin
-    if (zero_1 || exp_out < 10'sd1)
+    if (zero_1)
       value <= 32'd0;
-    else if (exp_out > 10'sd255)
-      value <= {sign_1, 31'h7FFF_FFFF};
     else
-      value <= {sign_1, exp_out[7:0], fraction};
+      value <= {sign_1, exp_out, fraction};
   end
 
 endmodule

@@ -162,25 +162,56 @@ module fpe_pipe (
     i_h2 <= imem_rdata[222:192];
     i_self_index <= imem_rdata[239:224];
     i_self_valid <= imem_rdata[240];
-    j_x <= head_x;
-    j_y <= head_y;
-    j_z <= head_z;
   end
 
-  // Control along the pipeline: {tag, slot, first} and last
-  for (genvar k = 1; k < DEPTH; k++) begin : g_control
-    logic [6:0] control;
-    logic       last;
+  fpe_delay #(.W(192), .N(1)) u_j_delay (
+    .stage_clk (gclk[2]),
+    .d         ({head_x, head_y, head_z}),
+    .q         ({j_x, j_y, j_z})
+  );
 
-    if (k == 1) begin : g_head
-      assign control = {head_tag, head_slot, head_first};
-      assign last = head_last;
-    end else begin : g_stage
-      always_ff @(posedge gclk[k]) begin
-        control <= g_control[k-1].control;
-        last <= g_control[k-1].last;
-      end
-    end
+  // Control along the pipeline: {tag, slot, first, last}, tapped where needed
+  logic [7:0] control_1;
+  logic [7:0] control_2;
+  logic [7:0] control_23;
+  logic [7:0] control_28;
+  logic [7:0] control_34;
+  logic [7:0] control_35;
+  logic [7:0] control_36;
+
+  assign control_1 = {head_tag, head_slot, head_first, head_last};
+
+  fpe_delay #(.W(8), .N(1)) u_control_2 (
+    .stage_clk (gclk[2]),
+    .d         (control_1),
+    .q         (control_2)
+  );
+
+  fpe_delay #(.W(8), .N(21)) u_control_23 (
+    .stage_clk (gclk[23:3]),
+    .d         (control_2),
+    .q         (control_23)
+  );
+
+  fpe_delay #(.W(8), .N(5)) u_control_28 (
+    .stage_clk (gclk[28:24]),
+    .d         (control_23),
+    .q         (control_28)
+  );
+
+  fpe_delay #(.W(8), .N(6)) u_control_34 (
+    .stage_clk (gclk[34:29]),
+    .d         (control_28),
+    .q         (control_34)
+  );
+
+  // pre_slot leaves from stage 35, so the last two stages hold true values.
+  always_ff @(posedge gclk[35]) begin
+    control_35 <= control_34;
+  end
+
+  always_ff @(posedge gclk[36]) begin
+    control_36 <= control_35;
   end
 
   // Stage 3: differences and the self test
@@ -224,7 +255,7 @@ module fpe_pipe (
     .zero      (dz_zero)
   );
 
-  assign index_2 = table_entry[g_control[2].control[6:5]][15:0];
+  assign index_2 = table_entry[control_2[7:6]][15:0];
 
   always_ff @(posedge gclk[3]) begin
     self_3 <= i_self_valid && (i_self_index == index_2);
@@ -368,7 +399,7 @@ module fpe_pipe (
   logic [31:0] y3;
 
   always_ff @(posedge gclk[24]) begin
-    mass_24 <= table_entry[g_control[23].control[6:5]][47:16];
+    mass_24 <= table_entry[control_23[7:6]][47:16];
   end
 
   fpe_fsquare #(.W(24), .SPLIT(1'b1), .STAGES(2)) u_y1_square (
@@ -410,7 +441,7 @@ module fpe_pipe (
   );
 
   always_ff @(posedge gclk[29]) begin
-    mass_29 <= table_entry[g_control[28].control[6:5]][47:16];
+    mass_29 <= table_entry[control_28[7:6]][47:16];
   end
 
   fpe_fmul #(.AW(24), .BW(24), .PARTS(3), .STAGES(3)) u_mass_y3 (
@@ -495,7 +526,7 @@ module fpe_pipe (
   end
 
   assign pre_valid = valid[DEPTH-2];
-  assign pre_slot = g_control[DEPTH-2].control[4:1];
+  assign pre_slot = control_35[5:2];
   assign out_valid = valid[DEPTH];
 
   // The control outputs are reset, so they sit on the free clock with an enable.
@@ -506,15 +537,15 @@ module fpe_pipe (
       out_last <= 1'b0;
       out_hit <= 1'b0;
     end else if (valid[DEPTH-1]) begin
-      out_slot <= g_control[DEPTH-1].control[4:1];
-      out_first <= g_control[DEPTH-1].control[0];
-      out_last <= g_control[DEPTH-1].last;
+      out_slot <= control_36[5:2];
+      out_first <= control_36[1];
+      out_last <= control_36[0];
       out_hit <= hit_36 && !skip_36;
     end
   end
 
   always_ff @(posedge gclk[DEPTH]) begin
-    out_index <= table_entry[g_control[DEPTH-1].control[6:5]][15:0];
+    out_index <= table_entry[control_36[7:6]][15:0];
   end
 
 endmodule

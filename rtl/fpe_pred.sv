@@ -48,6 +48,7 @@ module fpe_pred (
   logic       reading;
   logic       read_now;
   logic [1:0] read_set;
+  logic       sweep_set;
   logic [7:0] read_addr;
   logic [3:0] phase;
   logic       final_read;
@@ -60,6 +61,7 @@ module fpe_pred (
       reading <= 1'b0;
       read_now <= 1'b0;
       read_set <= 2'b00;
+      sweep_set <= 1'b0;
       read_addr <= 8'd0;
       phase <= 4'd0;
       final_read <= 1'b0;
@@ -73,6 +75,7 @@ module fpe_pred (
         reading <= 1'b1;
         read_now <= 1'b1;
         read_set <= sweep_jset ? 2'b10 : 2'b01;
+        sweep_set <= sweep_jset;
         read_addr <= 8'd0;
         phase <= 4'd0;
         jset_busy <= 1'b1;
@@ -153,7 +156,7 @@ module fpe_pred (
 
   logic [511:0] current;
 
-  assign current = record[sweep_jset];
+  assign current = record[sweep_set];
 
   // Clocks of the stages that run once a record
   logic diff_clk;
