@@ -41,8 +41,12 @@ CLOCK_GATE := ICGx1_ASAP7_75t_R
 
 # synthesis
 SYNTH_THREADS := 4
+
+# At medium effort the pipelines' estimate missed the clock, and the build then relaxed every
+# path of the clock; high effort met it (runs/synthesis_effort.rst).
+SYNTH_EFFORT := high
 SYNTH_KEEP_MODULES := fpe_load fpe_apb fpe_ctrl fpe_pred fpe_pipe fpe_nbr fpe_acc
-SYNTH_ENV = SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_ENV = SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   SYNTH_LIBS="$(call kit_libs,SS) $(MACRO_VIEWS)" \
   SYNTH_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) $(MACRO_LEFS)" \
   SYNTH_DONT_USE="$(DONT_USE)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \

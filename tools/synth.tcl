@@ -34,7 +34,7 @@ set_reset_inputs {rst_n presetn}
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters $::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SYNTH_SDC)] $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages -removed $out/removed.txt
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages -removed $out/removed.txt
 
 # reports
 report_results > $out/results.rpt
