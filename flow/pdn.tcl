@@ -37,7 +37,10 @@ foreach inst [$block getInsts] {
   set x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
   set offset [expr {fmod($m3_first + $strap_step / 2 - $x0 + 10 * $strap_step, $strap_step)}]
   set grid macro_[$inst getId]
-  define_pdn_grid -name $grid -macro -instances [list [$inst getName]] -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+  # The grid takes a pattern: the name's own escapes are optional in it
+  set plain [string map {\\ {}} [$inst getName]]
+  set pattern ^[string map {. {\.} [ {\\?\[} ] {\\?\]}} $plain]\$
+  define_pdn_grid -name $grid -macro -instances [list $pattern] -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing [expr {$strap_step - 0.12}] -pitch [expr {2 * $strap_step}] \
     -offset [format %.3f $offset]
   add_pdn_connect -grid $grid -layers {M4 M5}

@@ -205,7 +205,7 @@ proc plan_pipe_of {inst} {
             continue
           }
           dict set seen $name 1
-          if {[regexp {^u_pipe(\d)} $name -> pipe]} {
+          if {[regexp {(?:^|\W)u_pipe(\d)\W} $name -> pipe]} {
             dict incr votes $pipe
           }
           lappend next $source
@@ -234,9 +234,10 @@ proc plan_macro_roles {} {
       continue
     }
     set name [$inst getName]
-    if {$master eq "fakeram_256x128" && [regexp {u_pred\W+u_jmem_s(\d)_b(\d)} $name -> set bank]} {
+    if {$master eq "fakeram_256x128" && ([regexp {u_jmem_s(\d)_b(\d)} $name -> set bank] || \
+      [regexp {g_set\W*(\d)\W+g_bank\W*(\d)} $name -> set bank])} {
       dict set roles $name jmem_s${set}_b$bank
-    } elseif {$master eq "fakeram7_64x256" && [regexp {^u_pipe(\d)\W+u_imem} $name -> pipe]} {
+    } elseif {$master eq "fakeram7_64x256" && [regexp {(?:^|\W)u_pipe(\d)\W+u_imem} $name -> pipe]} {
       dict set roles $name imem_$pipe
     } elseif {$master eq "fakeregfile_64x64" && [regexp {^u_nbr} $name]} {
       dict lappend tail count_[plan_pipe_of $inst] $name

@@ -185,6 +185,35 @@ proc port_net {name} {
   return $net
 }
 
+proc remove_unread {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    if {![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
+      return
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unread $input
+  }
+}
+
 for {set k 0} {$k < $chain_count} {incr k} {
   set previous [port_net "scan_in\[$k\]"]
   foreach inst $chain($k) {
@@ -193,27 +222,20 @@ for {set k 0} {$k < $chain_count} {incr k} {
       $si disconnect
     }
     $si connect $previous
-    set previous [[$inst findITerm QN] getNet]
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      $qn connect [odb::dbNet_create $block [$inst getName]_scan]
+    }
+    set previous [$qn getNet]
   }
 
-  # The scan output leaves its tie cell and takes the last flop's output
+  # The scan output leaves its constant driver, which goes once nothing else reads it
   set bterm [$block findBTerm "scan_out\[$k\]"]
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $previous
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set ties {}
-    foreach iterm [$old getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      }
-    }
-    if {[llength $ties] == [llength [$old getITerms]]} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $old
-    }
+  if {$old ne "NULL"} {
+    remove_unread $old
   }
 }
 

@@ -1,0 +1,190 @@
+Ripple-FPE floorplan
+====================
+
+Ripple-FPE is laid out as one flat block. Data enters on the west edge, where
+the load port, the APB slave and the predictor sit between the two j-sets,
+flows east through the two force pipelines, and leaves on the east edge from
+the readback logic between the two lane tails. Every position below is
+computed by the layout scripts from the core box and the macros' sizes, so
+the figures here follow from the outline and the margins given.
+
+Outline
+-------
+
+Utilization is counted as the flow counts it when it sizes a core: the
+standard-cell area at floorplan, after the scan flops are swapped in and
+before any buffering, plus the macro footprints, over the core area. The
+target is 66%.
+
+The 24 macros cover 19,498 um2:
+
+================== ===== ============== ========
+Macro              Count Size (um)      um2
+================== ===== ============== ========
+fakeram_256x128    8     16.72 x 84.0   11,236
+fakeram7_64x256    2     33.25 x 46.8   3,112
+fakeregfile_64x64  10    8.36 x 28.0    2,341
+fakeram_256x64     4     16.72 x 42.0   2,809
+================== ===== ============== ========
+
+The first synthesis of the full RTL gives 97,919 cells. After the scan swap
+the floorplan holds 16,672 um2 of standard cells (taps not counted), so the
+core needs (16,672 + 19,498) / 0.66 = 54,803 um2. At the planned 1.4:1
+portrait shape that is 197.85 by 276.99 um, which rounds to 3,664 sites of
+0.054 um and 1,026 rows of 0.27 um:
+
+* core 197.856 x 277.020 um (54,810 um2, 65.99%);
+* die 202.176 x 281.340 um, with 2.16 um between core and die on every side.
+
+The margin of 2.16 um is 8 rows and 45 M4 tracks, so rows and M4 tracks keep
+the same phase in core and die coordinates. The outline is fixed at RTL
+freeze and does not grow. The first estimate of 12,000 um2 of cells gave a
+core of about 185 x 258 um. Synthesis came out larger, and the swap alone adds
+0.073 um2 to each of the 24,673 flops.
+
+Regions
+-------
+
+Coordinates are in um from the core's lower-left corner.
+
+============= =========================== =========================================================
+Region        Box (x0, y0 to x1, y1)      Contents
+============= =========================== =========================================================
+j-set 0       0, 191.16 to 88.94, 277.02  four fakeram_256x128 in two facing pairs, read and write
+                                          registers in the two pin channels
+j-set 1       0, 0 to 88.94, 84.00        the same, mirrored about the horizontal axis
+West band     0, 84.00 to 88.94, 191.16   load port, APB, control, predictor, pipeline heads
+Lane 0        88.94, 138.51 to 158.71,    pipeline 0 with its i-data macro at the west end
+              277.02
+Lane 1        88.94, 0 to 158.71, 138.51  pipeline 1, mirrored
+Tail 0        158.71, 155.52 to 197.86,   four accumulator files, the count file and two list
+              277.02                      macros of pipeline 0 with the tail logic between them
+Tail 1        158.71, 0 to 197.86, 120.88 the same for pipeline 1
+East band     158.71, 120.88 to 197.86,   readback and the result port
+              155.52
+============= =========================== =========================================================
+
+The floorplan check holds each region to 70% local utilization, counted as
+cell area over the area of the rows that the region holds. The block-level
+66% leaves the j-set channels lightly filled and the lanes near 55%; the
+figures of each placed run are in the run records.
+
+Macros
+------
+
+Every macro has its pins on its west edge on M4 in the kit's orientation.
+A macro is placed so that its pin edge faces logic, never the die edge or
+another macro's back, and so that its lower edge lies on a row boundary and
+its pins lie on M4 tracks. Macros that abut do so with their backs or their
+pinless ends, 2 um and more apart.
+
+* **j-sets.** Each set is two facing pairs. From the west: bank 0 with its
+  pins to the east (its back to the die edge), a 10 um pin channel, bank 1
+  facing west, a 2 um gap between backs, bank 2 facing east, another 10 um
+  channel, and bank 3 facing west. Sites round the channels to 10.01 um and
+  the set to 88.94 um wide. Set 0 has its address and clock pins at the
+  south end, towards the west band, and set 1 is its mirror image.
+* **i-data.** Each fakeram7_64x256 sits 10.8 um east of the j-sets, pins
+  facing west into the west band, which holds the pipeline heads. Lane 0's
+  macro lies just north of the centre line with its controls to the south,
+  lane 1's just south of it.
+* **Lane tails.** Along the east edge the two list macros and the count file
+  face west. The four accumulator files stand in a column 14 um further west
+  and face east, so the accumulate adders, the gathers and the count logic
+  share one channel between the two columns. Lane 0's stack starts at the
+  north edge and lane 1's at the south edge, and the east band lies between
+  them. Mirrored about the horizontal axis the register files' pins would
+  fall between M4 tracks, so they keep their controls to the north in both
+  tails.
+
+Rows, taps and keep-outs
+------------------------
+
+Rows stop 1.08 um from every macro. Taps are the kit's tap cell, 25 um
+apart in a checkerboard, within the kit's 30 um, and the end caps are the
+same cell, so every row segment, the 10 um channels included, starts and ends
+with a tap. The tap command can leave rows shorter than 14 um beside a macro
+without taps, so the tap script gives any row segment still without one a tap
+at both ends. In the runs so far no row needed it.
+
+Pins
+----
+
+Pins are on M4 (west and east edges). On the west edge the APB pins,
+``pclk`` and ``presetn`` take the south third of the west band's span, the
+load port, ``clk`` and ``rst_n`` the middle third, and ``scan_en`` and
+``scan_in`` the north third. On the east edge the result port and
+``scan_out`` take the span of the east band. The pin placer orders the pins
+within each span.
+
+Power grid
+----------
+
+The grid is fed from a bump array over the block. Bumps stand on a 50 um
+pitch, VDD and VSS in a checkerboard, centred so that the outer rows and
+columns lie within 25 um of the die edges. On 202.2 x 281.3 um that takes
+5 columns and 6 rows, 15 bumps a rail. The outer columns sit 1.1 um inside
+the east and west edges and the outer rows 15.7 um inside the north and
+south edges. Each bump's 20 um pad, clipped at the outline, lands on the M9
+straps of its rail that run under it, and the sign-off drop analysis feeds
+the grid at points on those straps, 4 um apart along each strap.
+
+=========== ================ =========== ============ ====================================
+Layer       Use              Width (um)  Pitch (um)   Notes
+=========== ================ =========== ============ ====================================
+M9 (vert.)  VDD, VSS straps  1.6         5.4 a rail   59% of the layer, block pins
+M8 (horiz.) VDD, VSS straps  1.6         5.4 a rail   59% of the layer
+M5 to M7    none over cells              via landings of the M3 to M8 stacks only
+M5          over macros      0.12        5.4 a rail   cross the macros' M4 rails, stack to M8
+M3 (vert.)  rail stitches    0.09        5.4 a rail   2.7 um between VDD and VSS
+M1, M2      cell rails       0.018       0.54         follow the rows
+=========== ================ =========== ============ ====================================
+
+The M3 straps join the cells' rails to the mesh through via stacks wherever
+they cross an M8 strap of their rail. M4 to M7 keep only those stacks'
+landings, so their tracks stay free for the pipelines, the j-record fanout
+and the accumulator buses. Each macro's M5 straps are offset to lie midway
+between the M3 straps, because a stack's M5 landing beside a macro's edge
+otherwise comes too close to a macro strap. The M6 to M7 and M3 to M8 stacks
+use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias one of 0.114 um, as
+the kit's spacing rules need.
+
+We estimate 150 mW at the peak workload, 103 mW of logic and 47 mW of
+SRAM. Shared by 15 bumps a rail, that is about 14 mA a bump at 0.7 V. The
+drop has not been analysed on this grid yet; sign-off's IR check reads the
+feed points from the sign-off sources file, which the grid script writes.
+
+Clock
+-----
+
+The tree is built from the ``clk`` pin to a root at the block centre. The
+SRAM clock pins are taken off their nets before the tree is built, so the
+tree builder sees only registers as sinks. Afterwards each pin is hung on the
+register tree below the net it was taken from. Of the nets in that subtree,
+each pin takes the one that puts it about 60 ps at SS ahead of the median
+clock arrival of the registers that feed it, chosen by trying the six best
+candidates and measuring. The aim is the 15 to 50 ps at FF that keeps the
+macros' 50 ps hold from costing a delay cell on every input.
+
+Scan
+----
+
+After the floorplan every flop is swapped for the scan flop of the same
+drive and Vt, keeping its name, and every clock gate's test enable is tied to
+``scan_en``. After the first global placement the flops are stitched by
+location into 16 chains. Chain 15 holds the ``pclk`` domain. The core flops
+are cut into 15 horizontal bands of equal count, chain 0 at the south, and
+each band is walked from west to east in 3 um columns, up one column and
+down the next, so that each chain runs from its ``scan_in`` pin on the west
+edge to its ``scan_out`` pin on the east edge. A chain never ends on a
+synchronizer's first stage: such a flop is moved one place forward.
+
+Floorplan check
+---------------
+
+The floorplan check reads the floorplan database and a placed one. It holds
+them to the block utilization (66% within 1.5 points), each macro's slot,
+orientation, grid and pin edge, the taps, the grid's layers and feed points,
+signal routing on M2 to M7 only, each region's 70%, the macros' keep-outs,
+the pin sides, and the 16 chains with their clocks, ends and balance within
+5%. It prints a PASS or FAIL line for each and exits non-zero on any miss.
