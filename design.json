@@ -85,7 +85,9 @@
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+error+limit+100",
       "+test=crossing +seed=8 +verilator+error+limit+100",
       "+test=registers +seed=9 +verilator+error+limit+100",
-      "+test=ordering +seed=10 +verilator+error+limit+100"
+      "+test=ordering +seed=10 +verilator+error+limit+100",
+      "+test=passes +seed=11 +verilator+error+limit+100",
+      "+test=crossing +seed=12 +verilator+error+limit+100"
     ]
   },
   "spec": "doc/specification.rst",

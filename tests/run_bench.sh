@@ -1,9 +1,5 @@
 #!/bin/bash
-# Builds the testbench in Verilator and runs every run that design.json lists, from the
-# repository root. Runners for other simulators in tools/bench_*.sh follow, and the closing
-# line counts the runs of all of them.
-#
-#   tests/run_bench.sh [--only-verilator] [--jobs N] [RUN_NAME_PART ...]
+# Runs the testbench's runs of design.json in Verilator and in the runners of tools/bench_*.sh
 set -u
 cd "$(dirname "$0")/.."
 
