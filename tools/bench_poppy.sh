@@ -1,8 +1,6 @@
 #!/bin/bash
-# Runs every testbench run of design.json in Poppy, four-state, from the repository root.
+# Runs the testbench's runs of design.json in Poppy, four-state.
 # A run whose plusargs ask Verilator for a random start gets Poppy's random register start.
-#
-#   tools/bench_poppy.sh [RUN_NAME_PART ...]
 set -u
 cd "$(dirname "$0")/.."
 
