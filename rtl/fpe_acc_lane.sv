@@ -32,13 +32,15 @@ module fpe_acc_lane (
   always_ff @(posedge value_clk)
     value <= rdata;
 
-  // add, with zero in place of the old sum on a clearing sweep's first pass
-  logic [63:0] operand;
+  // The add starts straight from the registers. A clearing sweep's first pass
+  // takes the pair's value in place of the sum after the adder, which keeps
+  // the restart select and its fanout off the carry path.
+  logic [63:0] added;
   logic [63:0] total;
 
-  assign operand = restart ? 64'd0 : value;
-  assign total = operand + out_value;
-  assign overflow = out_valid & (operand[63] == out_value[63]) & (total[63] != operand[63]);
+  assign added = value + out_value;
+  assign total = restart ? out_value : added;
+  assign overflow = out_valid & ~restart & (value[63] == out_value[63]) & (added[63] != value[63]);
 
   // write-back
   logic        write;

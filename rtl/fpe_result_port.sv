@@ -2,9 +2,11 @@
 //
 // res_ready is the only input not registered before use. It reaches nothing
 // but the clock-gate enables of the output register and the skid entry and
-// the two valid flags, because a registered copy arrives a cycle after the
+// the valid flags, because a registered copy arrives a cycle after the
 // word has moved and would send it twice. The sequencer pushes while the skid
-// entry is empty, so one word pushed into a stalled port always fits.
+// entry is empty, so one word pushed into a stalled port always fits. The
+// valid flag has a copy for the port pin alone, since the result port's output
+// budget leaves no room for a second load.
 module fpe_result_port (
   input  logic        clk,
   input  logic        rst,
@@ -23,6 +25,7 @@ module fpe_result_port (
   input  logic        res_ready
 );
 
+  logic        out_valid;
   logic        skid_valid;
   logic        skid_last;
   logic        skid_end;
@@ -34,8 +37,8 @@ module fpe_result_port (
   logic        skid_clk;
 
   assign push_ready = ~skid_valid;
-  assign load_out = ~res_valid | res_ready;
-  assign fill_skid = push & res_valid & ~res_ready;
+  assign load_out = ~out_valid | res_ready;
+  assign fill_skid = push & out_valid & ~res_ready;
 
   fpe_clock_gate u_out_gate (
     .clk     (clk),
@@ -57,14 +60,16 @@ module fpe_result_port (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      out_valid <= 1'b0;
       res_valid <= 1'b0;
       res_last <= 1'b0;
       out_end <= 1'b0;
       skid_valid <= 1'b0;
       end_moved <= 1'b0;
     end else begin
-      end_moved <= res_valid & res_ready & out_end;
+      end_moved <= out_valid & res_ready & out_end;
       if (load_out) begin
+        out_valid <= skid_valid | push;
         res_valid <= skid_valid | push;
         res_last <= skid_valid ? skid_last : (push & push_last);
         out_end <= skid_valid ? skid_end : (push & push_end);
