@@ -45,53 +45,103 @@ module fpe_readback #(
   localparam logic [7:0] KIND_SUM = 8'd1;
   localparam logic [7:0] KIND_LIST = 8'd2;
 
-  typedef enum logic [2:0] {
-    PHASE_IDLE        = 3'd0,
-    PHASE_FETCH       = 3'd1,
-    PHASE_SUM_HEADER  = 3'd2,
-    PHASE_SUM_WORDS   = 3'd3,
-    PHASE_LIST_HEADER = 3'd4,
-    PHASE_LIST_COUNTS = 3'd5,
-    PHASE_LIST_WORDS  = 3'd6,
-    PHASE_DRAIN       = 3'd7
-  } phase_t;
+  // phases, one flag each
+  localparam int IDLE = 0;
+  localparam int FETCH = 1;
+  localparam int SUM_HEADER = 2;
+  localparam int SUM_WORDS = 3;
+  localparam int LIST_HEADER = 4;
+  localparam int LIST_COUNTS = 5;
+  localparam int LIST_WORDS = 6;
+  localparam int DRAIN = 7;
 
-  phase_t      phase;
+  logic [7:0]  phase;
   logic [4:0]  particle;
-  logic [2:0]  component;
+  logic [4:0]  component;
+  logic [PIPES-1:0] pipe_hot;
   logic        headroom;
   logic [10:0] list_total;
   logic [1:0]  count_index;
   logic [10:0] list_sent;
 
-  // sum words
-  logic        pipe_sel;
-  logic [63:0] sum_word;
-  logic [63:0] count_with_headroom;
-  logic [19:0] hits;
-  logic [7:0]  stored_now;
-  logic [5:0]  words_now;
-  logic        uneven;
+  logic        sum_push;
+  logic        last_component;
+  logic        last_particle;
   logic [4:0]  particle_next;
 
-  assign pipe_sel = (PIPES == 2) ? particle[4] : 1'b0;
-  assign hits = count_words[64 * pipe_sel +: 20];
-  assign stored_now = (|hits[19:7]) ? 8'd128 : {1'b0, hits[6:0]};
-  assign words_now = 6'((stored_now + 8'd3) >> 2);
-  assign count_with_headroom = count_words[64 * pipe_sel +: 64] | {9'd0, headroom, 54'd0};
-  assign sum_word = (component == 3'd4) ? count_with_headroom : sums[256 * pipe_sel + 64 * component[1:0] +: 64];
-  assign uneven = ~(&push_data[63:59]) & (|push_data[63:59]);
+  assign last_component = component[4];
+  assign last_particle = particle == 5'(PARTICLES - 1);
   assign particle_next = particle + 5'd1;
 
+  // Stored count and list words of each pipeline's count word, and of the
+  // particle being sent. A count word lands at least four cycles before it is
+  // pushed, so these registers are ready in time and keep the list length's
+  // adder and the stored bytes' inputs short.
+  logic [8*PIPES-1:0] stored_pipe;
+  logic [6*PIPES-1:0] words_pipe;
+  logic [7:0]         stored_now;
+  logic [5:0]         words_now;
+
+  for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_count
+    logic [19:0] hits;
+    logic [7:0]  stored;
+
+    assign hits = count_words[64 * pipe +: 20];
+    assign stored = (|hits[19:7]) ? 8'd128 : {1'b0, hits[6:0]};
+
+    always_ff @(posedge clk) begin
+      stored_pipe[8 * pipe +: 8] <= stored;
+      words_pipe[6 * pipe +: 6] <= 6'((stored + 8'd3) >> 2);
+    end
+  end
+
+  always_comb begin
+    stored_now = '0;
+    words_now = '0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pipe_hot[pipe]) begin
+        stored_now = stored_pipe[8 * pipe +: 8];
+        words_now = words_pipe[6 * pipe +: 6];
+      end
+    end
+  end
+
+  logic [7:0] stored_sent;
+  logic [5:0] words_sent;
+
+  always_ff @(posedge clk) begin
+    stored_sent <= stored_now;
+    words_sent <= words_now;
+  end
+
+  // sum words, chosen by the one-hot pipeline and component
+  logic [63:0] sum_word;
+  logic        uneven;
+
+  always_comb begin
+    sum_word = '0;
+    uneven = 1'b0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (pipe_hot[pipe] && component[lane]) begin
+          sum_word = sum_word | sums[256 * pipe + 64 * lane +: 64];
+          uneven = uneven | (sums[256 * pipe + 64 * lane + 59 +: 5] != 5'd0 && sums[256 * pipe + 64 * lane + 59 +: 5] != 5'h1F);
+        end
+      end
+      if (pipe_hot[pipe] && component[4])
+        sum_word = sum_word | count_words[64 * pipe +: 64] | {9'd0, headroom, 54'd0};
+    end
+  end
+
   // read the next particle's copy of the component being pushed
-  logic             read_next;
+  logic               read_next;
   logic [5*PIPES-1:0] read_strobe;
 
-  assign read_next = push & (phase == PHASE_SUM_WORDS) & (particle != 5'(PARTICLES - 1));
+  assign read_next = sum_push & ~last_particle;
 
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_read
     for (genvar lane = 0; lane < 5; lane++) begin : g_lane
-      assign read_strobe[5 * pipe + lane] = read_next & (particle_next[4] == 1'(pipe)) & (component == 3'(lane));
+      assign read_strobe[5 * pipe + lane] = read_next & (particle_next[4] == 1'(pipe)) & component[lane];
     end
   end
 
@@ -99,7 +149,7 @@ module fpe_readback #(
   logic [8*PARTICLES-1:0] stored;
   logic                   store_count;
 
-  assign store_count = push & (phase == PHASE_SUM_WORDS) & (component == 3'd4);
+  assign store_count = sum_push & last_component;
 
   for (genvar p = 0; p < PARTICLES; p++) begin : g_stored
     logic       byte_clk;
@@ -113,7 +163,7 @@ module fpe_readback #(
     );
 
     always_ff @(posedge byte_clk)
-      stored_byte <= stored_now;
+      stored_byte <= stored_sent;
 
     assign stored[8 * p +: 8] = stored_byte;
   end
@@ -141,18 +191,18 @@ module fpe_readback #(
 
   always_comb begin
     pushes_ahead = 4'd0;
-    if (phase == PHASE_LIST_HEADER)
+    if (phase[LIST_HEADER])
       pushes_ahead = 4'(1 + COUNT_WORDS);
-    else if (phase == PHASE_LIST_COUNTS)
+    else if (phase[LIST_COUNTS])
       pushes_ahead = 4'(COUNT_WORDS) - {2'd0, count_index};
   end
 
   // A list word at the port while the port is full, or before its turn, is
   // dropped with everything behind it and requested again.
-  assign rewind = tag_valid[2] & ~((phase == PHASE_LIST_WORDS) & push_ready);
+  assign rewind = tag_valid[2] & ~(phase[LIST_WORDS] & push_ready);
 
-  assign walk_go = ((phase == PHASE_LIST_HEADER) | (phase == PHASE_LIST_COUNTS) | (phase == PHASE_LIST_WORDS)) &
-                   (list_total != 11'd0) & (pushes_ahead <= 4'd3) & (walk_particle != 6'(PARTICLES)) & ~rewind;
+  assign walk_go = (phase[LIST_HEADER] | phase[LIST_COUNTS] | phase[LIST_WORDS]) & (list_total != 11'd0) &
+                   (pushes_ahead <= 4'd3) & (walk_particle != 6'(PARTICLES)) & ~rewind;
   assign issue_ram = walk_go & ({1'b0, walk_word} < walk_full);
   assign issue_partial = walk_go & ~issue_ram & walk_partial;
   assign next_particle = walk_go & (issue_partial | ~walk_partial & ({1'b0, walk_word} + 6'd1 >= walk_full));
@@ -183,7 +233,7 @@ module fpe_readback #(
   end
 
   always_ff @(posedge clk) begin
-    if (phase == PHASE_SUM_WORDS) begin
+    if (phase[SUM_WORDS]) begin
       walk_particle <= '0;
       walk_word <= '0;
     end else if (rewind) begin
@@ -198,103 +248,71 @@ module fpe_readback #(
   end
 
   // push
-  logic push_valid;
+  logic        push_valid;
   logic [63:0] sum_header;
   logic [63:0] list_header;
+  logic        counts_last;
+  logic        words_last;
 
   assign sum_header = {KIND_SUM, engine, 6'd0, iset, 8'(PIPES), 32'(80 * PIPES)};
   assign list_header = {KIND_LIST, engine, 6'd0, iset, 8'(PIPES), 21'd0, list_total + 11'(COUNT_WORDS)};
+  assign counts_last = (count_index == 2'(COUNT_WORDS - 1)) & (list_total == 11'd0);
+  assign words_last = list_sent == list_total - 11'd1;
+
+  assign push_valid = phase[SUM_HEADER] | phase[SUM_WORDS] | phase[LIST_HEADER] | phase[LIST_COUNTS] |
+                      (phase[LIST_WORDS] & tag_valid[2]);
+  assign push = push_valid & push_ready;
+  assign sum_push = push & phase[SUM_WORDS];
 
   always_comb begin
-    push_valid = 1'b0;
     push_data = '0;
-    push_last = 1'b0;
-    push_end = 1'b0;
-    case (phase)
-      PHASE_SUM_HEADER: begin
-        push_valid = 1'b1;
-        push_data = sum_header;
-      end
-      PHASE_SUM_WORDS: begin
-        push_valid = 1'b1;
-        push_data = sum_word;
-        push_last = (component == 3'd4) & (particle == 5'(PARTICLES - 1));
-      end
-      PHASE_LIST_HEADER: begin
-        push_valid = 1'b1;
-        push_data = list_header;
-      end
-      PHASE_LIST_COUNTS: begin
-        push_valid = 1'b1;
-        push_data = stored[64 * count_index +: 64];
-        push_last = (count_index == 2'(COUNT_WORDS - 1)) & (list_total == 11'd0);
-        push_end = push_last;
-      end
-      PHASE_LIST_WORDS: begin
-        push_valid = tag_valid[2];
-        push_data = list_data;
-        push_last = list_sent == list_total - 11'd1;
-        push_end = push_last;
-      end
-      default: begin
-        push_valid = 1'b0;
-      end
-    endcase
+    if (phase[SUM_HEADER])
+      push_data = push_data | sum_header;
+    if (phase[SUM_WORDS])
+      push_data = push_data | sum_word;
+    if (phase[LIST_HEADER])
+      push_data = push_data | list_header;
+    if (phase[LIST_COUNTS])
+      push_data = push_data | stored[64 * count_index +: 64];
+    if (phase[LIST_WORDS])
+      push_data = push_data | list_data;
   end
 
-  assign push = push_valid & push_ready;
+  assign push_last = (phase[SUM_WORDS] & last_component & last_particle) | (phase[LIST_COUNTS] & counts_last) |
+                     (phase[LIST_WORDS] & words_last);
+  assign push_end = (phase[LIST_COUNTS] & counts_last) | (phase[LIST_WORDS] & words_last);
 
   // sequence
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase <= PHASE_IDLE;
+      phase <= 8'd1 << IDLE;
       rb_mode <= 1'b0;
       rb_read <= '0;
     end else begin
       rb_read <= read_strobe;
-      case (phase)
-        PHASE_IDLE: begin
-          if (start) begin
-            phase <= PHASE_FETCH;
-            rb_mode <= 1'b1;
-            rb_read[4:0] <= 5'b11111;
-          end
-        end
-        PHASE_FETCH: begin
-          phase <= PHASE_SUM_HEADER;
-        end
-        PHASE_SUM_HEADER: begin
-          if (push)
-            phase <= PHASE_SUM_WORDS;
-        end
-        PHASE_SUM_WORDS: begin
-          if (push && component == 3'd4 && particle == 5'(PARTICLES - 1))
-            phase <= PHASE_LIST_HEADER;
-        end
-        PHASE_LIST_HEADER: begin
-          if (push)
-            phase <= PHASE_LIST_COUNTS;
-        end
-        PHASE_LIST_COUNTS: begin
-          if (push && push_last)
-            phase <= PHASE_DRAIN;
-          else if (push && count_index == 2'(COUNT_WORDS - 1))
-            phase <= PHASE_LIST_WORDS;
-        end
-        PHASE_LIST_WORDS: begin
-          if (push && push_last)
-            phase <= PHASE_DRAIN;
-        end
-        PHASE_DRAIN: begin
-          if (end_moved) begin
-            phase <= PHASE_IDLE;
-            rb_mode <= 1'b0;
-          end
-        end
-        default: begin
-          phase <= PHASE_IDLE;
-        end
-      endcase
+      if (phase[IDLE] && start) begin
+        phase <= 8'd1 << FETCH;
+        rb_mode <= 1'b1;
+        rb_read[4:0] <= 5'b11111;
+      end
+      if (phase[FETCH])
+        phase <= 8'd1 << SUM_HEADER;
+      if (phase[SUM_HEADER] && push)
+        phase <= 8'd1 << SUM_WORDS;
+      if (sum_push && last_component && last_particle)
+        phase <= 8'd1 << LIST_HEADER;
+      if (phase[LIST_HEADER] && push)
+        phase <= 8'd1 << LIST_COUNTS;
+      if (phase[LIST_COUNTS] && push && counts_last)
+        phase <= 8'd1 << DRAIN;
+      else if (phase[LIST_COUNTS] && push && count_index == 2'(COUNT_WORDS - 1))
+        phase <= 8'd1 << LIST_WORDS;
+      if (phase[LIST_WORDS] && push && words_last)
+        phase <= 8'd1 << DRAIN;
+      if (phase[DRAIN] && end_moved) begin
+        phase <= 8'd1 << IDLE;
+        rb_mode <= 1'b0;
+      end
     end
   end
 
@@ -302,31 +320,32 @@ module fpe_readback #(
   always_ff @(posedge clk) begin
     if (start)
       rb_slot <= 4'd0;
-    else if (push && phase == PHASE_SUM_WORDS)
+    else if (sum_push)
       rb_slot <= particle_next[3:0];
   end
 
   always_ff @(posedge clk) begin
-    if (phase == PHASE_IDLE) begin
+    if (phase[IDLE]) begin
       particle <= '0;
-      component <= '0;
+      component <= 5'd1;
+      pipe_hot <= PIPES'(1);
       list_total <= '0;
       count_index <= '0;
       list_sent <= '0;
     end else if (push) begin
-      if (phase == PHASE_SUM_WORDS) begin
-        headroom <= ((component == 3'd0) ? 1'b0 : headroom) | uneven;
-        if (component == 3'd4) begin
-          component <= '0;
+      if (phase[SUM_WORDS]) begin
+        headroom <= (component[0] ? 1'b0 : headroom) | uneven;
+        component <= {component[3:0], component[4]};
+        if (last_component) begin
           particle <= particle_next;
-          list_total <= list_total + 11'(words_now);
-        end else begin
-          component <= component + 3'd1;
+          for (int pipe = 0; pipe < PIPES; pipe++)
+            pipe_hot[pipe] <= particle_next[4] == pipe[0];
+          list_total <= list_total + 11'(words_sent);
         end
       end
-      if (phase == PHASE_LIST_COUNTS)
+      if (phase[LIST_COUNTS])
         count_index <= count_index + 2'd1;
-      if (phase == PHASE_LIST_WORDS)
+      if (phase[LIST_WORDS])
         list_sent <= list_sent + 11'd1;
     end
   end
