@@ -30,6 +30,7 @@ module fpe_ctrl (
   input  logic        waiting,
   input  logic [15:0] jbursts,
   input  logic [31:0] ibursts,
+  input  logic        burst_closed,
   input  logic        load_target,
   input  logic        load_overrun,
   output logic [1:0]  jset_lock,
@@ -73,7 +74,10 @@ module fpe_ctrl (
   assign idle = ~held & ~running & ~reading;
   assign copy = idle & (request_synced != request_seen);
 
-  // command registers, loaded from the hold words
+  // command registers, loaded from the hold words; the take rules use their
+  // own copies of the set numbers
+  logic       command_jset;
+  logic [1:0] command_iset;
   logic       command_readback;
   logic       command_wait_j;
   logic       command_wait_i;
@@ -86,6 +90,8 @@ module fpe_ctrl (
   always_ff @(posedge command_clk) begin
     sweep_jset <= hold_command[0];
     sweep_iset <= hold_command[2:1];
+    command_jset <= hold_command[0];
+    command_iset <= hold_command[2:1];
     sweep_clear <= hold_command[3];
     command_readback <= hold_command[4];
     command_wait_j <= hold_command[5];
@@ -98,24 +104,37 @@ module fpe_ctrl (
     command_icount <= hold_wait[15:8];
   end
 
-  // take rules
+  // Take rules. The count and list checks are registered a cycle ahead; a
+  // burst that closed in the last cycle voids the count check, and the check
+  // counts only from the second cycle of a held command. Open sets and a
+  // waiting header are taken as they are now, so that a header accepted in
+  // the same cycle always goes first.
   logic       sets_closed;
   logic [7:0] jcount;
   logic [7:0] icount;
   logic       counts_met;
-  logic       take;
+  logic       counts_checked;
   logic       lists_valid;
   logic [1:0] lists_iset;
+  logic       lists_allow;
+  logic       held_before;
+  logic       take;
   logic       refuse;
   logic       start;
 
-  assign sets_closed = ~busy_j[sweep_jset] & ~busy_i;
-  assign jcount = sweep_jset ? jbursts[15:8] : jbursts[7:0];
-  assign icount = ibursts[8 * sweep_iset +: 8];
+  assign sets_closed = ~busy_j[command_jset] & ~busy_i;
+  assign jcount = command_jset ? jbursts[15:8] : jbursts[7:0];
+  assign icount = ibursts[8 * command_iset +: 8];
   assign counts_met = (~command_wait_j | (jcount == command_jcount)) & (~command_wait_i | (icount == command_icount));
-  assign take = held & sets_closed & ~header_present & counts_met;
-  assign refuse = take & ~sweep_clear & ~(lists_valid & (lists_iset == sweep_iset));
-  assign start = take & ~refuse;
+
+  always_ff @(posedge clk) begin
+    counts_checked <= counts_met;
+    lists_allow <= sweep_clear | (lists_valid & (lists_iset == command_iset));
+  end
+
+  assign take = held_before & counts_checked & ~burst_closed & sets_closed & ~header_present;
+  assign refuse = take & ~lists_allow;
+  assign start = take & lists_allow;
 
   // The j-set lock covers the whole time the predictor reads the set: it is set
   // with the start and released once the predictor's busy flag has been seen
@@ -127,6 +146,7 @@ module fpe_ctrl (
       request_seen <= request_synced;
       cmd_acknowledge <= request_synced;
       held <= 1'b0;
+      held_before <= 1'b0;
       running <= 1'b0;
       reading <= 1'b0;
       sweep_start <= 1'b0;
@@ -138,6 +158,7 @@ module fpe_ctrl (
     end else begin
       sweep_start <= start;
       readback_start <= running & sweep_end & command_readback;
+      held_before <= held & ~take;
 
       if (copy) begin
         request_seen <= request_synced;
@@ -151,7 +172,7 @@ module fpe_ctrl (
 
       if (start && sweep_clear) begin
         lists_valid <= 1'b1;
-        lists_iset <= sweep_iset;
+        lists_iset <= command_iset;
       end
 
       if (start)
@@ -165,7 +186,7 @@ module fpe_ctrl (
         reading <= 1'b0;
 
       if (start) begin
-        jset_lock <= sweep_jset ? 2'b10 : 2'b01;
+        jset_lock <= command_jset ? 2'b10 : 2'b01;
         busy_seen <= 1'b0;
       end else begin
         if (jset_busy)
@@ -250,9 +271,10 @@ module fpe_ctrl (
     if (rst) begin
       sweeps <= '0;
       status_sweeps <= '0;
-    end else if (running && sweep_end) begin
-      sweeps <= sweeps_next;
-      status_sweeps <= sweeps_next ^ (sweeps_next >> 1);
+    end else begin
+      if (running && sweep_end)
+        sweeps <= sweeps_next;
+      status_sweeps <= sweeps ^ (sweeps >> 1);
     end
   end
 

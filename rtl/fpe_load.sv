@@ -39,6 +39,7 @@ module fpe_load #(
   output logic               waiting,
   output logic [15:0]        jbursts,
   output logic [31:0]        ibursts,
+  output logic               burst_closed,
   output logic               load_target,
   output logic               load_overrun
 );
@@ -56,8 +57,11 @@ module fpe_load #(
   logic         port_last;
   logic [127:0] port_data;
 
+  // ld_ready drives only the pin, and its copy gates the port register
+  logic ready;
+
   always_ff @(posedge clk) begin
-    port_valid <= ld_valid & ld_ready;
+    port_valid <= ld_valid & ready;
     port_last <= ld_last;
     port_data <= ld_data;
   end
@@ -75,17 +79,26 @@ module fpe_load #(
   logic [127:0] head_data;
   logic         head_from_skid;
   logic         accept;
+  logic         stall;
   logic         push;
   logic         pop_skid;
   logic [1:0]   skid_count_next;
 
-  assign head_from_skid = skid_count != 2'd0;
-  assign head_valid = head_from_skid | port_valid;
-  assign head_data = head_from_skid ? skid_data[skid_read] : port_data;
-  assign head_last = head_from_skid ? skid_last[skid_read] : port_last;
+  // The header fields and the last flag are chosen by copies of the skid
+  // state, so that the wide data select does not load the parser's decisions.
+  logic         control_from_skid;
+  logic         control_read;
+  logic [11:0]  head_header;
 
-  assign push = port_valid & (head_from_skid | ~accept);
-  assign pop_skid = head_from_skid & accept;
+  assign head_from_skid = skid_count != 2'd0;
+  assign head_valid = control_from_skid | port_valid;
+  assign head_data = head_from_skid ? skid_data[skid_read] : port_data;
+  assign head_header = control_from_skid ? {skid_data[control_read][15:8], skid_data[control_read][3:0]} :
+                                           {port_data[15:8], port_data[3:0]};
+  assign head_last = control_from_skid ? skid_last[control_read] : port_last;
+
+  assign push = port_valid & (control_from_skid | stall);
+  assign pop_skid = control_from_skid & ~stall;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop_skid};
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
@@ -113,13 +126,20 @@ module fpe_load #(
       skid_count <= 2'd0;
       skid_write <= 1'b0;
       skid_read <= 1'b0;
+      control_from_skid <= 1'b0;
+      control_read <= 1'b0;
+      ready <= 1'b0;
       ld_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
+      control_from_skid <= skid_count_next != 2'd0;
       if (push)
         skid_write <= ~skid_write;
-      if (pop_skid)
+      if (pop_skid) begin
         skid_read <= ~skid_read;
+        control_read <= ~control_read;
+      end
+      ready <= skid_count_next == 2'd0;
       ld_ready <= skid_count_next == 2'd0;
     end
   end
@@ -130,17 +150,20 @@ module fpe_load #(
   logic [7:0]  first;
   logic        target_j;
   logic        target_i;
+  logic        blocked;
   logic        can_open;
   logic        header;
   logic        data_beat;
 
-  assign target = head_data[3:0];
-  assign first = head_data[15:8];
+  assign target = head_header[3:0];
+  assign first = head_header[11:4];
   assign target_j = target[3:1] == 3'b000;
   assign target_i = target[3:2] == 2'b10;
-  assign can_open = target_j ? ~jset_lock[target[0]] : (target_i ? ~iset_lock : 1'b1);
+  assign blocked = (target_j & jset_lock[target[0]]) | (target_i & iset_lock);
+  assign can_open = ~blocked;
+  assign stall = ~in_burst & blocked;
   assign header = head_valid & ~in_burst;
-  assign accept = head_valid & (in_burst | can_open);
+  assign accept = head_valid & ~stall;
   assign data_beat = head_valid & in_burst;
   assign header_present = header;
 
@@ -185,6 +208,11 @@ module fpe_load #(
   assign closing_kind_i = header ? (header_kind == KIND_I) : (kind == KIND_I);
   assign closing_set = header ? header_set : set;
 
+  // A closed burst is counted a cycle later, from registers, with
+  // burst_closed marking the cycle in which the count has just changed.
+  logic [1:0] closed_j;
+  logic [3:0] closed_i;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_burst <= 1'b0;
@@ -195,7 +223,15 @@ module fpe_load #(
       load_target <= 1'b0;
       load_overrun <= 1'b0;
       waiting <= 1'b0;
+      burst_closed <= 1'b0;
+      closed_j <= '0;
+      closed_i <= '0;
     end else begin
+      for (int count = 0; count < 2; count++)
+        closed_j[count] <= close_burst & closing_kind_j & (closing_set[0] == count[0]);
+      for (int count = 0; count < 4; count++)
+        closed_i[count] <= close_burst & closing_kind_i & (closing_set == count[1:0]);
+      burst_closed <= (|closed_j) | (|closed_i);
       load_target <= open_burst & (header_kind == KIND_DISCARD);
       load_overrun <= overrun_beat & ~overrun_seen;
       waiting <= header & ~can_open;
@@ -208,17 +244,18 @@ module fpe_load #(
           open_i[header_set] <= 1'b1;
       end
 
-      if (close_burst) begin
-        if (data_beat) begin
-          in_burst <= 1'b0;
-          open_j <= '0;
-          open_i <= '0;
-        end
-        if (closing_kind_j)
-          jbursts[8 * closing_set[0] +: 8] <= jbursts[8 * closing_set[0] +: 8] + 8'd1;
-        if (closing_kind_i)
-          ibursts[8 * closing_set +: 8] <= ibursts[8 * closing_set +: 8] + 8'd1;
+      if (close_burst && data_beat) begin
+        in_burst <= 1'b0;
+        open_j <= '0;
+        open_i <= '0;
       end
+
+      for (int count = 0; count < 2; count++)
+        if (closed_j[count])
+          jbursts[8 * count +: 8] <= jbursts[8 * count +: 8] + 8'd1;
+      for (int count = 0; count < 4; count++)
+        if (closed_i[count])
+          ibursts[8 * count +: 8] <= ibursts[8 * count +: 8] + 8'd1;
     end
   end
 

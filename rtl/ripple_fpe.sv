@@ -107,6 +107,7 @@ module ripple_fpe #(
   logic               waiting;
   logic [15:0]        jbursts;
   logic [31:0]        ibursts;
+  logic               burst_closed;
   logic               load_target;
   logic               load_overrun;
   logic [1:0]         jset_lock;
@@ -138,6 +139,7 @@ module ripple_fpe #(
     .waiting        (waiting),
     .jbursts        (jbursts),
     .ibursts        (ibursts),
+    .burst_closed   (burst_closed),
     .load_target    (load_target),
     .load_overrun   (load_overrun)
   );
@@ -178,6 +180,7 @@ module ripple_fpe #(
     .waiting         (waiting),
     .jbursts         (jbursts),
     .ibursts         (ibursts),
+    .burst_closed    (burst_closed),
     .load_target     (load_target),
     .load_overrun    (load_overrun),
     .jset_lock       (jset_lock),

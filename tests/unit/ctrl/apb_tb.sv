@@ -85,7 +85,7 @@ module apb_tb;
     .hold_engine(hold_engine), .hold_eps2(hold_eps2), .hold_tblk(hold_tblk), .hold_jbase0(hold_jbase0),
     .hold_jbase1(hold_jbase1), .hold_wait(hold_wait), .open_j(open_j), .open_i(open_i),
     .busy_j(open_j), .busy_i(|open_i), .header_present(header_present), .waiting(1'b0),
-    .jbursts(jbursts), .ibursts(ibursts), .load_target(load_target), .load_overrun(load_overrun),
+    .jbursts(jbursts), .ibursts(ibursts), .burst_closed(1'b0), .load_target(load_target), .load_overrun(load_overrun),
     .jset_lock(jset_lock), .iset_lock(iset_lock), .sweep_start(sweep_start), .sweep_jset(sweep_jset),
     .sweep_tblk(sweep_tblk), .sweep_jbase(sweep_jbase), .jset_busy(jset_busy), .predict_sat(predict_sat),
     .sweep_iset(sweep_iset), .sweep_eps2(sweep_eps2), .sweep_clear(sweep_clear), .sweep_engine(sweep_engine),

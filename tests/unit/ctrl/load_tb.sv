@@ -31,6 +31,7 @@ module load_tb;
   logic               waiting;
   logic [15:0]        jbursts;
   logic [31:0]        ibursts;
+  logic               burst_closed;
   logic               load_target;
   logic               load_overrun;
 
@@ -47,6 +48,7 @@ module load_tb;
   int           ref_overrun = 0;
   int           seen_target = 0;
   int           seen_overrun = 0;
+  int           seen_closed = 0;
   int           errors = 0;
   int           corrupt = 0;
   int           seed = 1;
@@ -72,6 +74,8 @@ module load_tb;
       seen_target++;
     if (load_overrun)
       seen_overrun++;
+    if (burst_closed)
+      seen_closed++;
   end
 
   // Sweep locks follow the control unit's rule: a set is locked only while it
@@ -262,6 +266,10 @@ module load_tb;
       end
     if (seen_target != ref_target || seen_overrun != ref_overrun) begin
       $error("events: target %0d/%0d, overrun %0d/%0d", seen_target, ref_target, seen_overrun, ref_overrun);
+      errors++;
+    end
+    if (seen_closed != ref_jbursts[0] + ref_jbursts[1] + ref_ibursts[0] + ref_ibursts[1] + ref_ibursts[2] + ref_ibursts[3]) begin
+      $error("%0d closed-burst pulses", seen_closed);
       errors++;
     end
     if (open_j != 0 || open_i != 0) begin
