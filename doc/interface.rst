@@ -63,8 +63,10 @@ Bits     Field        Meaning
 
 A j-set burst writes records ``first``, ``first + 1`` and so on, four beats a
 record. An i-set burst writes i-records, two beats each, to particle numbers
-from ``first``. A burst that closes in mid-record leaves the beats already
-written in place. Beats past the last record of the set (255 for j, and
+from ``first``. A j-set burst that closes in mid-record leaves the beats
+already written in place, one bank each. An i-record is written whole on its
+second beat, since the i-data memory has no write mask, so an i-set burst that
+closes after the first beat of a record leaves that record unchanged. Beats past the last record of the set (255 for j, and
 ``16 * PIPES - 1`` for i) are discarded and raise the load overrun event. A
 header with any other target discards its burst and raises the load target
 event. A burst raises at most one overrun event. Both kinds still close the

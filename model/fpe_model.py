@@ -464,7 +464,15 @@ class Engine:
                 events["load_overrun"] += 1
                 self.counters["load_overrun"] += 1
             return
-        memory[burst["set"]][record][beat % record_beats] = data & ((1 << 128) - 1)
+        data &= (1 << 128) - 1
+
+        # i-data has no write mask, so an i-record is written whole on its second beat
+        if burst["kind"] == "i":
+            if beat % record_beats == 0:
+                burst["pending"] = data
+                return
+            memory[burst["set"]][record][0] = burst.pop("pending")
+        memory[burst["set"]][record][beat % record_beats] = data
 
     def _close(self, events):
         burst = self.burst

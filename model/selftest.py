@@ -825,6 +825,15 @@ def group_load(rnd):
     engine.load(m.load_beats(11, 0, []))
     group.equal(engine.registers()["IBURSTS"], 0x01000000, "IBURSTS register")
 
+    # an i-record cut after its first beat stays as it was
+    cutting = m.Engine(2)
+    cutting.load(m.load_beats(10, 2, irecs[:1]))
+    cut = m.load_beats(10, 2, irecs[1:2])[:2]
+    cut[-1] = (cut[-1][0], True)
+    cutting.load(cut)
+    group.equal(m.pack_irecord(**cutting.irecord(2, 2)) & ((1 << 241) - 1), irecs[0] & ((1 << 241) - 1),
+                "i-record cut after one beat unchanged")
+
     # partial record, then a burst split across calls
     engine.load(m.load_beats(0, 5, records[:1]))
     beats = m.load_beats(0, 5, records[1:2])
