@@ -130,19 +130,23 @@ module fpe_apb #(
   logic reset_seen_d2;
   logic queued_d1;
   logic queued_d2;
+  logic queued_d3;
 
   always_ff @(posedge pclk) begin
     reset_seen_d1 <= core_reset_seen;
     reset_seen_d2 <= reset_seen_d1;
     queued_d1 <= queued;
     queued_d2 <= queued_d1;
+    queued_d3 <= queued_d2;
   end
 
   logic ignore_core;
   logic dropped_event;
 
   assign ignore_core = core_reset_seen | reset_seen_d1 | reset_seen_d2;
-  assign dropped_event = core_reset_seen & ~reset_seen_d1 & (queued | queued_d1 | queued_d2);
+  // A reset first seen in the cycle the queue empties, or up to two cycles
+  // later, drops the command: the last queued cycle is then up to three back.
+  assign dropped_event = core_reset_seen & ~reset_seen_d1 & (queued | queued_d1 | queued_d2 | queued_d3);
 
   // counter changes
   logic [15:0] sweeps_previous;

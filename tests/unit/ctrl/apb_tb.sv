@@ -428,6 +428,26 @@ module apb_tb;
     if (apb_irq !== 1'b1)
       fail("apb_irq low with its enable");
 
+    // a core reset one pclk after a start completes finds the command just
+    // taken, and reports it dropped
+    for (int offset = 0; offset < 2; offset++) begin
+      write_reg(ERROR, 32'h7F);
+      write_reg(IRQ, 32'h7);
+      wait_status(1, 1'b0);
+      write_reg(START, 32'h0000_0008);
+      repeat (offset) @(posedge pclk);
+      #1;
+      rst_n = 1'b0;
+      #47.5;
+      @(posedge pclk);
+      #0.5;
+      rst_n = 1'b1;
+      wait_status(3, 1'b0);
+      repeat (10) @(posedge pclk);
+      check_reg(ERROR, 32'h04);
+      check_reg(SWEEPS, 32'h0);
+    end
+
     // both resets clear the request and the hold words, and nothing runs after
     starts_seen = 0;
     write_reg(START, 32'h0000_0008);
