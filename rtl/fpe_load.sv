@@ -86,11 +86,12 @@ module fpe_load #(
 
   // The header fields and the last flag are chosen by copies of the skid
   // state, so that the wide data select does not load the parser's decisions.
+  // Both copies are registers beside the skid count, not decoded from it.
   logic         control_from_skid;
   logic         control_read;
   logic [11:0]  head_header;
 
-  assign head_from_skid = skid_count != 2'd0;
+
   assign head_valid = control_from_skid | port_valid;
   assign head_data = head_from_skid ? skid_data[skid_read] : port_data;
   assign head_header = control_from_skid ? {skid_data[control_read][15:8], skid_data[control_read][3:0]} :
@@ -127,12 +128,14 @@ module fpe_load #(
       skid_write <= 1'b0;
       skid_read <= 1'b0;
       control_from_skid <= 1'b0;
+      head_from_skid <= 1'b0;
       control_read <= 1'b0;
       ready <= 1'b0;
       ld_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       control_from_skid <= skid_count_next != 2'd0;
+      head_from_skid <= skid_count_next != 2'd0;
       if (push)
         skid_write <= ~skid_write;
       if (pop_skid) begin
