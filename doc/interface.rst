@@ -170,10 +170,9 @@ Bit   Name               Set when
 ===== ================== ================================================
 0     ``refused_full``   a start was written while a command was queued
 1     ``refused_reset``  a start was written while the core was in reset
-2     ``dropped``        a core reset was seen within three ``pclk`` cycles
-                         of STATUS showing ``queued``, ``running`` or
-                         ``readback``, so a queued command, a sweep or a
-                         readback may have been lost
+2     ``dropped``        a core reset was seen while a command was queued
+                         or within two ``pclk`` cycles after the queue
+                         emptied
 3     ``list_iset``      a sweep was refused for the lists' i-set rule
 4     ``load_target``    a burst had an unknown target
 5     ``load_overrun``   a burst ran past the last record of its set

@@ -344,12 +344,9 @@ A core reset alone
   longer reliable as sweep results.
 
 While the APB side sees the core in reset (``STATUS.core_reset``) a start
-completes at once with ``apb_slverr`` and is counted as refused. A core reset
-seen while a command is queued or a sweep or readback runs, or within three
-``pclk`` cycles after STATUS last showed one, sets ``ERROR.dropped``. The
-window covers the time the status takes to cross, so ``dropped`` can also be
-set for a sweep that ended just before the reset, and the host reads SWEEPS
-to tell the two apart.
+completes at once with ``apb_slverr`` and is counted as refused. A command
+that was queued, or had just been taken, when the core reset was seen is
+reported by ``ERROR.dropped``.
 
 An APB reset alone clears the APB registers (configuration, interrupt
 enables, error flags, the refused count) and holds ``apb_ready`` and
