@@ -52,6 +52,31 @@ from = ["presetn"]
 modes = ["func"]
 reason = "APB reset pin, taken through its own two-stage synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cmd_request", "u_ctrl.cmd_acknowledge"]
+reason = "command request and acknowledge toggles, one edge per command"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.reading", "u_ctrl.running", "u_load.open_i", "u_load.open_j", "u_load.waiting"]
+reason = "core states shown in STATUS, taken as levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.g_iburst[*].u_follow.gray", "u_ctrl.g_jburst[*].u_follow.gray", "u_ctrl.status_sweeps", "u_ctrl.status_events"]
+reason = "burst, sweep and event counts in Gray code, one bit moving at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_command", "u_apb.hold_engine", "u_apb.hold_eps2", "u_apb.hold_tblk", "u_apb.hold_jbase0", "u_apb.hold_jbase1", "u_apb.hold_wait"]
+reason = "command words held still from the start until the acknowledge returns; the core copies them through a clock gate that the synchronized request opens"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the APB address is a byte address whose bits 1:0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
