@@ -157,14 +157,18 @@ feed points from the sign-off sources file, which the grid script writes.
 Clock
 -----
 
-The tree is built from the ``clk`` pin to a root at the block centre. The
-SRAM clock pins are taken off their nets before the tree is built, so the
-tree builder sees only registers as sinks. Afterwards each pin is hung on the
-register tree below the net it was taken from. Of the nets in that subtree,
-each pin takes the one that puts it about 60 ps at SS ahead of the median
-clock arrival of the registers that feed it, chosen by trying the six best
-candidates and measuring. The aim is the 15 to 50 ps at FF that keeps the
-macros' 50 ps hold from costing a delay cell on every input.
+The tree is built from the ``clk`` pin to a root at the block centre, with
+its skew bounded to 30 ps and none spent on data paths. The SRAM clock pins
+are taken off their nets before the tree is built, so the tree builder sees
+only registers as sinks. Afterwards each pin is hung on the register tree
+below the net it was taken from, about 60 ps at SS ahead of the median clock
+arrival of the registers that feed it. That is the 15 to 50 ps at FF that
+keeps the macros' 50 ps hold from costing a delay cell on every input. A
+pin first tries the six tree nets within 40 um whose drivers' arrival
+predicts the lead best, measuring each. If none gives 30 ps, it gets a clock
+buffer of the tree's kind beside it, fed from an earlier net within 80 um,
+where the candidates are ranked by the buffer's delay as measured with the
+macro's pin as its load.
 
 Scan
 ----

@@ -41,6 +41,8 @@ export GPL_TIMING_DRIVEN     ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # Clock tree
+# The tree builder spends skew on data paths unless bounded; the target is 30 ps at SS
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -may_skew 0 -useful_skew 0
 export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -35,13 +35,32 @@ proc tree_nets {net} {
   return $nets
 }
 
-proc net_arrival {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [get_property [sta::db_to_sta_pin $iterm] arrival_max]
+      return $iterm
     }
   }
-  return 0.0
+  return ""
+}
+
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  return [get_property [sta::db_to_sta_pin $driver] arrival_max_rise]
+}
+
+# Manhattan distance in um from a net's driver to a pin
+proc distance {net iterm} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 1e9
+  }
+  lassign [$driver getAvgXY] - dx dy
+  lassign [$iterm getAvgXY] - px py
+  return [expr {(abs($dx - $px) + abs($dy - $py)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 # Clock arrival of the registers whose outputs reach a macro's inputs
@@ -65,7 +84,7 @@ proc feeding_arrivals {inst} {
       set source [$driver getInst]
       set clock_pin [$source findITerm CLK]
       if {[string match SDFH* [[$source getMaster] getName]]} {
-        lappend arrivals [get_property [sta::db_to_sta_pin $clock_pin] arrival_max]
+        lappend arrivals [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]
         break
       }
       set inputs {}
@@ -88,10 +107,50 @@ proc median {values} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-# Each pin tries the tree nets whose drivers' arrival predicts the lead best, and keeps
-# the one whose lead, measured once connected, is nearest the target.
-set tries 6
+# Tree nets near a pin, ranked by how well their drivers' arrival predicts the lead
+# when the pin is reached through a further delay
+proc ranked_nets {root iterm register_arrival delay reach} {
+  set ranked {}
+  for {set nearby $reach} {[llength $ranked] < $::tries && $nearby < 400.0} {set nearby [expr {2 * $nearby}]} {
+    set ranked {}
+    foreach net [tree_nets $root] {
+      if {[distance $net $iterm] <= $nearby} {
+        set predicted [expr {$register_arrival - [net_arrival $net] - $delay}]
+        lappend ranked [list [expr {abs($predicted - $::lead_target)}] $net]
+      }
+    }
+  }
+  return [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$::tries - 1}]] {lindex $item 1}]
+}
+
+# Connects each candidate in turn to the pin that feeds the macro's clock pin, measures
+# the lead, and leaves the best one connected
+proc connect_best {feed clock_pin inst candidates} {
+  set best ""
+  set best_lead 0.0
+  foreach net $candidates {
+    $feed connect $net
+    estimate_parasitics -placement
+    set lead [expr {[median [feeding_arrivals $inst]] - [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]}]
+    if {$best eq "" || abs($lead - $::lead_target) < abs($best_lead - $::lead_target)} {
+      set best $net
+      set best_lead $lead
+    }
+    $feed disconnect
+  }
+  $feed connect $best
+  return $best_lead
+}
+
+# Each pin first tries the tree nets near it. A far net would add its wire to the macro's
+# arrival, and near a macro the leaves often come later than its registers; such a pin
+# gets a clock buffer of its own beside it, fed from an earlier net within twice the reach.
+set ::lead_target $lead_target
+set ::tries 6
+set reach 40.0
+set buffer_delay 25.0
 set hung 0
+set buffered 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -108,28 +167,50 @@ foreach inst [$block getInsts] {
     if {$root eq "NULL"} {
       error "cts_post: clock net [$property getValue] of [$inst getName] is gone"
     }
-    set register_arrival [median [feeding_arrivals $inst]]
-    set ranked {}
-    foreach net [tree_nets $root] {
-      lappend ranked [list [expr {abs($register_arrival - [net_arrival $net] - $lead_target)}] $net]
-    }
     set iterm [$inst findITerm $pin]
-    set best ""
-    set best_miss ""
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
-      set net [lindex $candidate 1]
-      $iterm connect $net
-      estimate_parasitics -placement
-      set lead [expr {[median [feeding_arrivals $inst]] - [get_property [sta::db_to_sta_pin $iterm] arrival_max]}]
-      set miss [expr {abs($lead - $lead_target)}]
-      if {$best eq "" || $miss < $best_miss} {
-        set best $net
-        set best_miss $miss
-      }
-      $iterm disconnect
-    }
-    $iterm connect $best
+    set register_arrival [median [feeding_arrivals $inst]]
+    set lead [connect_best $iterm $iterm $inst [ranked_nets $root $iterm $register_arrival 0.0 $reach]]
     incr hung
+    if {$lead >= $lead_low} {
+      continue
+    }
+
+    set leaf [$iterm getNet]
+    set buffer_master [[[net_driver $leaf] getInst] getMaster]
+    if {![string match BUF* [$buffer_master getName]]} {
+      set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    }
+    $iterm disconnect
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_[$inst getId]_$pin]
+    lassign [$iterm getAvgXY] - x y
+    set inward [expr {abs($x - [[$inst getBBox] xMin]) < abs($x - [[$inst getBBox] xMax]) ? -2500 : 2500}]
+    $buffer setLocation [expr {$x + $inward}] $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block sram_clock_[$inst getId]_$pin]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    set input [$buffer findITerm A]
+    set candidates [ranked_nets $root $input $register_arrival $buffer_delay [expr {2 * $reach}]]
+    set buffered_lead [connect_best $input $iterm $inst $candidates]
+
+    # The macro's clock pin is a heavy load, so the candidates are ranked again by the
+    # buffer's delay as measured with it
+    set delay [expr {[get_property [sta::db_to_sta_pin [$buffer findITerm Y]] arrival_max_rise] - \
+      [get_property [sta::db_to_sta_pin $input] arrival_max_rise]}]
+    $input disconnect
+    set candidates [ranked_nets $root $input $register_arrival $delay [expr {2 * $reach}]]
+    set buffered_lead [connect_best $input $iterm $inst $candidates]
+    if {abs($buffered_lead - $lead_target) < abs($lead - $lead_target)} {
+      incr buffered
+      continue
+    }
+
+    # The buffer did no better: the pin goes back on its leaf
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $iterm connect $leaf
   }
 }
 estimate_parasitics -placement
@@ -141,12 +222,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set register_arrival [median [feeding_arrivals $inst]]
-  foreach pin {clk rclk} {
+  foreach pin {clk rclk wclk} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set lead [expr {$register_arrival - [get_property [sta::db_to_sta_pin $iterm] arrival_max]}]
+    set lead [expr {$register_arrival - [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
     if {$lead < $lead_low || $lead > $lead_high} {
       incr outside
     }
@@ -155,7 +236,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "cts_post: $hung macro clock pins on the register tree, $outside leads outside $lead_low to $lead_high ps at SS"
+puts "cts_post: $hung macro clock pins on the register tree, $buffered through buffers of their own, $outside leads outside $lead_low to $lead_high ps at SS"
 
 # Port budgets count from the mean arrival at the registers, which exists only now
 set ::clock_tree_built 1

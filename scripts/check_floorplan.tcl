@@ -465,10 +465,12 @@ proc is_buffer {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
+# Timing repair may feed a scan input from a buffered or twice-inverted copy of the
+# previous flop's output, so the trace passes up to 32 buffers and inverters.
 proc next_stops {net} {
   set stops {}
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
@@ -597,7 +599,7 @@ for {set k 0} {$k < 16} {incr k} {
   while {1} {
     set stops [next_stops $net]
     if {[llength $stops] != 1} {
-      lappend chain_problems "chain $k branches or stops after $length flops ([llength $stops] next stops)"
+      lappend chain_problems "chain $k branches or stops after $length flops at [expr {$last eq "" ? "scan_in" : [$last getName]}] ([llength $stops] next stops: [lmap stop $stops {expr {[lindex $stop 0] eq "port" ? [lindex $stop 1] : [[lindex $stop 1] getName]}}])"
       break
     }
     lassign [lindex $stops 0] kind item
