@@ -26,25 +26,25 @@ leaves before repair.
 cts_3. A pin still short of 30 ps gets a clock buffer of the tree's own kind
 beside it, fed from an earlier net within 80 um, and keeps it only if the
 lead improves. An intermediate try that ranked the feeding nets by a
-buffer delay of 25 ps still left 14 pins outside the range: driving a
-macro's clock pin (0.025 pF) the buffer took 82 ps. The candidates are now
+buffer delay of 25 ps still left 14 pins outside the range: in a trial, a
+BUFx4 driving a macro's clock pin took 82 ps. The candidates are now
 ranked again with the buffer's delay as measured, and 31 of 34 pins land
 within range. The first two runs reported the clk and rclk pins only (24 of
 the 34); cts_3 reports the write clocks of the register files too.
 
-====================== =========== =========== ===========
-                       cts_1       cts_2       cts_3
-====================== =========== =========== ===========
-pins within 30-100 ps  0 of 24     10 of 24    31 of 34
-through own buffers    0           0           18
-lowest lead (ps)       -191.6      -64.7       28.6
-highest lead (ps)      -4.7        103.4       123.1
-hold ends before repair not timed  1,204       1,092
-hold buffers           not timed   4,872       3,686
-WNS at SS (ps)         not timed   -243.9      -236.0
-TNS at SS (ns)         not timed   -259.3      -296.9
-worst hold (ps)        not timed   0.8         0.4
-====================== =========== =========== ===========
+======================= =========== =========== ===========
+\                        cts_1       cts_2       cts_3
+======================= =========== =========== ===========
+pins within 30-100 ps   0 of 24     10 of 24    31 of 34
+through own buffers     0           0           18
+lowest lead (ps)        -191.6      -64.7       28.6
+highest lead (ps)       -4.7        103.4       123.1
+hold ends to repair     not timed   1,204       1,092
+hold buffers            not timed   4,872       3,686
+WNS at SS (ps)          not timed   -243.9      -236.0
+TNS at SS (ns)          not timed   -259.3      -296.9
+worst hold (ps)         not timed   0.8         0.4
+======================= =========== =========== ===========
 
 Lead lines from cts_3's log::
 

@@ -112,6 +112,6 @@ lie midway between the M3 straps removed them (0 markers afterwards).
 Not checked
 -----------
 
-Routing of the full design, the drop on the grid, hold at FF and the shift
-mode were not run. The placement picture is ``ripple_fpe_placed.png``,
+The drop on the grid, hold at FF and the shift mode were not run here.
+Routing followed in run route_1. The placement picture is ``ripple_fpe_placed.png``,
 drawn by the picture script from this run's DEF with the grid hidden.

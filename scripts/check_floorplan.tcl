@@ -1,9 +1,5 @@
-# Floorplan and scan targets held against the layout database
-#
-# Run by the layout tool from the project root, with RESULTS_DIR set as in the flow:
-#   CHECK_STAGE=floorplan  reads 2_floorplan.odb: utilization, macros, grid, feed points, settings
-#   CHECK_STAGE=placed     reads 3_place.odb (or CHECK_DB): regions, macros, keep-outs, pins, chains, layers
-# Without CHECK_STAGE both stages run, each in a session of its own.
+# Floorplan and scan targets held against the layout databases in RESULTS_DIR
+# (CHECK_STAGE floorplan or placed, both when unset; CHECK_DB names another database)
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
