@@ -103,7 +103,11 @@ The sum packet's length is ``80 * PIPES``. Its words are, for each particle
 reduction tree adds them word by word. The list packet's length is
 ``2 * PIPES + W``. It carries the stored counts and the list words and is
 passed through the tree unsummed, so the host separates the engines' lists by
-the ``engine`` field and each slot's words by the stored counts.
+the ``engine`` field and each slot's words by the stored counts. The sum
+packet's words follow each other in consecutive cycles while ``res_ready`` is
+high. In the list packet a particle with no stored entries costs one idle
+cycle. ``res_data`` is not reset and holds no meaning while ``res_valid`` is
+low.
 
 APB
 ---
@@ -112,7 +116,8 @@ The slave has registered inputs and outputs. Every transfer takes exactly
 two wait states: ``apb_ready`` is high in the third cycle of the access phase
 and low otherwise, with ``apb_slverr`` and, for a read, ``apb_rdata`` valid
 in that cycle. ``apb_rdata`` holds its value between reads. A transfer must
-have its setup phase, as the APB protocol requires. Addresses not listed read
+have its setup phase, as the APB protocol requires. A transfer whose setup
+phase falls in the first cycle after ``presetn`` rises is answered normally. Addresses not listed read
 as 0 and ignore writes, without error.
 
 ========= ============ ====== ===========================================
@@ -161,7 +166,12 @@ Bit   Name            Meaning
 ===== =============== ================================================
 
 Bits 1 to 10 and the count registers are the core's state seen through
-synchronizers, a few ``pclk`` cycles late.
+synchronizers, a few ``pclk`` cycles late. The core's counters (SWEEPS,
+JBURSTS, IBURSTS and the error events behind ERROR) step at most once every
+16 core cycles, and not at all in the first 128 core cycles after a core
+reset, so that each Gray-coded step is seen whole. A count can therefore lag
+bursts that close faster than that, and several events of one kind within one
+step raise one event.
 
 ERROR (each bit sticky until written with 1):
 
@@ -179,7 +189,13 @@ Bit   Name               Set when
 6     ``predict_sat``    a predicted displacement saturated
 ===== ================== ================================================
 
-A refused sweep does not count in SWEEPS and sends no readback.
+A refused sweep does not count in SWEEPS and sends no readback. A sweep
+counts in SWEEPS when its last pair's sums have been written, and a readback
+ends when the list packet's last word has moved. A start written while a
+command is queued and the core is in reset sets both ``refused_full`` and
+``refused_reset`` and counts once in REFUSED. Every error event sets IRQ bit 2,
+even when its ERROR bit is already set, and an event wins over a write of 1 to
+the same bit in the same cycle.
 
 IRQ bit 0 is set when SWEEPS changes, bit 1 when a readback ends, and bit 2
 when any ERROR bit is set. ``apb_irq`` is high while ``IRQ & IRQ_ENABLE`` is
@@ -195,7 +211,8 @@ j-set header while that j-set is under sweep     ``ld_ready`` falls, the header 
                                                  the sweep's last pair has been read from the j-set
 i-set header while a sweep runs                  held in the same way until the sweep ends
 header waiting when a sweep ends, command queued the load is taken first, and the sweep starts after its
-                                                 burst closes
+                                                 burst closes; a header that reaches the head of the
+                                                 port in the cycle of a take also goes first
 queued sweep whose j-set or i-set is open        waits until the burst closes
 start while a command is queued                  ``apb_slverr``, nothing changes, REFUSED counts it,
                                                  ``refused_full`` is set
