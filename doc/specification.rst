@@ -346,7 +346,9 @@ A core reset alone
 While the APB side sees the core in reset (``STATUS.core_reset``) a start
 completes at once with ``apb_slverr`` and is counted as refused. A command
 that was queued, or had just been taken, when the core reset was seen is
-reported by ``ERROR.dropped``.
+reported by ``ERROR.dropped``. A sweep that had been running for longer is
+aborted without an error bit. The host sees it from SWEEPS, which the reset
+returns to zero, and from the missing readback.
 
 An APB reset alone clears the APB registers (configuration, interrupt
 enables, error flags, the refused count) and holds ``apb_ready`` and
