@@ -72,21 +72,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) \
 DEF_CMD = $(LAYOUT_EXE) -exit -no_init
 
 # Equivalence. eqcheck refuses links and inputs in its own folder, so it runs in the real
-# folder with its inputs one level below. Only exit 0 passes.
+# folder with its inputs one level below. Only exit 0 passes. A netlist with scan is compared
+# with scan_en held low and without the scan outputs, which the RTL ties low.
 comma := ,
-EQUIV_REAL = $(realpath $(BUILD))/eqcheck
 EQUIV_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(call kit_libs,SS) $(addprefix in/,$(notdir $(MACRO_VIEWS)))))
 define EQUIV_RECIPE
 rm -f $@
-rm -rf $(EQUIV_DIR)/in
-mkdir -p $(EQUIV_DIR)/in
+rm -rf $(@D)/in
+mkdir -p $(@D)/in
 $(SYNTH_EXE) ref --top $(TOP) $(if $(PIPES),-G PIPES=$(PIPES)) $(addprefix --lib ,$(call kit_libs,SS) $(MACRO_VIEWS)) \
-  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
-cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-cp $(MACRO_VIEWS) $(EQUIV_DIR)/in/
-sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
-cd $(EQUIV_REAL) && ( time $(EQUIV_EXE) --config job.yaml ) > eqcheck.log 2>&1; \
+  $(if $(EQUIV_SCAN),--remove-port scan_out) --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(RTL_FILES)
+$(if $(EQUIV_SCAN),awk -f tools/drop_scan_out.awk,cat) $(EQUIV_NETLIST) > $(@D)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+cp $(MACRO_VIEWS) $(@D)/in/
+sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" tools/eqcheck_job.yaml > $(@D)/job.yaml
+$(if $(EQUIV_SCAN),echo 'constants: {scan_en: 0}' >> $(@D)/job.yaml)
+cd "$$(realpath $(@D))" && ( time $(EQUIV_EXE) --config job.yaml ) > eqcheck.log 2>&1; \
   status=$$?; tail -20 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
 touch $@
 endef
