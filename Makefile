@@ -28,7 +28,7 @@ include tools/flow.mk
 
 SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place cts route final views eqcheck bench signoff early macro-views clean FORCE
+.PHONY: all synth floorplan place cts route final views eqcheck eqcheck-layout bench signoff early macro-views clean FORCE
 all: views
 
 # Content stamps. A stamp is rewritten only when the hash of its inputs changes, so the
@@ -213,11 +213,17 @@ $(VIEW_FILES) &: $(FLOW_RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_S
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) $(VIEWS_DIR)/constraints/
 
-# equivalence of the synthesized netlist with the RTL
+# equivalence with the RTL, of the synthesized netlist and of the layout's
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 eqcheck: $(EQUIV_DIR)/pass
+eqcheck-layout: $(BUILD)/eqcheck_layout/pass
 
 $(EQUIV_DIR)/pass: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.yaml tools/flow.mk
+	$(EQUIV_RECIPE)
+
+$(BUILD)/eqcheck_layout/pass: EQUIV_NETLIST = $(FLOW_RESULTS)/6_final.v
+$(BUILD)/eqcheck_layout/pass: EQUIV_SCAN = 1
+$(BUILD)/eqcheck_layout/pass: $(FLOW_RESULTS)/6_final.gds tools/eqcheck_job.yaml tools/flow.mk tools/drop_scan_out.awk
 	$(EQUIV_RECIPE)
 
 # testbench
@@ -236,6 +242,6 @@ early: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FLOW_STAMPS) $(MACRO_VIEWS_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FLOW_STAMPS) $(MACRO_VIEWS_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/eqcheck_layout
 
 FORCE:
