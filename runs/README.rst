@@ -1,30 +1,34 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Setup is
-timed at SS and hold at SS and FF, with the functional constraints,
-placement parasitics, 5% OCV and the uncertainties. Area is the flow's design area (cells, taps and macros)
-and its share of the core.
+Each row is one run of ``make`` at the stage it reached. Synthesis rows give
+the synthesis tool's estimate of the layout. Layout rows give the flow's
+final report (setup at the slow corner, hold at both corners, one
+extraction), the last global-route overflow, and the markers left in the
+router's final DRC report. ``signoff`` rows give the sign-off command's
+figures for the checks that were run. A record of its own explains each run
+that decided something.
 
-======================== ============ ========== ============ ========= ======== ===== ===================
-Run                      Stage        WNS (ps)   TNS (ns)     Hold (ps) Overflow DRC   Area (um2)
-======================== ============ ========== ============ ========= ======== ===== ===================
-`place_1`_               placement    -1,003.7   -1,916.6     -6.3      0.0994   n/a   37,216 (68%)
-`cts_1`_ (SRAM clocks)   clock tree   n/a        n/a          n/a       n/a      n/a   n/a
-`cts_2`_ (SRAM clocks)   clock tree   -243.9     -259.3       0.8       n/a      n/a   39,406 (71.9%)
-`cts_3`_ (SRAM clocks)   clock tree   -236.0     -296.9       0.4       n/a      n/a   38,794 (70.8%)
-`route_1`_               detail route -238.1     -305.8       n/a       103      0     39,024 (71%)
-======================== ============ ========== ============ ========= ======== ===== ===================
+========== ===================== =========== ============ ========== =================== ===== ============================ =========================
+Run        Stage reached         WNS (ps)    TNS (ps)     Hold (ps)  Overflow            DRC   Area                         Record
+========== ===================== =========== ============ ========== =================== ===== ============================ =========================
+synth-1    synthesis, medium     -1,293      ..           ..         ..                  ..    33,840 um2, 97,919 cells     first_synthesis.rst,
+           effort                                                                                                           synthesis_effort.rst
+synth-2    synthesis, high       -20         ..           ..         ..                  ..    34,251 um2, 97,330 cells     first_synthesis.rst,
+           effort                                                                                                           equivalence.rst
+synth-3    synthesis, PIPES=1    -30         ..           ..         ..                  ..    24,240 um2, 60,579 cells     first_synthesis.rst
+flow-1     final, GDS            -49.87      -20,545      1.64       127 tracks on 120   0     39,462 um2, 72%              scan_en_bound.rst
+                                                                     edges
+flow-2     final, GDS            11.09       0            3.55       72 tracks on 71     0     39,628 um2, 72%              scan_en_bound.rst
+                                                                     edges
+flow-3     final, GDS and views  7.30        0            2.32       71 tracks on 71     0     39,044 um2, 71%              timing_port_skew.rst
+                                                                     edges
+signoff-1  sign-off, slack,      16.8        ..           1.78       ..                  ..    ..                           timing_port_skew.rst
+           clocks, electrical
+           on flow-3
+========== ===================== =========== ============ ========== =================== ===== ============================ =========================
 
-Hold at placement is with ideal clocks. The first clock-tree run was judged
-by its SRAM clock leads alone and was not timed. After the tree, area is the
-cells, taps and macros over the core, summed by the floorplan check after the
-repair that follows the tree. Overflow is the global placer's final
-density overflow at placement and the global router's count of overflowed
-GCells at routing, whose timing is that of global route.
-
-.. _place_1: place_1.rst
-.. _cts_1: cts_sram_clocks.rst
-.. _cts_2: cts_sram_clocks.rst
-.. _cts_3: cts_sram_clocks.rst
-.. _route_1: route_1.rst
+Synthesis area counts the cells and the 24 macros, layout area the flow's
+design area and utilization. ``..`` marks a figure that the run does not
+give. The RTL changed under the runs: ``synth-1`` to ``synth-3`` and
+``flow-1`` read one version, ``flow-2`` and ``flow-3`` later ones.

@@ -1,0 +1,28 @@
+Equivalence of the synthesized netlist
+======================================
+
+``make eqcheck`` writes the RTL as a word-level reference, copies the
+netlist, the synthesis stages and the macros' views one folder below the
+checker's real working folder, and proves the netlist against the reference
+with both clocks listed and the control rule off. The macros are compared at
+their pins. Only exit 0 passes.
+
+On the netlist of ``synth-2`` (97,330 cells) the check passed in 59 s on four
+threads::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+  mode replace, with registers free (not paired one to one), assuming the golden
+  powers up in whatever state serves; control_rule: off (glitches on clocks and
+  resets are not looked for); boxes, compared at their pins alone: 24
+
+To see the target fail, one AND2 of a small trial netlist was changed to an
+OR2 by hand and given as ``EQUIV_NETLIST``. The checker answered with exit 1
+and the target failed.
+
+What was not checked
+--------------------
+
+With two clocks the control rule is off, so glitches on clocks and resets are
+not looked for. The synthesized netlist has no scan yet, so ``scan_en`` is not
+held. The layout's netlist, after scan, has not been proved here: its job
+needs ``scan_en`` held at 0 and the scan outputs taken off both designs.
