@@ -1,4 +1,4 @@
-include = "signoff/ripple_fpe.limits.toml"
+include = ["signoff/ripple_fpe.limits.toml", "signoff/ripple_fpe.sources.toml"]
 design = "design.json"
 
 [files]
