@@ -55,8 +55,10 @@ $(MACRO_VIEWS_DIR)/%.lib: $(ASAP7_LIB)/%.lib
 # synthesis
 synth: $(SYNTH_NETLIST)
 
+# The stamp hashes the sources, the constraints, the script and the settings' values, so that
+# an edit elsewhere in design.json or tools/flow.mk leaves the netlist alone.
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call write_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl tools/flow.mk,PIPES=$(PIPES))
+	$(call write_stamp,$(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl,$(SYNTH_ENV))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha $(MACRO_VIEWS)
 	rm -rf $(SYNTH_DIR)/stages
