@@ -25,10 +25,14 @@ flow-3     final, GDS and views  7.30        0            2.32       71 tracks o
                                                                      edges
 signoff-1  sign-off, slack,      16.8        ..           1.78       ..                  ..    ..                           timing_port_skew.rst
            clocks, electrical
-           on flow-3
+           on flow-2 or a mix
+signoff-2  whole sign-off on     13.7        ..           2.0        ..                  1,536 die 56,880 um2, cells         first_signoff.rst
+           flow-3                                                                              19,297 um2
 ========== ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
 design area and utilization. ``..`` marks a figure that the run does not
 give. The RTL changed under the runs: ``synth-1`` to ``synth-3`` and
-``flow-1`` read one version, ``flow-2`` and ``flow-3`` later ones.
+``flow-1`` read one version, ``flow-2`` and ``flow-3`` later ones. A later
+rebuild of ``flow-3``'s inputs gave the same layout, figure for figure. The DRC
+count of ``signoff-2`` is sign-off's own deck, the others the router's.

@@ -19,10 +19,22 @@ To see the target fail, one AND2 of a small trial netlist was changed to an
 OR2 by hand and given as ``EQUIV_NETLIST``. The checker answered with exit 1
 and the target failed.
 
+The layout's netlist
+--------------------
+
+``make eqcheck-layout`` proves the final netlist of the layout against the
+RTL. The job holds ``scan_en`` at 0, and the scan outputs, which the RTL ties
+low, are taken off the reference and off a copy of the netlist. On the layout
+of ``flow-3`` the check passed in 19 s::
+
+  Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants:
+  scan_en=0; the golden powers up in whatever state serves; control_rule: off
+  (glitches on clocks and resets are not looked for); boxes, compared at their
+  pins alone: 24
+
 What was not checked
 --------------------
 
 With two clocks the control rule is off, so glitches on clocks and resets are
-not looked for. The synthesized netlist has no scan yet, so ``scan_en`` is not
-held. The layout's netlist, after scan, has not been proved here: its job
-needs ``scan_en`` held at 0 and the scan outputs taken off both designs.
+not looked for. Scan shift itself is outside both proofs, since ``scan_en`` is
+held low.
