@@ -28,6 +28,11 @@ signoff-1  sign-off, slack,      16.8        ..           1.78       ..         
            on flow-2 or a mix
 signoff-2  whole sign-off on     13.7        ..           2.0        ..                  1,536 die 56,880 um2, cells         first_signoff.rst
            flow-3                                                                              19,297 um2
+cts-1      clock tree, trial     0.65        0            2.29       ..                  ..    40,452 um2, 74%              arithmetic_timing.rst
+           re-pipelining 1
+cts-2      clock tree, trial     7.12        0            2.68       ..                  ..    39,830 um2, 73%              arithmetic_timing.rst
+           re-pipelining 2
+cts-3      clock tree            5.74        0            4.62       ..                  ..    38,756 um2, 71%              arithmetic_timing.rst
 ========== ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -36,3 +41,6 @@ give. The RTL changed under the runs: ``synth-1`` to ``synth-3`` and
 ``flow-1`` read one version, ``flow-2`` and ``flow-3`` later ones. A later
 rebuild of ``flow-3``'s inputs gave the same layout, figure for figure. The DRC
 count of ``signoff-2`` is sign-off's own deck, the others the router's.
+The ``cts`` rows time the clock-tree database with placement parasitics,
+setup at SS and hold at SS and FF. ``cts-1`` and ``cts-2`` read a trial RTL
+that was not committed.
