@@ -234,14 +234,15 @@ bench:
 	tests/run_bench.sh
 
 # sign-off
+SIGNOFF_CORES := 8
 signoff: views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # Constraints and taps before routing: on the placed DEF once it exists, else on the netlist.
 EARLY_INPUT = $(if $(wildcard $(FLOW_RESULTS)/3_place.odb),$(FLOW_RESULTS)/3_place.def,$(SYNTH_NETLIST))
 early: $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FLOW_STAMPS) $(MACRO_VIEWS_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/eqcheck_layout

@@ -23,6 +23,8 @@ flow-2     final, GDS            11.09       0            3.55       72 tracks o
                                                                      edges
 flow-3     final, GDS and views  7.30        0            2.32       71 tracks on 71     0     39,044 um2, 71%              timing_port_skew.rst
                                                                      edges
+flow-3b    final, GDS, from a     7.30        0            2.32       71 tracks on 71     0     39,044 um2, 71%              make_flow.rst
+           clean clone                                                   edges
 signoff-1  sign-off, slack,      16.8        ..           1.78       ..                  ..    ..                           timing_port_skew.rst
            clocks, electrical
            on flow-2 or a mix
