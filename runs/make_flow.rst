@@ -6,7 +6,10 @@ The make flow from a clean checkout
 from. It reproduced ``flow-3`` figure for figure (97,216 cells at synthesis,
 7.30 ps of setup slack, 2.32 ps of hold slack, 39,044 um2 at 71%, no router
 DRC marker) in 3 minutes 37 seconds on eight threads for layout and four for
-synthesis.
+synthesis. Its final netlist holds 123,093 cells besides taps, fill and
+decaps, of which 20.4% are SLVT (25,079), 36.9% LVT and 42.8% RVT, against
+the specification's 35% bound on SLVT. We counted them by cell name in the
+final netlist.
 
 Restarts
 --------
