@@ -28,7 +28,7 @@ include tools/flow.mk
 
 SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place cts route final views eqcheck eqcheck-layout bench signoff early macro-views clean FORCE
+.PHONY: all synth floorplan place cts route final views eqcheck eqcheck-layout bench signoff early macro-views check-floorplan clean FORCE
 all: views
 
 # Content stamps. A stamp is rewritten only when the hash of its inputs changes, so the
@@ -227,6 +227,10 @@ $(BUILD)/eqcheck_layout/pass: EQUIV_NETLIST = $(FLOW_RESULTS)/6_final.v
 $(BUILD)/eqcheck_layout/pass: EQUIV_SCAN = 1
 $(BUILD)/eqcheck_layout/pass: $(FLOW_RESULTS)/6_final.gds tools/eqcheck_job.yaml tools/flow.mk tools/drop_scan_out.awk
 	$(EQUIV_RECIPE)
+
+# floorplan and scan targets on the floorplan and the placed database
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	RESULTS_DIR=$(FLOW_RESULTS) $(LAYOUT_EXE) -exit -no_init scripts/check_floorplan.tcl
 
 # testbench
 bench:

@@ -1,0 +1,44 @@
+#!/bin/bash
+# Checks run on every landing, from a clean checkout
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+failures=0
+passes=0
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    echo "--- $name passed in $((SECONDS - start)) s"
+    passes=$((passes + 1))
+  else
+    echo "--- $name FAILED in $((SECONDS - start)) s"
+    failures=$((failures + 1))
+  fi
+}
+
+mkdir -p build
+
+# function: lock, design, bench, coverage, mutants
+step function signoff run signoff/ripple_fpe.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# model self-test
+step model python3 model/selftest.py
+
+# synthesis and its equivalence with the RTL
+step synthesis make synth
+step equivalence make eqcheck
+
+# layout at full size, as far as it goes
+step layout make route
+
+# floorplan and scan targets on the placed and routed databases
+step floorplan make check-floorplan
+
+# constraints and taps on the placed design
+step early make early
+
+echo "$passes passed, $failures failed"
+[ "$failures" -eq 0 ]
