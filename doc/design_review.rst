@@ -24,21 +24,24 @@ requirement was eased.
      - Utilization counted as the flow counts it (cells plus macros over the
        core), outline about 185 by 258 um, pipeline heads in the west band,
        and a 70% limit on each region at floorplan.
-     - floorplan check, per region, on the first placed run
+     - floorplan check, per region (``make check-floorplan``)
    * - R2
      - The kit's SRAM views carry 3.6 mW per clock pin, which doubled the
        SRAM power on top of the specification's figures.
      - high
      - The flow derives run-time SRAM views without internal power, and the
        specification's per-macro power is added by sign-off.
-     - power report of the first full pass (macro power 47 mW)
+     - power check of the whole sign-off run (not run yet, see
+       ``signoff/pending``)
    * - R3
      - A centered bump array left one rail's nearest bump 70 um from two
        corners, and the drop reached 16.5 to 20 mV against 16.8 mV.
      - high
      - The array is phased so that the outer rows and columns lie within
-       25 um of the die edges, 12 bumps a rail.
-     - IR drop of the first full pass with the planned bump sources
+       25 um of the die edges. On the outline set from the first synthesis
+       that is 5 by 6 sites, 15 bumps a rail.
+     - IR check of the whole sign-off run with the bump sources of
+       ``signoff/ripple_fpe.sources.toml`` (not run yet)
    * - R4
      - Resetting one side of the command crossing repeated or invented a
        command, and a 16-cycle core reset was shorter than the APB side needs.
@@ -46,80 +49,83 @@ requirement was eased.
      - Synchronizer stages without reset, each side takes the other's toggle
        as last-seen during its own reset, dropped commands reported, minimum
        resets of 64 clk and 4 pclk cycles.
-     - bench runs on each reset alone and on both together
+     - bench runs ``core_reset``, ``apb_reset``, ``reset_both`` and
+       ``crossing``
    * - R5
      - A queued sweep started on a j-set still loading and swept stale
        records.
      - high
      - Headers open a set and ``ld_last`` closes it, a sweep waits on open
        sets, and a waiting i-set load goes ahead of a queued sweep.
-     - bench run on two-pass accumulation with overlapping loads
+     - bench run ``passes``
    * - R6
      - A core reset in mid-packet broke the framing on both ports.
      - medium
      - The load source and the reduction tree's input are reset with
        ``rst_n``, and packets carry a header with kind and length.
-     - bench run on the core reset in mid-load and mid-readback
+     - bench run ``core_reset``
    * - R7
      - Summable and unsummable words shared one stream.
      - medium
      - A sum packet and a list packet, each with its own header.
-     - every readback in every bench run checks headers and lengths
+     - every readback of every bench run, and ``backpressure``
    * - R8
      - A self-pair at zero softening overflowed the exponent and wrapped the
        potential, and took a list place.
      - medium
      - Skipped pairs, saturating conversions with sticky flags.
-     - bench run on the arithmetic edges
+     - bench run ``arith``
    * - R9
      - A start with a full queue stalled APB or changed the held words.
      - medium
      - The start completes at once with ``apb_slverr`` and is counted as
        refused.
-     - bench run on the register map
+     - bench run ``registers``
    * - R10
      - Readback stops the pipelines, so the sustained rate falls to 1.71 a
        cycle.
      - medium
      - No change to the memories. The bench reports ``iset_cycles`` beside
        ``sweep_cycles``.
-     - workload run
+     - bench run ``workload``
    * - R11
      - SDFHx1 next to a macro input misses the macros' 50 ps hold at FF by
        7 to 12 ps on about 1,170 inputs.
      - medium
      - SRAM clock pins arrive 15 to 50 ps ahead of their feeding registers
        at FF.
-     - clock report of the first full pass
+     - clock-tree hook's report of SRAM clock leads (runs record on SRAM
+       clocks; FF corner not read yet)
    * - C1
      - After the tree sums the count words, the host cannot split the list
        packet by slot or by engine.
      - high
      - The list packet carries each particle's stored count, and both headers
        carry the engine number.
-     - every readback checks the stored-count words and the engine field
+     - every readback of every bench run (stored-count words and the
+       engine field)
    * - C2
      - A particle meets itself at a nonzero distance because host and engine
        predict it differently, and gets a huge force and a list entry.
      - high
      - The i-record names the particle's own list index, and a matching pair
        is skipped. The zero-difference rule stays only at zero softening.
-     - bench run on the arithmetic edges (self index, coincident particles
-       with softening)
+     - bench run ``arith`` (self index, coincident particles with
+       softening)
    * - C3
      - The 64-bit accumulate wraps without any flag, and 16 engines' sums can
        wrap in the tree.
      - high
      - A sticky accumulator-overflow flag, and a headroom flag at readback
        for any sum outside [-2^59, 2^59).
-     - bench run on the arithmetic edges (wrap with flag)
+     - bench run ``arith`` (wrap with flag, headroom)
    * - C4
      - A sweep started on old j-records when its load was still queued
        outside the port, with no error.
      - high
      - Closed-burst counts per set, and start flags that make the sweep wait
        for a given count.
-     - bench run on ordering with burst counts
+     - bench run ``ordering``
    * - C5
      - A start written during a core reset was accepted and lost, and could
        block later starts.
@@ -127,7 +133,7 @@ requirement was eased.
      - The APB side sees the core reset through a synchronizer, refuses starts
        with ``apb_slverr`` while it lasts, and reports a queued command that
        the reset consumed as dropped.
-     - bench runs on the register map and on the core reset
+     - bench runs ``registers``, ``core_reset`` and ``crossing``
    * - S1
      - Clearing the request toggle on an APB reset while the core was taking
        the command made the core see a second edge and run a command with
@@ -135,14 +141,15 @@ requirement was eased.
      - high
      - The request toggle and hold registers have no reset of their own and
        are cleared only while both resets are active.
-     - bench run on the APB reset in mid-command
+     - bench run ``apb_reset``
    * - S2
      - The core's counters return to zero on a core reset, which the APB side
        took as new events.
      - medium
      - Events are raised from counter changes only while the core reset is
        not seen, and for two pclk cycles after it ends.
-     - bench run on the core reset (no spurious interrupt)
+     - bench runs ``core_reset`` and ``apb_reset`` (no spurious
+       interrupt)
    * - S3
      - Multi-bit core status crossing bit by bit could be read half changed.
      - medium
