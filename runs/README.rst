@@ -35,6 +35,12 @@ cts-1      clock tree, trial     0.65        0            2.29       ..         
 cts-2      clock tree, trial     7.12        0            2.68       ..                  ..    39,830 um2, 73%              arithmetic_timing.rst
            re-pipelining 2
 cts-3      clock tree            5.74        0            4.62       ..                  ..    38,756 um2, 71%              arithmetic_timing.rst
+place-1    placement, on the     -1,003.7    -1,916,600   -6.3       0.0994 density      ..    37,216 um2, 68%              place_1.rst
+           synth-1 netlist
+cts-0      clock tree, SRAM      -236.0      -296,900     0.4        ..                  ..    38,794 um2, 71%              cts_sram_clocks.rst
+           clocks, synth-1
+route-0    detailed route on     -238.1      -305,800     ..         103 GCells          0     39,024 um2, 71%              route_1.rst
+           cts-0
 ========== ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -43,6 +49,9 @@ give. The RTL changed under the runs: ``synth-1`` to ``synth-3`` and
 ``flow-1`` read one version, ``flow-2`` and ``flow-3`` later ones. A later
 rebuild of ``flow-3``'s inputs gave the same layout, figure for figure. The DRC
 count of ``signoff-2`` is sign-off's own deck, the others the router's.
-The ``cts`` rows time the clock-tree database with placement parasitics,
+``place-1``, ``cts-0`` and ``route-0`` were built in a folder of their own
+from the netlist of ``synth-1``, whose medium-effort synthesis had relaxed the
+clock, so their misses are those of that netlist and not of the layout. They
+decided the floorplan, the grid and the SRAM clock hook. The ``cts`` rows time the clock-tree database with placement parasitics,
 setup at SS and hold at SS and FF. ``cts-1`` and ``cts-2`` read a trial RTL
 that was not committed.
