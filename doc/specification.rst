@@ -397,7 +397,7 @@ j-records  fakeram_256x128     8     j            sets 0 and 1, four banks each,
 i-data     fakeram7_64x256     2     {i-set,slot} one per pipeline
 accumulate fakeregfile_64x64   8     {i-set,slot} fx, fy, fz, pot for each pipeline
 counts     fakeregfile_64x64   2     {i-set,slot} count words, one per pipeline
-lists      fakeram_256x64      4     {slot[2:0],w} two per pipeline, slots 0-7 and 8-15
+lists      fakeram_256x64      4     {slot,word}  two per pipeline, slots 0-7 and 8-15
 ========== =================== ===== ============ ======================================
 
 SRAM read data goes straight into a register. The macros' timing views are
