@@ -71,6 +71,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) \
 # a stage's database as DEF, which other readers than the router's own take
 DEF_CMD = $(LAYOUT_EXE) -exit -no_init
 
+EQUIV_TOOL_FILES := tools/eqcheck_job.yaml tools/flow.mk
+
 # Equivalence. eqcheck refuses links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. Only exit 0 passes. A netlist with scan is compared
 # with scan_en held low and without the scan outputs, which the RTL ties low.
