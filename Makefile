@@ -12,7 +12,7 @@ FLOW_DIR := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/base
 FLOW_STAMPS := $(BUILD)/stamps
 VIEWS_DIR := $(BUILD)/views
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 FLOW_CONFIG ?= flow/config.mk
 FUNC_SDC := constraints/ripple_fpe_func.sdc
 SHIFT_SDC := constraints/ripple_fpe_shift.sdc
@@ -28,7 +28,7 @@ include tools/flow.mk
 
 SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place cts route final views eqcheck eqcheck-layout bench signoff early macro-views check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route final views equiv equiv-layout bench signoff early macro-views check-floorplan clean FORCE
 all: views
 
 # Content stamps. A stamp is rewritten only when the hash of its inputs changes, so the
@@ -217,15 +217,15 @@ $(VIEW_FILES) &: $(FLOW_RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_S
 
 # equivalence with the RTL, of the synthesized netlist and of the layout's
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-eqcheck: $(EQUIV_DIR)/pass
-eqcheck-layout: $(BUILD)/eqcheck_layout/pass
+equiv: $(EQUIV_DIR)/pass
+equiv-layout: $(BUILD)/equiv_layout/pass
 
-$(EQUIV_DIR)/pass: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.yaml tools/flow.mk
+$(EQUIV_DIR)/pass: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIV_TOOL_FILES)
 	$(EQUIV_RECIPE)
 
-$(BUILD)/eqcheck_layout/pass: EQUIV_NETLIST = $(FLOW_RESULTS)/6_final.v
-$(BUILD)/eqcheck_layout/pass: EQUIV_SCAN = 1
-$(BUILD)/eqcheck_layout/pass: $(FLOW_RESULTS)/6_final.gds tools/eqcheck_job.yaml tools/flow.mk tools/drop_scan_out.awk
+$(BUILD)/equiv_layout/pass: EQUIV_NETLIST = $(FLOW_RESULTS)/6_final.v
+$(BUILD)/equiv_layout/pass: EQUIV_SCAN = 1
+$(BUILD)/equiv_layout/pass: $(FLOW_RESULTS)/6_final.gds $(EQUIV_TOOL_FILES) tools/drop_scan_out.awk
 	$(EQUIV_RECIPE)
 
 # floorplan and scan targets on the floorplan and the placed database
@@ -249,6 +249,6 @@ early: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FLOW_STAMPS) $(MACRO_VIEWS_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/eqcheck_layout
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FLOW_STAMPS) $(MACRO_VIEWS_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/equiv_layout
 
 FORCE:

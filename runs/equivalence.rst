@@ -1,7 +1,7 @@
 Equivalence of the synthesized netlist
 ======================================
 
-``make eqcheck`` writes the RTL as a word-level reference, copies the
+``make equiv`` writes the RTL as a word-level reference, copies the
 netlist, the synthesis stages and the macros' views one folder below the
 checker's real working folder, and proves the netlist against the reference
 with both clocks listed and the control rule off. The macros are compared at
@@ -22,7 +22,7 @@ and the target failed.
 The layout's netlist
 --------------------
 
-``make eqcheck-layout`` proves the final netlist of the layout against the
+``make equiv-layout`` proves the final netlist of the layout against the
 RTL. The job holds ``scan_en`` at 0, and the scan outputs, which the RTL ties
 low, are taken off the reference and off a copy of the netlist. On the layout
 of ``flow-3`` the check passed in 19 s::

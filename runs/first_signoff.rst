@@ -38,5 +38,5 @@ What was not checked
 --------------------
 
 Power and IR drop did not run, so neither figure exists yet. Equivalence of
-the same layout's netlist was proved by ``make eqcheck-layout`` instead (see
+the same layout's netlist was proved by ``make equiv-layout`` instead (see
 the record on equivalence).

@@ -34,8 +34,8 @@ Target                    Time         Measured in
 ``route``                 33 s         ``flow-3b``
 ``final``                 28 s         ``flow-3b``, with the GDS merge
 ``views``                 20 s         ``signoff-2``, on a finished layout
-``eqcheck``               59 s         ``synth-2``
-``eqcheck-layout``        19 s         ``flow-3``, the checker alone
+``equiv``                 59 s         ``synth-2``
+``equiv-layout``          19 s         ``flow-3``, the checker alone
 ``early``                 3 min        ``flow-2``, on the placed DEF
 ``bench``                 25 s         ``flow-3b``'s clone, 24 runs passed
 ``signoff``               18 min 40 s  ``signoff-2``

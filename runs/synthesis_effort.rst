@@ -2,11 +2,8 @@ Synthesis effort
 ================
 
 At medium effort (``synth-1``) synthesis reported the clock missed by
-1,293 ps and relaxed every path of the clock to what it took to be in reach::
-
-  Note: [FLOW-040] 97919 cells, 24673 of them registers, area 33839.9; the clock
-  of 741 ps is missed by 1293 ps, at clk, by an estimate of the layout
-  Note: [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach
+1,293 ps and relaxed every path of the clock to what it took to be in reach
+(the log lines are in ``tools/logs/synthesis_effort.txt``).
 
 The latest paths then ran through carry chains of majority gates, such as
 the 65-bit position difference ``u_pipe0/u_diff_y`` at 1,969 ps, although the

@@ -29,7 +29,7 @@ step model python3 model/selftest.py
 
 # synthesis and its equivalence with the RTL
 step synthesis make synth
-step equivalence make eqcheck
+step equivalence make equiv
 
 # layout at full size, as far as it goes
 step layout make route
