@@ -1,12 +1,12 @@
 // Result port: output register and one skid entry
 //
 // res_ready is the only input not registered before use. It reaches nothing
-// but the clock-gate enables of the output register and the skid entry and
-// the valid flags, because a registered copy arrives a cycle after the
-// word has moved and would send it twice. The sequencer pushes while the skid
-// entry is empty, so one word pushed into a stalled port always fits. The
-// valid flag has a copy for the port pin alone, since the result port's output
-// budget leaves no room for a second load.
+// but the output register's clock-gate enable and the valid flags, because a
+// registered copy arrives a cycle after the word has moved and would send it
+// twice. The sequencer pushes while the skid entry is empty, so one word
+// pushed into a stalled port always fits. The valid flag has a copy for the
+// port pin alone, since the result port's output budget leaves no room for a
+// second load.
 module fpe_result_port (
   input  logic        clk,
   input  logic        rst,
@@ -47,7 +47,9 @@ module fpe_result_port (
     .gclk    (out_clk)
   );
 
-  fpe_clock_gate u_skid_gate (.clk(clk), .enable(fill_skid), .scan_en(scan_en), .gclk(skid_clk));
+  // The skid entry takes every pushed word, which keeps res_ready off its
+  // clock gate; only its valid flag depends on the port.
+  fpe_clock_gate u_skid_gate (.clk(clk), .enable(push), .scan_en(scan_en), .gclk(skid_clk));
 
   always_ff @(posedge out_clk)
     res_data <= skid_valid ? skid_data : push_data;
