@@ -52,10 +52,14 @@ module fpe_load #(
     KIND_I       = 2'd2
   } burst_kind_t;
 
-  // port registers
+  // Port registers. The header's lock class, a j-set or an i-set, is decoded
+  // from the port register, and the skid entries keep it beside their beats,
+  // which keeps the skid's header select out of the accept loop.
   logic         port_valid;
   logic         port_last;
   logic [127:0] port_data;
+  logic         port_to_j;
+  logic         port_to_i;
 
   // ld_ready drives only the pin, and its copy gates the port register
   logic ready;
@@ -66,12 +70,17 @@ module fpe_load #(
     port_data <= ld_data;
   end
 
+  assign port_to_j = port_data[3:1] == 3'b000;
+  assign port_to_i = port_data[3:2] == 2'b10;
+
   // skid buffer
   logic [1:0]   skid_count;
   logic         skid_write;
   logic         skid_read;
   logic [127:0] skid_data [2];
   logic [1:0]   skid_last;
+  logic [1:0]   skid_to_j;
+  logic [1:0]   skid_to_i;
   logic [1:0]   skid_clk;
 
   logic         head_valid;
@@ -83,6 +92,7 @@ module fpe_load #(
   logic         push;
   logic         pop_skid;
   logic [1:0]   skid_count_next;
+  logic         skid_empty_next;
 
   // The header fields and the last flag are chosen by copies of the skid
   // state, so that the wide data select does not load the parser's decisions.
@@ -91,16 +101,37 @@ module fpe_load #(
   logic         control_read;
   logic [11:0]  head_header;
 
-
   assign head_valid = control_from_skid | port_valid;
   assign head_data = head_from_skid ? skid_data[skid_read] : port_data;
   assign head_header = control_from_skid ? {skid_data[control_read][15:8], skid_data[control_read][3:0]} :
                                            {port_data[15:8], port_data[3:0]};
   assign head_last = control_from_skid ? skid_last[control_read] : port_last;
 
+  // A header holds while its set is locked. The stall is formed for either
+  // source of the head, and the source is chosen last.
+  logic in_burst;
+  logic port_blocked;
+  logic skid_blocked;
+  logic blocked;
+  logic stall_port;
+  logic stall_skid;
+
+  assign port_blocked = (port_to_j & jset_lock[port_data[0]]) | (port_to_i & iset_lock);
+  assign skid_blocked = (skid_to_j[control_read] & jset_lock[skid_data[control_read][0]]) |
+                        (skid_to_i[control_read] & iset_lock);
+  assign blocked = control_from_skid ? skid_blocked : port_blocked;
+  assign stall_port = ~in_burst & port_blocked;
+  assign stall_skid = ~in_burst & skid_blocked;
+  assign stall = control_from_skid ? stall_skid : stall_port;
+
   assign push = port_valid & (control_from_skid | stall);
   assign pop_skid = control_from_skid & ~stall;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop_skid};
+
+  // The skid empties only from one entry that is popped while nothing comes
+  // in, and stays empty unless the port's beat stalls.
+  assign skid_empty_next = control_from_skid ? (skid_count == 2'd1) & ~port_valid & ~stall_skid :
+                                               ~(port_valid & stall_port);
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     fpe_clock_gate u_gate (
@@ -112,14 +143,20 @@ module fpe_load #(
 
     logic [127:0] entry_data;
     logic         entry_last;
+    logic         entry_to_j;
+    logic         entry_to_i;
 
     always_ff @(posedge skid_clk[entry]) begin
       entry_data <= port_data;
       entry_last <= port_last;
+      entry_to_j <= port_to_j;
+      entry_to_i <= port_to_i;
     end
 
     assign skid_data[entry] = entry_data;
     assign skid_last[entry] = entry_last;
+    assign skid_to_j[entry] = entry_to_j;
+    assign skid_to_i[entry] = entry_to_i;
   end
 
   always_ff @(posedge clk) begin
@@ -134,26 +171,24 @@ module fpe_load #(
       ld_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      control_from_skid <= skid_count_next != 2'd0;
-      head_from_skid <= skid_count_next != 2'd0;
+      control_from_skid <= ~skid_empty_next;
+      head_from_skid <= ~skid_empty_next;
       if (push)
         skid_write <= ~skid_write;
       if (pop_skid) begin
         skid_read <= ~skid_read;
         control_read <= ~control_read;
       end
-      ready <= skid_count_next == 2'd0;
-      ld_ready <= skid_count_next == 2'd0;
+      ready <= skid_empty_next;
+      ld_ready <= skid_empty_next;
     end
   end
 
   // header decode
-  logic        in_burst;
   logic [3:0]  target;
   logic [7:0]  first;
   logic        target_j;
   logic        target_i;
-  logic        blocked;
   logic        can_open;
   logic        header;
   logic        data_beat;
@@ -162,9 +197,7 @@ module fpe_load #(
   assign first = head_header[11:4];
   assign target_j = target[3:1] == 3'b000;
   assign target_i = target[3:2] == 2'b10;
-  assign blocked = (target_j & jset_lock[target[0]]) | (target_i & iset_lock);
   assign can_open = ~blocked;
-  assign stall = ~in_burst & blocked;
   assign header = head_valid & ~in_burst;
   assign accept = head_valid & ~stall;
   assign data_beat = head_valid & in_burst;
