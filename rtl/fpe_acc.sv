@@ -9,7 +9,7 @@ module fpe_acc #(
   input  logic [1:0]           sweep_iset,
   input  logic                 sweep_clear,
   input  logic [7:0]           sweep_engine,
-  input  logic                 readback_start,
+  input  logic                 sweep_readback,
   output logic                 sweep_end,
   output logic                 readback_end,
 
@@ -17,7 +17,6 @@ module fpe_acc #(
   input  logic [4*PIPES-1:0]   pre_slot,
   input  logic [PIPES-1:0]     out_valid,
   input  logic [4*PIPES-1:0]   out_slot,
-  input  logic [PIPES-1:0]     out_first,
   input  logic [PIPES-1:0]     out_last,
   input  logic [64*PIPES-1:0]  out_fx,
   input  logic [64*PIPES-1:0]  out_fy,
@@ -46,25 +45,51 @@ module fpe_acc #(
   logic [256*PIPES-1:0] sums;
 
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
-    logic       restart;
-    logic [3:0] lane_overflow;
+    // Sweep controls, copied beside the lane tail. They change only between
+    // sweeps, long before the copies are used.
+    logic       clear_here;
+    logic [1:0] iset_here;
+    logic       rb_here;
 
-    assign restart = out_first[pipe] & sweep_clear;
+    always_ff @(posedge clk) begin
+      clear_here <= sweep_clear;
+      iset_here <= sweep_iset;
+      rb_here <= rb_mode;
+    end
+
+    // The pair at the look-ahead stage belongs to the sweep's first j-particle
+    // until its slot 15 has passed, and again once the sweep's last pair is out.
+    logic leading;
+    logic zero;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        leading <= 1'b1;
+      else if (out_valid[pipe] && out_last[pipe])
+        leading <= 1'b1;
+      else if (pre_valid[pipe] && pre_slot[4 * pipe +: 4] == 4'd15)
+        leading <= 1'b0;
+    end
+
+    assign zero = pre_valid[pipe] & leading & clear_here;
+
+    logic [3:0] lane_overflow;
 
     fpe_acc_lane u_fx (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .iset      (sweep_iset),
+      .iset      (iset_here),
       .read      (pre_valid[pipe] | rb_read[5 * pipe]),
+      .zero      (zero),
+      .pass      (rb_here),
       .rb_mode   (rb_mode),
       .rb_slot   (rb_slot),
       .pre_slot  (pre_slot[4 * pipe +: 4]),
       .out_valid (out_valid[pipe]),
       .out_slot  (out_slot[4 * pipe +: 4]),
-      .restart   (restart),
       .out_value (out_fx[64 * pipe +: 64]),
-      .value     (sums[256 * pipe +: 64]),
+      .word      (sums[256 * pipe +: 64]),
       .overflow  (lane_overflow[0])
     );
 
@@ -72,16 +97,17 @@ module fpe_acc #(
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .iset      (sweep_iset),
+      .iset      (iset_here),
       .read      (pre_valid[pipe] | rb_read[5 * pipe + 1]),
+      .zero      (zero),
+      .pass      (rb_here),
       .rb_mode   (rb_mode),
       .rb_slot   (rb_slot),
       .pre_slot  (pre_slot[4 * pipe +: 4]),
       .out_valid (out_valid[pipe]),
       .out_slot  (out_slot[4 * pipe +: 4]),
-      .restart   (restart),
       .out_value (out_fy[64 * pipe +: 64]),
-      .value     (sums[256 * pipe + 64 +: 64]),
+      .word      (sums[256 * pipe + 64 +: 64]),
       .overflow  (lane_overflow[1])
     );
 
@@ -89,16 +115,17 @@ module fpe_acc #(
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .iset      (sweep_iset),
+      .iset      (iset_here),
       .read      (pre_valid[pipe] | rb_read[5 * pipe + 2]),
+      .zero      (zero),
+      .pass      (rb_here),
       .rb_mode   (rb_mode),
       .rb_slot   (rb_slot),
       .pre_slot  (pre_slot[4 * pipe +: 4]),
       .out_valid (out_valid[pipe]),
       .out_slot  (out_slot[4 * pipe +: 4]),
-      .restart   (restart),
       .out_value (out_fz[64 * pipe +: 64]),
-      .value     (sums[256 * pipe + 128 +: 64]),
+      .word      (sums[256 * pipe + 128 +: 64]),
       .overflow  (lane_overflow[2])
     );
 
@@ -106,24 +133,28 @@ module fpe_acc #(
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .iset      (sweep_iset),
+      .iset      (iset_here),
       .read      (pre_valid[pipe] | rb_read[5 * pipe + 3]),
+      .zero      (zero),
+      .pass      (rb_here),
       .rb_mode   (rb_mode),
       .rb_slot   (rb_slot),
       .pre_slot  (pre_slot[4 * pipe +: 4]),
       .out_valid (out_valid[pipe]),
       .out_slot  (out_slot[4 * pipe +: 4]),
-      .restart   (restart),
       .out_value (out_pot[64 * pipe +: 64]),
-      .value     (sums[256 * pipe + 192 +: 64]),
+      .word      (sums[256 * pipe + 192 +: 64]),
       .overflow  (lane_overflow[3])
     );
 
+    // in the write cycle, beside the count word's write
     assign acc_overflow[pipe] = |lane_overflow;
     assign count_read[pipe] = rb_read[5 * pipe + 4];
   end
 
-  // the last pair's sums are written two cycles after it leaves the pipelines
+  // The last pair's sums are written two cycles after it leaves the pipelines.
+  // A readback starts a cycle before that, from a copy of the command's flag:
+  // its first reads come after the last write.
   logic last_written;
   logic last_seen;
 
@@ -139,6 +170,11 @@ module fpe_acc #(
 
   assign sweep_end = last_written;
 
+  logic readback_here;
+
+  always_ff @(posedge clk)
+    readback_here <= sweep_readback;
+
   // readback
   logic        push;
   logic [63:0] push_data;
@@ -150,7 +186,7 @@ module fpe_acc #(
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .start         (readback_start),
+    .start         (last_seen & readback_here),
     .iset          (sweep_iset),
     .engine        (sweep_engine),
     .sums          (sums),

@@ -47,7 +47,7 @@ module fpe_ctrl (
   output logic [31:0] sweep_eps2,
   output logic        sweep_clear,
   output logic [7:0]  sweep_engine,
-  output logic        readback_start,
+  output logic        sweep_readback,
   input  logic        sweep_end,
   input  logic        readback_end,
 
@@ -74,10 +74,12 @@ module fpe_ctrl (
   assign idle = ~held & ~running & ~reading;
   assign copy = idle & (request_synced != request_seen);
 
-  // command registers, loaded from the hold words; the take rules use their
-  // own copies of the set numbers
+  // Command registers, loaded from the hold words. The take rules use their
+  // own copies of the set numbers and flags, and the lane tails keep copies of
+  // the sweep's outputs.
   logic       command_jset;
   logic [1:0] command_iset;
+  logic       command_clear;
   logic       command_readback;
   logic       command_wait_j;
   logic       command_wait_i;
@@ -93,6 +95,8 @@ module fpe_ctrl (
     command_jset <= hold_command[0];
     command_iset <= hold_command[2:1];
     sweep_clear <= hold_command[3];
+    command_clear <= hold_command[3];
+    sweep_readback <= hold_command[4];
     command_readback <= hold_command[4];
     command_wait_j <= hold_command[5];
     command_wait_i <= hold_command[6];
@@ -129,7 +133,7 @@ module fpe_ctrl (
 
   always_ff @(posedge clk) begin
     counts_checked <= counts_met;
-    lists_allow <= sweep_clear | (lists_valid & (lists_iset == command_iset));
+    lists_allow <= command_clear | (lists_valid & (lists_iset == command_iset));
   end
 
   assign take = held_before & counts_checked & ~burst_closed & sets_closed & ~header_present;
@@ -150,14 +154,12 @@ module fpe_ctrl (
       running <= 1'b0;
       reading <= 1'b0;
       sweep_start <= 1'b0;
-      readback_start <= 1'b0;
       lists_valid <= 1'b0;
       lists_iset <= 2'd0;
       jset_lock <= 2'd0;
       busy_seen <= 1'b0;
     end else begin
       sweep_start <= start;
-      readback_start <= running & sweep_end & command_readback;
       held_before <= held & ~take;
 
       if (copy) begin
@@ -170,7 +172,7 @@ module fpe_ctrl (
         cmd_acknowledge <= request_seen;
       end
 
-      if (start && sweep_clear) begin
+      if (start && command_clear) begin
         lists_valid <= 1'b1;
         lists_iset <= command_iset;
       end

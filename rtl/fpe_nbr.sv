@@ -1,10 +1,12 @@
 // Neighbor unit: count words, list gathers and list banks for each pipeline
 //
 // The count word of a pair's slot is read at pre_slot and lands in a register
-// beside the pair's result; we update it in one cycle and write it back on the
-// next. A stored hit shifts the index into the slot's gather, and every fourth
-// one writes the gathered word to the slot's list bank. At readback the
-// readback sequencer reads count words and list words through the same ports,
+// beside the pair's result, as zero in the first pass of a clearing sweep; we
+// update it in one cycle and write it back on the next, with the accumulators'
+// overflow flag of the same pair. A stored hit shifts the index into the
+// slot's gather, and every fourth one writes the gathered word to the slot's
+// list bank. At readback the readback sequencer reads count words, which reach
+// it through the update register, and list words through the same ports,
 // three cycles from its request to the word, and takes a slot's unfinished
 // word from its gather with unused entries set to all ones.
 module fpe_nbr #(
@@ -21,7 +23,7 @@ module fpe_nbr #(
   input  logic [4*PIPES-1:0]  pre_slot,
   input  logic [PIPES-1:0]    out_valid,
   input  logic [4*PIPES-1:0]  out_slot,
-  input  logic [PIPES-1:0]    out_first,
+  input  logic [PIPES-1:0]    out_last,
   input  logic [PIPES-1:0]    out_hit,
   input  logic [16*PIPES-1:0] out_index,
   input  logic [4*PIPES-1:0]  out_sat,
@@ -76,7 +78,6 @@ module fpe_nbr #(
   logic [3:0]       a_slot;
   logic [1:0]       a_fill;
   logic [PIPES-1:0] b_partial;
-  logic [3:0]       b_slot;
   logic [1:0]       b_fill;
   logic [3*PIPES-1:0] c_source;
 
@@ -107,7 +108,6 @@ module fpe_nbr #(
   always_ff @(posedge clk) begin
     a_slot <= list_particle[3:0];
     a_fill <= list_fill;
-    b_slot <= a_slot;
     b_fill <= a_fill;
   end
 
@@ -125,32 +125,64 @@ module fpe_nbr #(
 
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
 
-    // count register file
+    // Sweep and readback controls, copied beside the lane tail. They change
+    // long before the copies are used.
+    logic       clear_here;
+    logic [1:0] iset_here;
+    logic       rb_here;
+
+    always_ff @(posedge clk) begin
+      clear_here <= sweep_clear;
+      iset_here <= sweep_iset;
+      rb_here <= rb_mode;
+    end
+
+    // The pair at the look-ahead stage belongs to the sweep's first j-particle
+    // until its slot 15 has passed, and again once the sweep's last pair is out.
+    logic leading;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        leading <= 1'b1;
+      else if (out_valid[pipe] && out_last[pipe])
+        leading <= 1'b1;
+      else if (pre_valid[pipe] && pre_slot[4 * pipe +: 4] == 4'd15)
+        leading <= 1'b0;
+    end
+
+    // Count register file. The read register and the update register share
+    // one clock gate, open while data lands, a pair is counted or a readback
+    // runs; the read data holds between reads.
     logic [5:0]            count_raddr;
     logic                  count_rread;
     logic [63:0]           count_rdata;
     logic                  count_read_d;
+    logic                  count_zero;
     logic                  count_clk;
     logic [STATE_BITS-1:0] count_state;
 
     assign count_rread = pre_valid[pipe] | count_read[pipe];
-    assign count_raddr = {sweep_iset, rb_mode ? rb_slot : pre_slot[4 * pipe +: 4]};
+    assign count_raddr = {iset_here, rb_mode ? rb_slot : pre_slot[4 * pipe +: 4]};
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
       count_read_d <= count_rread;
+      count_zero <= pre_valid[pipe] & leading & clear_here;
+    end
 
-    fpe_clock_gate u_count_gate (.clk(clk), .enable(count_read_d), .scan_en(scan_en), .gclk(count_clk));
+    fpe_clock_gate u_count_gate (
+      .clk     (clk),
+      .enable  (count_read_d | out_valid[pipe] | rb_here),
+      .scan_en (scan_en),
+      .gclk    (count_clk)
+    );
 
     always_ff @(posedge count_clk)
-      count_state <= count_pack(count_rdata);
-
-    assign count_word[64 * pipe +: 64] = count_expand(count_state);
+      count_state <= count_zero ? '0 : count_pack(count_rdata);
 
     // count update
     logic                  valid;
     logic [3:0]            slot;
     logic [15:0]           index;
-    logic [STATE_BITS-1:0] base;
     logic [HITS_BITS-1:0]  hits;
     logic                  hit;
     logic                  stored_full;
@@ -161,29 +193,58 @@ module fpe_nbr #(
     assign valid = out_valid[pipe];
     assign slot = out_slot[4 * pipe +: 4];
     assign index = out_index[16 * pipe +: 16];
-    assign base = (out_first[pipe] & sweep_clear) ? '0 : count_state;
-    assign hits = base[HITS_BITS-1:0];
+    assign hits = count_state[HITS_BITS-1:0];
+
+    // The hit count plus one takes its carries from a prefix of five levels,
+    // kept so that synthesis does not build a chain of them, which the clock
+    // tree and hold repair leave too little time for after layout.
+    (* keep *) logic [HITS_BITS-1:0] ones [6];
+    logic [HITS_BITS-1:0] hits_up;
+    logic                 saturated;
+
+    assign ones[0] = hits;
+
+    for (genvar level = 0; level < 5; level++) begin : g_ones
+      for (genvar bit_index = 0; bit_index < HITS_BITS; bit_index++) begin : g_bit
+        if (bit_index >= (1 << level)) begin : g_join
+          assign ones[level + 1][bit_index] = ones[level][bit_index] & ones[level][bit_index - (1 << level)];
+        end else begin : g_pass
+          assign ones[level + 1][bit_index] = ones[level][bit_index];
+        end
+      end
+    end
+
+    assign hits_up = hits ^ {ones[5][HITS_BITS-2:0], 1'b1};
+    assign saturated = ones[5][HITS_BITS-1];
+
     assign hit = valid & out_hit[pipe];
     assign stored_full = |hits[HITS_BITS-1:7];
     assign store = hit & ~stored_full;
     assign word_done = store & (hits[1:0] == 2'd3);
 
-    assign count_next[HITS_BITS-1:0] = (hit && !(&hits)) ? hits + 1'b1 : hits;
-    assign count_next[20] = base[20] | (hit & stored_full);
-    assign count_next[24:21] = base[24:21] | (out_sat[4 * pipe +: 4] & {4{valid}});
-    assign count_next[25] = base[25] | acc_overflow[pipe];
+    assign count_next[HITS_BITS-1:0] = (hit && !saturated) ? hits_up : hits;
+    assign count_next[20] = count_state[20] | (hit & stored_full);
+    assign count_next[24:21] = count_state[24:21] | (out_sat[4 * pipe +: 4] & {4{valid}});
+    assign count_next[25] = count_state[25];
 
+    // The update register takes the next count under the same gate. At
+    // readback, without pairs, it passes the read count a cycle later and is
+    // the readback's count word, which keeps the long wires to the readback
+    // off the update.
     logic                  count_write;
     logic [5:0]            count_waddr;
     logic [STATE_BITS-1:0] count_wstate;
-    logic                  update_clk;
 
-    fpe_clock_gate u_update_gate (.clk(clk), .enable(valid), .scan_en(scan_en), .gclk(update_clk));
-
-    always_ff @(posedge update_clk) begin
+    always_ff @(posedge count_clk) begin
       count_wstate <= count_next;
-      count_waddr <= {sweep_iset, slot};
+      count_waddr <= {iset_here, slot};
     end
+
+    assign count_word[64 * pipe +: 64] = count_expand(count_wstate);
+
+    logic [63:0] count_wdata;
+
+    assign count_wdata = count_expand(count_wstate) | {14'd0, acc_overflow[pipe], 49'd0};
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -199,26 +260,47 @@ module fpe_nbr #(
       .rdata (count_rdata),
       .write (count_write),
       .waddr (count_waddr),
-      .wdata (count_expand(count_wstate))
+      .wdata (count_wdata)
     );
 
-    // gathers, one clock gate each
+    // Gathers, one clock gate each. The gather of the coming pair's slot, or
+    // of the readback's slot, is chosen a cycle ahead into a register; a
+    // slot's gather changes only with that slot's pairs, 16 apart.
+    logic [3:0]  slot_soon;
+    logic        valid_soon;
+    logic [15:0] slot_hot;
+    logic [3:0]  chosen_slot;
     logic [47:0] gathered [16];
     logic [47:0] gather_chosen;
-    logic [3:0]  gather_slot;
+    logic        chosen_clk;
+
+    assign chosen_slot = rb_here ? a_slot : slot_soon;
+
+    always_ff @(posedge clk) begin
+      slot_soon <= pre_slot[4 * pipe +: 4];
+      valid_soon <= pre_valid[pipe];
+      slot_hot <= 16'd1 << slot_soon;
+    end
 
     for (genvar entry = 0; entry < 16; entry++) begin : g_slot
       fpe_gather u_gather (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (store & (slot == entry)),
+        .enable  (store & slot_hot[entry]),
         .index   (index),
         .entries (gathered[entry])
       );
     end
 
-    assign gather_slot = rb_mode ? b_slot : slot;
-    assign gather_chosen = gathered[gather_slot];
+    fpe_clock_gate u_chosen_gate (
+      .clk     (clk),
+      .enable  (valid_soon | rb_here),
+      .scan_en (scan_en),
+      .gclk    (chosen_clk)
+    );
+
+    always_ff @(posedge chosen_clk)
+      gather_chosen <= gathered[chosen_slot];
 
     // list bank inputs: gathered word in a sweep, read address at readback
     logic        read_here;
@@ -239,7 +321,7 @@ module fpe_nbr #(
     logic [63:0] bank_wdata;
 
     always_ff @(posedge wdata_clk) begin
-      if (rb_mode)
+      if (rb_here)
         bank_wdata <= partial_word(gather_chosen, b_fill);
       else
         bank_wdata <= {index, gather_chosen};

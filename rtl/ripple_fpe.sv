@@ -153,7 +153,7 @@ module ripple_fpe #(
   logic [31:0] sweep_eps2;
   logic        sweep_clear;
   logic [7:0]  sweep_engine;
-  logic        readback_start;
+  logic        sweep_readback;
   logic        sweep_end;
   logic        readback_end;
   logic        jset_busy;
@@ -195,7 +195,7 @@ module ripple_fpe #(
     .sweep_eps2      (sweep_eps2),
     .sweep_clear     (sweep_clear),
     .sweep_engine    (sweep_engine),
-    .readback_start  (readback_start),
+    .sweep_readback  (sweep_readback),
     .sweep_end       (sweep_end),
     .readback_end    (readback_end),
     .status_levels   (status_levels),
@@ -348,7 +348,7 @@ module ripple_fpe #(
     .pre_slot      (pre_slot),
     .out_valid     (out_valid),
     .out_slot      (out_slot),
-    .out_first     (out_first),
+    .out_last      (out_last),
     .out_hit       (out_hit),
     .out_index     (out_index),
     .out_sat       (out_sat),
@@ -373,14 +373,13 @@ module ripple_fpe #(
     .sweep_iset     (sweep_iset),
     .sweep_clear    (sweep_clear),
     .sweep_engine   (sweep_engine),
-    .readback_start (readback_start),
+    .sweep_readback (sweep_readback),
     .sweep_end      (sweep_end),
     .readback_end   (readback_end),
     .pre_valid      (pre_valid),
     .pre_slot       (pre_slot),
     .out_valid      (out_valid),
     .out_slot       (out_slot),
-    .out_first      (out_first),
     .out_last       (out_last),
     .out_fx         (out_fx),
     .out_fy         (out_fy),

@@ -13,14 +13,13 @@ module acc_tb;
   logic [1:0]          sweep_iset = '0;
   logic                sweep_clear = 1'b0;
   logic [7:0]          sweep_engine = '0;
-  logic                readback_start = 1'b0;
+  logic                sweep_readback = 1'b0;
   logic                sweep_end;
   logic                readback_end;
   logic [PIPES-1:0]    pre_valid = '0;
   logic [4*PIPES-1:0]  pre_slot = '0;
   logic [PIPES-1:0]    out_valid = '0;
   logic [4*PIPES-1:0]  out_slot = '0;
-  logic [PIPES-1:0]    out_first = '0;
   logic [PIPES-1:0]    out_last = '0;
   logic [64*PIPES-1:0] out_fx = '0;
   logic [64*PIPES-1:0] out_fy = '0;
@@ -50,7 +49,7 @@ module acc_tb;
     .clk(clk), .rst(rst), .scan_en(1'b0),
     .sweep_iset(sweep_iset), .sweep_clear(sweep_clear),
     .pre_valid(pre_valid), .pre_slot(pre_slot), .out_valid(out_valid), .out_slot(out_slot),
-    .out_first(out_first), .out_hit(out_hit), .out_index(out_index), .out_sat(out_sat),
+    .out_last(out_last), .out_hit(out_hit), .out_index(out_index), .out_sat(out_sat),
     .acc_overflow(acc_overflow), .rb_mode(rb_mode), .rb_slot(rb_slot), .count_read(count_read),
     .count_word(count_words), .list_request(list_request), .list_partial(list_partial),
     .list_particle(list_particle), .list_word(list_word), .list_fill(list_fill), .list_data(list_data)
@@ -59,9 +58,9 @@ module acc_tb;
   fpe_acc #(.PIPES(PIPES)) u_acc (
     .clk(clk), .rst(rst), .scan_en(1'b0),
     .sweep_iset(sweep_iset), .sweep_clear(sweep_clear), .sweep_engine(sweep_engine),
-    .readback_start(readback_start), .sweep_end(sweep_end), .readback_end(readback_end),
+    .sweep_readback(sweep_readback), .sweep_end(sweep_end), .readback_end(readback_end),
     .pre_valid(pre_valid), .pre_slot(pre_slot), .out_valid(out_valid), .out_slot(out_slot),
-    .out_first(out_first), .out_last(out_last), .out_fx(out_fx), .out_fy(out_fy), .out_fz(out_fz),
+    .out_last(out_last), .out_fx(out_fx), .out_fy(out_fy), .out_fz(out_fz),
     .out_pot(out_pot), .acc_overflow(acc_overflow), .rb_mode(rb_mode), .rb_slot(rb_slot),
     .count_read(count_read), .count_words(count_words), .list_request(list_request),
     .list_partial(list_partial), .list_particle(list_particle), .list_word(list_word),
@@ -179,7 +178,6 @@ module acc_tb;
     out_valid <= stage2.valid;
     for (int q = 0; q < PIPES; q++) begin
       out_slot[4 * q +: 4] <= stage2.slot;
-      out_first[q] <= stage2.first;
       out_last[q] <= stage2.last;
       out_fx[64 * q +: 64] <= stage2.result[q].fx;
       out_fy[64 * q +: 64] <= stage2.result[q].fy;
@@ -191,10 +189,13 @@ module acc_tb;
     end
   end
 
-  task automatic run_sweep(int iset, logic clear, int records, int style, int hit_percent, int gap_percent,
-                           logic [15:0] jbase);
+  // A sweep with the readback flag starts its readback as it ends.
+  task automatic run_sweep(int iset, logic clear, logic with_readback, logic [7:0] engine, int records, int style,
+                           int hit_percent, int gap_percent, logic [15:0] jbase);
     sweep_iset = 2'(iset);
     sweep_clear = clear;
+    sweep_readback = with_readback;
+    sweep_engine = engine;
     for (int j = 0; j < records; j++) begin
       for (int slot = 0; slot < 16; slot++) begin
         stage_t pair;
@@ -302,18 +303,13 @@ module acc_tb;
     end
   end
 
+  // expected packets of a readback that started as its sweep ended
   task automatic readback(int iset, logic [7:0] engine);
-    int start_cycle;
     int words;
     expect_readback(iset, engine);
     words = expected.size();
     words_seen = 0;
-    sweep_engine = engine;
-    readback_start = 1'b1;
-    @(posedge clk);
-    #0.01;
-    readback_start = 1'b0;
-    packet_cycles = 0;
+    packet_cycles = 1;
     while (!readback_end) begin
       @(posedge clk);
       #0.01;
@@ -329,7 +325,7 @@ module acc_tb;
       errors++;
       expected.delete();
     end
-    if (ready_percent == 100 && packet_cycles != words + 3)
+    if (ready_percent == 100 && packet_cycles != words + 4)
       $display("note: readback of %0d words took %0d cycles", words, packet_cycles);
     $display("readback iset %0d: %0d words in %0d cycles", iset, words, packet_cycles);
   endtask
@@ -347,21 +343,33 @@ module acc_tb;
     #0.01;
 
     // clearing sweep with readback, then passes that add onto it
-    run_sweep(1, 1'b1, 256, 0, 60, 0, 16'h1000);
+    run_sweep(1, 1'b1, 1'b1, 8'h5A, 256, 0, 60, 0, 16'h1000);
     readback(1, 8'h5A);
-    run_sweep(1, 1'b0, 40, 3, 30, 20, 16'h2000);
+    run_sweep(1, 1'b0, 1'b1, 8'h5A, 40, 3, 30, 20, 16'h2000);
     readback(1, 8'h5A);
-    run_sweep(1, 1'b0, 3, 1, 10, 0, 16'h3000);
+    run_sweep(1, 1'b0, 1'b1, 8'hA5, 3, 1, 10, 0, 16'h3000);
     readback(1, 8'hA5);
 
     // a clearing sweep on another set, with few hits and wide values
-    run_sweep(2, 1'b1, 5, 1, 15, 10, 16'h0400);
+    run_sweep(2, 1'b1, 1'b1, 8'h01, 5, 1, 15, 10, 16'h0400);
     readback(2, 8'h01);
 
+    // a clearing sweep without readback sends nothing; the pass after it
+    // adds onto it
+    run_sweep(0, 1'b1, 1'b0, 8'h0F, 6, 0, 40, 0, 16'h0500);
+    repeat (300) @(posedge clk);
+    #0.01;
+    if (res_valid) begin
+      $error("a sweep without readback sent words");
+      errors++;
+    end
+    run_sweep(0, 1'b0, 1'b1, 8'h0F, 7, 3, 40, 5, 16'h0600);
+    readback(0, 8'h0F);
+
     // the first set's sums survive, and overflow near the top
-    run_sweep(1, 1'b1, 4, 2, 0, 0, 16'h0000);
+    run_sweep(1, 1'b1, 1'b1, 8'h02, 4, 2, 0, 0, 16'h0000);
     readback(1, 8'h02);
-    run_sweep(3, 1'b1, 2, 0, 0, 0, 16'h0000);
+    run_sweep(3, 1'b1, 1'b1, 8'h03, 2, 0, 0, 0, 16'h0000);
     readback(3, 8'h03);
 
     if (errors == 0)

@@ -74,7 +74,7 @@ module apb_tb;
   logic [31:0] sweep_eps2;
   logic        sweep_clear;
   logic [7:0]  sweep_engine;
-  logic        readback_start;
+  logic        sweep_readback;
   logic        sweep_end = 1'b0;
   logic        readback_end = 1'b0;
   logic        jset_busy = 1'b0;
@@ -89,7 +89,7 @@ module apb_tb;
     .jset_lock(jset_lock), .iset_lock(iset_lock), .sweep_start(sweep_start), .sweep_jset(sweep_jset),
     .sweep_tblk(sweep_tblk), .sweep_jbase(sweep_jbase), .jset_busy(jset_busy), .predict_sat(predict_sat),
     .sweep_iset(sweep_iset), .sweep_eps2(sweep_eps2), .sweep_clear(sweep_clear), .sweep_engine(sweep_engine),
-    .readback_start(readback_start), .sweep_end(sweep_end), .readback_end(readback_end),
+    .sweep_readback(sweep_readback), .sweep_end(sweep_end), .readback_end(readback_end),
     .status_levels(status_levels), .status_jbursts(status_jbursts), .status_ibursts(status_ibursts),
     .status_sweeps(status_sweeps), .status_events(status_events)
   );
@@ -109,6 +109,7 @@ module apb_tb;
     logic        jset;
     logic [1:0]  iset;
     logic        clear;
+    logic        readback;
     logic [7:0]  engine;
     logic [23:0] tblk;
     logic [15:0] jbase;
@@ -120,7 +121,8 @@ module apb_tb;
   always @(posedge clk) begin
     if (sweep_start) begin
       starts_seen++;
-      started.push_back({sweep_jset, sweep_iset, sweep_clear, sweep_engine, sweep_tblk, sweep_jbase, sweep_eps2[31:16]});
+      started.push_back({sweep_jset, sweep_iset, sweep_clear, sweep_readback, sweep_engine, sweep_tblk, sweep_jbase,
+                         sweep_eps2[31:16]});
       fork
         begin
           #0.05;
@@ -138,7 +140,8 @@ module apb_tb;
         end
       join_none
     end
-    if (readback_start)
+    // the accumulate unit starts a readback as the sweep ends
+    if (sweep_end && sweep_readback)
       fork
         begin
           repeat (400) @(posedge clk);
@@ -312,7 +315,7 @@ module apb_tb;
     wait_status(1, 1'b1);
     if (starts_seen != 1)
       fail("sweep did not start once its counts were met");
-    if (started[0] !== {1'b1, 2'd2, 1'b1, 8'h5A, 24'h12_3456, 16'h5678, 16'h3F80})
+    if (started[0] !== {1'b1, 2'd2, 1'b1, 1'b1, 8'h5A, 24'h12_3456, 16'h5678, 16'h3F80})
       fail($sformatf("command at the core: %h", started[0]));
     // the next command waits for one more burst into j-set 0 only
     write_reg(ENGINE, 32'h77);
@@ -331,7 +334,8 @@ module apb_tb;
     wait_status(1, 1'b1);
     wait_status(0, 1'b0);
     check_reg(SWEEPS, 32'd1);
-    if (starts_seen != 2 || started[1].engine !== 8'h77 || started[1].iset !== 2'd0 || started[1].jbase !== 16'h1234)
+    if (starts_seen != 2 || started[1].engine !== 8'h77 || started[1].iset !== 2'd0 || started[1].jbase !== 16'h1234 ||
+        started[1].readback !== 1'b0)
       fail("queued command did not start with its own words");
     wait_status(1, 1'b0);
     check_reg(SWEEPS, 32'd2);
