@@ -60,6 +60,7 @@ module apb_tb;
   logic [3:0]  open_i = '0;
   logic        header_present = 1'b0;
   logic [15:0] jbursts = '0;
+  logic        burst_closed = 1'b0;
   logic [31:0] ibursts = '0;
   logic        load_target = 1'b0;
   logic        load_overrun = 1'b0;
@@ -85,7 +86,8 @@ module apb_tb;
     .hold_engine(hold_engine), .hold_eps2(hold_eps2), .hold_tblk(hold_tblk), .hold_jbase0(hold_jbase0),
     .hold_jbase1(hold_jbase1), .hold_wait(hold_wait), .open_j(open_j), .open_i(open_i),
     .busy_j(open_j), .busy_i(|open_i), .header_present(header_present), .waiting(1'b0),
-    .jbursts(jbursts), .ibursts(ibursts), .burst_closed(1'b0), .load_target(load_target), .load_overrun(load_overrun),
+    .jbursts(jbursts), .ibursts(ibursts), .burst_closed(burst_closed), .load_target(load_target),
+    .load_overrun(load_overrun),
     .jset_lock(jset_lock), .iset_lock(iset_lock), .sweep_start(sweep_start), .sweep_jset(sweep_jset),
     .sweep_tblk(sweep_tblk), .sweep_jbase(sweep_jbase), .jset_busy(jset_busy), .predict_sat(predict_sat),
     .sweep_iset(sweep_iset), .sweep_eps2(sweep_eps2), .sweep_clear(sweep_clear), .sweep_engine(sweep_engine),
@@ -468,6 +470,43 @@ module apb_tb;
     check_reg(STATUS, 32'h0, 32'h7FF);
     if (starts_seen != 1)
       fail($sformatf("%0d sweeps around both resets", starts_seen));
+
+    // A command that waits on a count is not taken on the check made before a
+    // burst into its set closed and passed the count, as the load port marks
+    // with burst_closed in the cycle the count changes.
+    wait_status(1, 1'b0);
+    starts_seen = 0;
+    @(posedge clk);
+    #0.05;
+    jbursts = 16'h0005;
+    open_j = 2'b01;
+    write_reg(WAIT, 32'h0000_0005);
+    write_reg(START, 32'h0000_0028);
+    repeat (20) @(posedge pclk);
+    check_reg(STATUS, 32'h1, 32'h7);
+    @(posedge clk);
+    #0.05;
+    open_j = 2'b00;
+    jbursts = 16'h0006;
+    burst_closed = 1'b1;
+    @(posedge clk);
+    #0.05;
+    burst_closed = 1'b0;
+    repeat (20) @(posedge pclk);
+    if (starts_seen != 0)
+      fail("sweep started on a count checked before a burst closed");
+    check_reg(STATUS, 32'h1, 32'h7);
+    // the count comes round to 5 again
+    @(posedge clk);
+    #0.05;
+    jbursts = 16'h0005;
+    burst_closed = 1'b1;
+    @(posedge clk);
+    #0.05;
+    burst_closed = 1'b0;
+    wait_status(1, 1'b1);
+    if (starts_seen != 1)
+      fail("sweep did not start once its count came round");
 
     if (errors == 0)
       $display("BENCH PASS");
