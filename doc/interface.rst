@@ -73,8 +73,12 @@ event. A burst raises at most one overrun event. Both kinds still close the
 burst, and an overrun burst counts in its set, while a burst with an unknown
 target counts in no set.
 
-The port accepts data beats of an open burst at one a cycle. It holds a
-header at the port, with ``ld_ready`` low, while the set cannot be opened:
+``ld_ready`` is low during the core reset and rises on the third ``clk``
+edge after ``rst_n`` rises. The port accepts data beats of an open burst at
+one a cycle, and accepts loads into any set during a readback. It holds a
+header at the port, with ``ld_ready`` low from the first edge after the
+header enters the port register (so at most one beat follows it into the
+skid buffer), while the set cannot be opened:
 
 * a j-set header while that j-set is under sweep;
 * an i-set header while any sweep runs.
@@ -106,7 +110,8 @@ passed through the tree unsummed, so the host separates the engines' lists by
 the ``engine`` field and each slot's words by the stored counts. The sum
 packet's words follow each other in consecutive cycles while ``res_ready`` is
 high. In the list packet a particle with no stored entries costs one idle
-cycle. ``res_data`` is not reset and holds no meaning while ``res_valid`` is
+cycle, and after ``res_ready`` has been low the words resume after up to
+three idle cycles. ``res_data`` is not reset and holds no meaning while ``res_valid`` is
 low.
 
 APB
@@ -197,9 +202,13 @@ command is queued and the core is in reset sets both ``refused_full`` and
 even when its ERROR bit is already set, and an event wins over a write of 1 to
 the same bit in the same cycle.
 
+A command is taken no sooner than two core cycles after the synchronized
+request shows it, and a sweep waiting on a burst count no sooner than three
+core cycles after that burst's ``ld_last`` beat has been parsed.
+
 IRQ bit 0 is set when SWEEPS changes, bit 1 when a readback ends, and bit 2
 when any ERROR bit is set. ``apb_irq`` is high while ``IRQ & IRQ_ENABLE`` is
-nonzero.
+nonzero, and changes on the ``pclk`` edge that changes either register.
 
 Requests on one resource
 ------------------------
