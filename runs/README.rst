@@ -41,6 +41,8 @@ cts-0      clock tree, SRAM      -236.0      -296,900     0.4        ..         
            clocks, synth-1
 route-0    detailed route on     -238.1      -305,800     ..         103 GCells          0     39,024 um2, 71%              route_1.rst
            cts-0
+ci-3       detailed route, CI    7.89        0            ..         26 GCells           0     ..                           (this table)
+           script on 7c99a1b
 ========== ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -55,3 +57,8 @@ clock, so their misses are those of that netlist and not of the layout. They
 decided the floorplan, the grid and the SRAM clock hook. The ``cts`` rows time the clock-tree database with placement parasitics,
 setup at SS and hold at SS and FF. ``cts-1`` and ``cts-2`` read a trial RTL
 that was not committed.
+
+``ci-3`` is the CI script (``scripts/ci.sh``) run on a clean clone of commit
+``7c99a1b`` with an empty HOME. All seven steps passed in 15 minutes. Its
+layout stops at detailed routing, so its slack is that of global route in the
+flow's report.
