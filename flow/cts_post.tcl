@@ -181,12 +181,13 @@ foreach inst [$block getInsts] {
       set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
     }
     $iterm disconnect
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_[$inst getId]_$pin]
+    # Instance and net get names of their own: a netlist declares both in one scope
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_[$inst getId]_${pin}_buffer]
     lassign [$iterm getAvgXY] - x y
     set inward [expr {abs($x - [[$inst getBBox] xMin]) < abs($x - [[$inst getBBox] xMax]) ? -2500 : 2500}]
     $buffer setLocation [expr {$x + $inward}] $y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block sram_clock_[$inst getId]_$pin]
+    set output [odb::dbNet_create $block sram_clock_[$inst getId]_${pin}_net]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $iterm connect $output

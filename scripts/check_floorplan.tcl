@@ -401,6 +401,19 @@ foreach inst $macros {
 }
 result [expr {[llength $intruders] == 0}] macro_keepout "$halo_x x $halo_y um around each macro, [llength $intruders] cells inside[expr {[llength $intruders] ? "; [join [lrange $intruders 0 9] {; }]" : ""}]"
 
+# Names: a netlist declares nets and instances in one scope
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set clashes {}
+foreach inst [$block getInsts] {
+  if {[dict exists $net_names [$inst getName]]} {
+    lappend clashes [$inst getName]
+  }
+}
+result [expr {[llength $clashes] == 0}] names "[llength $clashes] instances named like a net[expr {[llength $clashes] ? "; [join [lrange $clashes 0 9] {; }]" : ""}]"
+
 # Pin sides
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 set wrong {}
