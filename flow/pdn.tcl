@@ -18,7 +18,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M8} -cut_pitch {0.34 0.08}
+# A stack's landings on M4 and M6, which run across these layers, are as tall as its cut
+# rows, and the kit allows them 0.408 and 0.544 um at most (0.48 and 0.64 in the deck):
+# five rows make 0.366 um. The kit's generated M5 to M6 via fits a 0.032 um M6 wire and
+# would give each stack a single V5 cut, so the stack takes arrays of the fixed VIA56.
+add_pdn_connect -grid core -layers {M3 M8} -cut_pitch {0.34 0.08} -max_rows 5 -dont_use_vias M6_M5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
@@ -44,5 +48,6 @@ foreach inst [$block getInsts] {
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing [expr {$strap_step - 0.12}] -pitch [expr {2 * $strap_step}] \
     -offset [format %.3f $offset]
   add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.34 0.08}
+  # Seven rows keep the M6 landing at 0.534 um
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 }

@@ -287,6 +287,70 @@ if {$stage eq "floorplan"} {
     $count(VDD,M3) > 0 && $count(VSS,M3) > 0}] grid_layers \
     "straps VDD M3/M8/M9 $count(VDD,M3)/$count(VDD,M8)/$count(VDD,M9), VSS $count(VSS,M3)/$count(VSS,M8)/$count(VSS,M9)"
 
+  # Stack landings: M4 and M6 run across the stacks, so a landing's height is its width
+  # there, and the kit's width tables end at 0.408 and 0.544 um
+  set landing_limit {M4 0.408 M6 0.544}
+  set landing_boxes {}
+  foreach rail {VDD VSS} {
+    foreach swire [[$block findNet $rail] getSWires] {
+      foreach wire_box [$swire getWires] {
+        if {![$wire_box isVia]} {
+          lappend landing_boxes [list [[$wire_box getTechLayer] getName] {*}[box_um $wire_box]]
+          continue
+        }
+        set via [$wire_box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire_box getBlockVia]
+        }
+        lassign [$wire_box getViaXY] via_x via_y
+        foreach via_box [$via getBoxes] {
+          lappend landing_boxes [list [[$via_box getTechLayer] getName] \
+            [um [expr {$via_x + [$via_box xMin]}]] [um [expr {$via_y + [$via_box yMin]}]] \
+            [um [expr {$via_x + [$via_box xMax]}]] [um [expr {$via_y + [$via_box yMax]}]]]
+        }
+      }
+    }
+  }
+  # Shapes that touch are one shape: runs of them across x, then pieces along y
+  set too_tall {}
+  set tallest {M4 0.0 M6 0.0}
+  foreach layer {M4 M6} {
+    set runs {}
+    foreach shape [lsort -real -index 1 [lsearch -all -inline -index 0 $landing_boxes $layer]] {
+      lassign $shape - x0 - x1
+      if {[llength $runs] && $x0 <= $run_x1} {
+        lset runs end [concat [lindex $runs end] [list $shape]]
+        set run_x1 [expr {max($run_x1, $x1)}]
+      } else {
+        lappend runs [list $shape]
+        set run_x1 $x1
+      }
+    }
+    foreach run $runs {
+      set pieces {}
+      foreach shape [lsort -real -index 2 $run] {
+        lassign $shape - x0 y0 - y1
+        if {[llength $pieces] && $y0 <= [lindex $pieces end 2]} {
+          lset pieces end 2 [expr {max([lindex $pieces end 2], $y1)}]
+        } else {
+          lappend pieces [list $x0 $y0 $y1]
+        }
+      }
+      foreach piece $pieces {
+        lassign $piece x0 y0 y1
+        set height [expr {$y1 - $y0}]
+        dict set tallest $layer [expr {max([dict get $tallest $layer], $height)}]
+        if {$height > [dict get $landing_limit $layer] + 1e-6} {
+          lappend too_tall [format "%s %.3f um at (%.3f, %.3f)" $layer $height $x0 $y0]
+        }
+      }
+    }
+  }
+  result [expr {[llength $too_tall] == 0}] grid_landings [format \
+    "tallest grid shape %.3f um on M4 (at most 0.408), %.3f um on M6 (at most 0.544), %d over%s" \
+    [dict get $tallest M4] [dict get $tallest M6] [llength $too_tall] \
+    [expr {[llength $too_tall] ? "; [join [lrange $too_tall 0 9] {; }]" : ""}]]
+
   # Feed points: each lies on an M9 strap of its rail, and each bump has some
   set sources [file join $project signoff ripple_fpe.sources.toml]
   if {![file exists $sources]} {
