@@ -124,33 +124,61 @@ proc ranked_nets {root iterm register_arrival delay reach} {
 }
 
 # Connects each candidate in turn to the pin that feeds the macro's clock pin, measures
-# the lead, and leaves the best one connected
+# the lead and how much later than the tree gave them the net's loads see the clock, and
+# leaves the best one connected: one that slows them by at most max_slowdown, then the
+# lead nearest the target. Returns the lead, the slowdown and that cost.
 proc connect_best {feed clock_pin inst candidates} {
+  estimate_parasitics -placement
+  set loads {}
+  foreach net $candidates {
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set load_pin [sta::db_to_sta_pin $load]
+        dict lappend loads $net $load_pin
+        if {![dict exists $::tree_arrival $load_pin]} {
+          dict set ::tree_arrival $load_pin [get_property $load_pin arrival_max_rise]
+        }
+      }
+    }
+  }
   set best ""
-  set best_lead 0.0
   foreach net $candidates {
     $feed connect $net
     estimate_parasitics -placement
     set lead [expr {[median [feeding_arrivals $inst]] - [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]}]
-    if {$best eq "" || abs($lead - $::lead_target) < abs($best_lead - $::lead_target)} {
+    set slowdown 0.0
+    foreach load_pin [expr {[dict exists $loads $net] ? [dict get $loads $net] : {}}] {
+      set slowdown [expr {max($slowdown, [get_property $load_pin arrival_max_rise] - [dict get $::tree_arrival $load_pin])}]
+    }
+    set cost [expr {abs($lead - $::lead_target) + ($slowdown > $::max_slowdown ? 1000.0 + $slowdown : 0.0)}]
+    if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_lead $lead
+      set best_slowdown $slowdown
+      set best_cost $cost
     }
     $feed disconnect
   }
   $feed connect $best
-  return $best_lead
+  return [list $best_lead $best_slowdown $best_cost]
 }
 
 # Each pin first tries the tree nets near it. A far net would add its wire to the macro's
 # arrival, and near a macro the leaves often come later than its registers; such a pin
 # gets a clock buffer of its own beside it, fed from an earlier net within twice the reach.
+# A macro's clock pin loads a net as much as some fifty registers, so hung on a tree net
+# it makes every gate and register below that net late. Each try measures how much later
+# the net's own loads see the clock than the tree gave them: a pin is hung directly only
+# within 2 ps of that, and otherwise the buffered try of least slowdown and lead error wins.
 set ::lead_target $lead_target
-set ::tries 6
+set ::max_slowdown 2.0
+set ::tree_arrival {}
+set ::tries 12
 set reach 40.0
 set buffer_delay 25.0
 set hung 0
 set buffered 0
+set slowdowns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -169,9 +197,10 @@ foreach inst [$block getInsts] {
     }
     set iterm [$inst findITerm $pin]
     set register_arrival [median [feeding_arrivals $inst]]
-    set lead [connect_best $iterm $iterm $inst [ranked_nets $root $iterm $register_arrival 0.0 $reach]]
+    lassign [connect_best $iterm $iterm $inst [ranked_nets $root $iterm $register_arrival 0.0 $reach]] lead slowdown cost
+    dict set slowdowns [$inst getName]/$pin $slowdown
     incr hung
-    if {$lead >= $lead_low} {
+    if {$lead >= $lead_low && $slowdown <= $::max_slowdown} {
       continue
     }
 
@@ -193,7 +222,7 @@ foreach inst [$block getInsts] {
     $iterm connect $output
     set input [$buffer findITerm A]
     set candidates [ranked_nets $root $input $register_arrival $buffer_delay [expr {2 * $reach}]]
-    set buffered_lead [connect_best $input $iterm $inst $candidates]
+    connect_best $input $iterm $inst $candidates
 
     # The macro's clock pin is a heavy load, so the candidates are ranked again by the
     # buffer's delay as measured with it
@@ -201,8 +230,9 @@ foreach inst [$block getInsts] {
       [get_property [sta::db_to_sta_pin $input] arrival_max_rise]}]
     $input disconnect
     set candidates [ranked_nets $root $input $register_arrival $delay [expr {2 * $reach}]]
-    set buffered_lead [connect_best $input $iterm $inst $candidates]
-    if {abs($buffered_lead - $lead_target) < abs($lead - $lead_target)} {
+    lassign [connect_best $input $iterm $inst $candidates] buffered_lead buffered_slowdown buffered_cost
+    if {$buffered_cost < $cost} {
+      dict set slowdowns [$inst getName]/$pin $buffered_slowdown
       incr buffered
       continue
     }
@@ -232,12 +262,18 @@ foreach inst [$block getInsts] {
     if {$lead < $lead_low || $lead > $lead_high} {
       incr outside
     }
-    puts [format "cts_post: %-40s %-4s on %-28s %6.1f ps ahead of its registers" \
-      [$inst getName] $pin [[$iterm getNet] getName] $lead]
+    puts [format "cts_post: %-40s %-4s on %-28s %6.1f ps ahead of its registers, tree %4.1f ps later" \
+      [$inst getName] $pin [[$iterm getNet] getName] $lead [dict get $slowdowns [$inst getName]/$pin]]
+  }
+}
+set slowing 0
+foreach value [dict values $slowdowns] {
+  if {$value > $::max_slowdown} {
+    incr slowing
   }
 }
 
-puts "cts_post: $hung macro clock pins on the register tree, $buffered through buffers of their own, $outside leads outside $lead_low to $lead_high ps at SS"
+puts "cts_post: $hung macro clock pins on the register tree, $buffered through buffers of their own, $outside leads outside $lead_low to $lead_high ps at SS, $slowing slowing the tree by over $::max_slowdown ps"
 
 # Port budgets count from the mean arrival at the registers, which exists only now
 set ::clock_tree_built 1
