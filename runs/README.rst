@@ -43,6 +43,20 @@ route-0    detailed route on     -238.1      -305,800     ..         103 GCells 
            cts-0
 ci-3       detailed route, CI    7.89        0            ..         26 GCells           0     ..                           (this table)
            script on 7c99a1b
+flow-4     final, GDS, names and 16.50       0            2.10       1 track on 1 edge   0     38,832 um2, 71%              sram_clock_names.rst,
+           grid fixed                                                                                                       grid_stacks.rst
+signoff-3  sign-off, logic,      22.8        ..           1.4        ..                  0     die 56,880 um2, cells        sram_clock_names.rst
+           layout and timing                                                                   19,086 um2
+           checks on flow-4
+flow-5     final, GDS, SRAM      11.59       0            2.84       3 tracks on 3 edges 0     38,758 um2, 71%              tree_macro_load.rst
+           clock taps that keep
+           the tree's delays
+signoff-4  the same checks on    18.5        ..           1.6        ..                  0     die 56,880 um2, cells        tree_macro_load.rst
+           flow-5                                                                              19,011 um2
+flow-5a    final, GDS, flow-5    12.79       0            0.76       54 tracks on 53     0     38,939 um2, 71%              grid_stacks.rst
+           with the old grid                                         edges
+signoff-5a drop check on         ..          ..           ..         ..                  ..    ..                           grid_stacks.rst
+           flow-5a
 ========== ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -57,6 +71,12 @@ clock, so their misses are those of that netlist and not of the layout. They
 decided the floorplan, the grid and the SRAM clock hook. The ``cts`` rows time the clock-tree database with placement parasitics,
 setup at SS and hold at SS and FF. ``cts-1`` and ``cts-2`` read a trial RTL
 that was not committed.
+
+``flow-4``, ``flow-5`` and ``flow-5a`` were built in a folder of their own
+from a checkout of the committed RTL of ``a64050f``; ``flow-5a`` is ``flow-5``
+with the grid script that ``flow-4`` replaced. The ``signoff-3`` to
+``signoff-5a`` rows ran only the checks that their records name, and their
+DRC counts are sign-off's deck.
 
 ``ci-3`` is the CI script (``scripts/ci.sh``) run on a clean clone of commit
 ``7c99a1b`` with an empty HOME. All seven steps passed in 15 minutes. Its
