@@ -147,12 +147,16 @@ and the accumulator buses. Each macro's M5 straps are offset to lie midway
 between the M3 straps, because a stack's M5 landing beside a macro's edge
 otherwise comes too close to a macro strap. The M6 to M7 and M3 to M8 stacks
 use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias one of 0.114 um, as
-the kit's spacing rules need.
+the kit's spacing rules need. A stack is at most five cut rows tall over cells and seven
+over macros, so that its M4 and M6 landings stay within those layers'
+maximum widths.
 
-We estimate 150 mW at the peak workload, 103 mW of logic and 47 mW of
-SRAM. Shared by 15 bumps a rail, that is about 14 mA a bump at 0.7 V. The
-drop has not been analysed on this grid yet; sign-off's IR check reads the
-feed points from the sign-off sources file, which the grid script writes.
+We estimated 150 mW at the peak workload, 103 mW of logic and 47 mW of
+SRAM. Shared by 15 bumps a rail, that is about 14 mA a bump at 0.7 V.
+Sign-off's IR check reads the feed points from the sign-off sources file,
+which the grid script writes. On run ``flow-5`` it measured 159.6 mW and a
+drop of 1.81% on VDD and 2.10% on VSS against 2.4% (estimates, since the
+SRAM power is the specification's).
 
 Clock
 -----
@@ -164,11 +168,13 @@ only registers as sinks. Afterwards each pin is hung on the register tree
 below the net it was taken from, about 60 ps at SS ahead of the median clock
 arrival of the registers that feed it. That is the 15 to 50 ps at FF that
 keeps the macros' 50 ps hold from costing a delay cell on every input. A
-pin first tries the six tree nets within 40 um whose drivers' arrival
-predicts the lead best, measuring each. If none gives 30 ps, it gets a clock
-buffer of the tree's kind beside it, fed from an earlier net within 80 um,
-where the candidates are ranked by the buffer's delay as measured with the
-macro's pin as its load.
+pin first tries the twelve tree nets within 40 um whose drivers' arrival
+predicts the lead best, measuring each, and hangs there only if it gives
+30 ps and slows the net's other loads by 2 ps at most. A macro clock pin
+loads a net like fifty registers, so otherwise it gets a clock buffer of the
+tree's kind beside it, fed from an earlier net within 80 um, where the
+candidates are ranked by the buffer's delay as measured with the macro's pin
+as its load. On run ``flow-5`` all 34 pins went through buffers of their own.
 
 Scan
 ----
