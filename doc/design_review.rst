@@ -31,8 +31,8 @@ requirement was eased.
      - high
      - The flow derives run-time SRAM views without internal power, and the
        specification's per-macro power is added by sign-off.
-     - power check of the whole sign-off run (not run yet, see
-       ``signoff/pending``)
+     - power check of run ``signoff-4`` (159.6 mW, SRAMs at the
+       specification's figures)
    * - R3
      - A centered bump array left one rail's nearest bump 70 um from two
        corners, and the drop reached 16.5 to 20 mV against 16.8 mV.
@@ -40,8 +40,8 @@ requirement was eased.
      - The array is phased so that the outer rows and columns lie within
        25 um of the die edges. On the outline set from the first synthesis
        that is 5 by 6 sites, 15 bumps a rail.
-     - IR check of the whole sign-off run with the bump sources of
-       ``signoff/ripple_fpe.sources.toml`` (not run yet)
+     - IR check of run ``signoff-4`` with the bump sources of
+       ``signoff/ripple_fpe.sources.toml``: 1.81% on VDD, 2.10% on VSS
    * - R4
      - Resetting one side of the command crossing repeated or invented a
        command, and a 16-cycle core reset was shorter than the APB side needs.
@@ -94,8 +94,8 @@ requirement was eased.
      - medium
      - SRAM clock pins arrive 15 to 50 ps ahead of their feeding registers
        at FF.
-     - clock-tree hook's report of SRAM clock leads (runs record on SRAM
-       clocks; FF corner not read yet)
+     - clock-tree hook's report of SRAM clock leads on run ``flow-5``
+       (all 34 within 30 to 100 ps at SS; FF corner not read yet)
    * - C1
      - After the tree sums the count words, the host cannot split the list
        packet by slot or by engine.
@@ -154,4 +154,4 @@ requirement was eased.
      - Multi-bit core status crossing bit by bit could be read half changed.
      - medium
      - Counters cross in Gray code, single bits as levels.
-     - crossing check of sign-off on the final netlist
+     - crossing check of run ``signoff-4``
