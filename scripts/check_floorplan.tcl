@@ -716,4 +716,57 @@ result [expr {[llength $chain_problems] == 0}] scan_chains \
 result [expr {$spread <= 5.0}] scan_balance [format "chains 0 to 14 from %d to %d flops, %.2f%% apart (at most 5%%)" $shortest $longest $spread]
 result [expr {$stitched == $scan_flops}] scan_coverage "$stitched of $scan_flops scan flops in chains"
 
+# Scan enables: a flop or clock gate whose SE is not scan_en breaks shift even on a whole chain
+proc enable_source {net} {
+  global enable_cache
+  set key [$net getName]
+  if {![info exists enable_cache($key)]} {
+    set source "over 64 buffers"
+    set inverted 0
+    set current $net
+    for {set hops 0} {$hops < 64} {incr hops} {
+      if {"scan_en" in [lmap bterm [$current getBTerms] {$bterm getName}]} {
+        set source [expr {$inverted ? "scan_en inverted" : "scan_en"}]
+        break
+      }
+      set driver [driver_of $current]
+      if {$driver eq ""} {
+        set source "an undriven net"
+        break
+      }
+      if {![is_buffer [$driver getInst]]} {
+        set source [[[$driver getInst] getMaster] getName]
+        break
+      }
+      if {[string match *INV* [[[$driver getInst] getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set current [$iterm getNet]
+        }
+      }
+    }
+    set enable_cache($key) $source
+  }
+  return $enable_cache($key)
+}
+
+set enable_problems {}
+set enables 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match ICG* $master]} {
+    continue
+  }
+  incr enables
+  set net [[$inst findITerm SE] getNet]
+  set source [expr {$net eq "NULL" ? "nothing" : [enable_source $net]}]
+  if {$source ne "scan_en"} {
+    lappend enable_problems "[$inst getName] SE from $source"
+  }
+}
+result [expr {[llength $enable_problems] == 0 && $enables > 0}] scan_enable \
+  "$enables flops and clock gates, [llength $enable_problems] with SE not on scan_en[expr {[llength $enable_problems] ? "; [join [lrange $enable_problems 0 9] {; }]" : ""}]"
+
 finish
