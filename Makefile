@@ -28,7 +28,7 @@ include tools/flow.mk
 
 SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place cts route final views equiv equiv-layout bench signoff early macro-views check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route final views equiv equiv-layout equiv-route bench signoff early macro-views check-floorplan check-route clean FORCE
 all: views
 
 # Content stamps. A stamp is rewritten only when the hash of its inputs changes, so the
@@ -228,9 +228,34 @@ $(BUILD)/equiv_layout/pass: EQUIV_SCAN = 1
 $(BUILD)/equiv_layout/pass: $(FLOW_RESULTS)/6_final.gds $(EQUIV_TOOL_FILES) tools/drop_scan_out.awk
 	$(EQUIV_RECIPE)
 
+# The routed netlist leaves out the fill, decap and tap cells, which hold no logic. The
+# ROUTE_ variables here and at check-route may name copies of the flow's files elsewhere.
+ROUTE_RESULTS ?= $(FLOW_RESULTS)
+ROUTE_EQUIV_DIR ?= $(BUILD)/equiv_route
+equiv-route: $(ROUTE_EQUIV_DIR)/pass
+
+$(ROUTE_EQUIV_DIR)/5_route.v: $(ROUTE_RESULTS)/5_route.odb
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(@D)/write_netlist.tcl
+	$(DEF_CMD) $(@D)/write_netlist.tcl
+
+$(ROUTE_EQUIV_DIR)/pass: EQUIV_NETLIST = $(ROUTE_EQUIV_DIR)/5_route.v
+$(ROUTE_EQUIV_DIR)/pass: EQUIV_SCAN = 1
+$(ROUTE_EQUIV_DIR)/pass: $(ROUTE_EQUIV_DIR)/5_route.v $(EQUIV_TOOL_FILES) tools/drop_scan_out.awk
+	$(EQUIV_RECIPE)
+
 # floorplan and scan targets on the floorplan and the placed database
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	RESULTS_DIR=$(FLOW_RESULTS) $(LAYOUT_EXE) -exit -no_init scripts/check_floorplan.tcl
+
+# CI gate on the routed database
+ROUTE_REPORTS ?= $(FLOW_DIR)/reports/asap7/$(TOP)/base
+ROUTE_CHECK_DIR ?= $(BUILD)/check_route
+check-route: $(ROUTE_RESULTS)/5_route.odb $(MACRO_VIEWS)
+	ROUTE_DB=$< ROUTE_SDC=$(ROUTE_RESULTS)/5_route.sdc ROUTE_DRC=$(ROUTE_REPORTS)/5_route_drc.rpt \
+	  ROUTE_CONSTRAINTS="$(FUNC_SDC) $(SHIFT_SDC)" ROUTE_WORK=$(ROUTE_CHECK_DIR) DESIGN_NAME=$(TOP) \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(ASAP7) RCX_RULES=$(ASAP7)/rcx_patterns.rules \
+	  LAYOUT_MESSAGES=tools/layout_messages.tcl $(LAYOUT_EXE) -exit -no_init -threads 4 scripts/check_route.tcl
 
 # testbench
 bench:

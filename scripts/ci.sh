@@ -34,6 +34,10 @@ step equivalence make equiv
 # layout at full size, as far as it goes
 step layout make route
 
+# routed layout gate, and equivalence of the routed netlist with the RTL
+step route-gate make check-route
+step route-equivalence make equiv-route
+
 # floorplan and scan targets on the placed and routed databases
 step floorplan make check-floorplan
 
