@@ -3,6 +3,7 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : [file join $project build reports]}]
 set corners {SS TT FF}
+file mkdir $report_dir
 
 # Inputs: the final database and its parasitics, or copies named by CLOCK_DB and CLOCK_SPEF
 set inputs_missing {}
@@ -42,7 +43,6 @@ proc mean {values} {
 # One session a corner: with several corners loaded, clock latencies mix
 if {![info exists ::env(CLOCK_CORNER)]} {
   set start [clock milliseconds]
-  file mkdir $report_dir
   set report [open [file join $report_dir clocks.rpt] w]
   proc say {text} {
     puts $text
