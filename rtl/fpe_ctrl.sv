@@ -109,10 +109,10 @@ module fpe_ctrl (
   end
 
   // Take rules. The count and list checks are registered a cycle ahead; a
-  // burst that closed in the last cycle voids the count check, and the check
-  // counts only from the second cycle of a held command. Open sets and a
-  // waiting header are taken as they are now, so that a header accepted in
-  // the same cycle always goes first.
+  // burst that closed in either of the last two cycles voids the count check,
+  // and the check counts only from the second cycle of a held command. Open
+  // sets and a waiting header are taken as they are now, so that a header
+  // accepted in the same cycle always goes first.
   logic       sets_closed;
   logic [7:0] jcount;
   logic [7:0] icount;

@@ -244,8 +244,9 @@ module fpe_load #(
   assign closing_kind_i = header ? (header_kind == KIND_I) : (kind == KIND_I);
   assign closing_set = header ? header_set : set;
 
-  // A closed burst is counted a cycle later, from registers, with
-  // burst_closed marking the cycle in which the count has just changed.
+  // A closed burst is counted a cycle later, from registers. The control
+  // unit compares the counts a cycle late, so burst_closed is held through
+  // both cycles after the close, until that comparison has seen the new count.
   logic [1:0] closed_j;
   logic [3:0] closed_i;
 
@@ -267,7 +268,7 @@ module fpe_load #(
         closed_j[count] <= close_burst & closing_kind_j & (closing_set[0] == count[0]);
       for (int count = 0; count < 4; count++)
         closed_i[count] <= close_burst & closing_kind_i & (closing_set == count[1:0]);
-      burst_closed <= (|closed_j) | (|closed_i);
+      burst_closed <= (close_burst & (closing_kind_j | closing_kind_i)) | (|closed_j) | (|closed_i);
       load_target <= open_burst & (header_kind == KIND_DISCARD);
       load_overrun <= overrun_beat & ~overrun_seen;
       waiting <= header & ~can_open;
