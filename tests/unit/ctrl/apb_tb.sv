@@ -508,6 +508,45 @@ module apb_tb;
     if (starts_seen != 1)
       fail("sweep did not start once its count came round");
 
+    // The same with the load port's timing for a last beat that writes
+    // nothing. The set's busy flag falls a cycle before the count changes, and
+    // burst_closed is high in both cycles.
+    wait_status(1, 1'b0);
+    starts_seen = 0;
+    @(posedge clk);
+    #0.05;
+    open_j = 2'b01;
+    write_reg(WAIT, 32'h0000_0005);
+    write_reg(START, 32'h0000_0028);
+    repeat (20) @(posedge pclk);
+    check_reg(STATUS, 32'h1, 32'h7);
+    @(posedge clk);
+    #0.05;
+    open_j = 2'b00;
+    burst_closed = 1'b1;
+    @(posedge clk);
+    #0.05;
+    jbursts = 16'h0006;
+    @(posedge clk);
+    #0.05;
+    burst_closed = 1'b0;
+    repeat (20) @(posedge pclk);
+    if (starts_seen != 0)
+      fail("sweep started in the cycle between a burst's close and its count");
+    check_reg(STATUS, 32'h1, 32'h7);
+    @(posedge clk);
+    #0.05;
+    burst_closed = 1'b1;
+    @(posedge clk);
+    #0.05;
+    jbursts = 16'h0005;
+    @(posedge clk);
+    #0.05;
+    burst_closed = 1'b0;
+    wait_status(1, 1'b1);
+    if (starts_seen != 1)
+      fail("sweep did not start once its count came round");
+
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -48,7 +48,6 @@ module load_tb;
   int           ref_overrun = 0;
   int           seen_target = 0;
   int           seen_overrun = 0;
-  int           seen_closed = 0;
   int           errors = 0;
   int           corrupt = 0;
   int           seed = 1;
@@ -74,8 +73,24 @@ module load_tb;
       seen_target++;
     if (load_overrun)
       seen_overrun++;
-    if (burst_closed)
-      seen_closed++;
+  end
+
+  // The control unit takes a count check made a cycle earlier, so burst_closed
+  // must be high in exactly the cycles where the counts a cycle back differ
+  // from those a cycle on.
+  logic [47:0] counts_back [2];
+  logic        closed_back;
+  int          settled = 0;
+
+  always @(posedge clk) begin
+    counts_back[0] <= {jbursts, ibursts};
+    counts_back[1] <= counts_back[0];
+    closed_back <= burst_closed;
+    settled <= rst ? 0 : settled + 1;
+    if (settled >= 2 && closed_back != (counts_back[1] != {jbursts, ibursts})) begin
+      $error("burst_closed %0d with counts %h before and %h after", closed_back, counts_back[1], {jbursts, ibursts});
+      errors++;
+    end
   end
 
   // Sweep locks follow the control unit's rule: a set is locked only while it
@@ -266,10 +281,6 @@ module load_tb;
       end
     if (seen_target != ref_target || seen_overrun != ref_overrun) begin
       $error("events: target %0d/%0d, overrun %0d/%0d", seen_target, ref_target, seen_overrun, ref_overrun);
-      errors++;
-    end
-    if (seen_closed != ref_jbursts[0] + ref_jbursts[1] + ref_ibursts[0] + ref_ibursts[1] + ref_ibursts[2] + ref_ibursts[3]) begin
-      $error("%0d closed-burst pulses", seen_closed);
       errors++;
     end
     if (open_j != 0 || open_i != 0) begin
