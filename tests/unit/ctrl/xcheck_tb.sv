@@ -164,10 +164,13 @@ module xcheck_tb;
     if (res_valid === 1'b1 && res_ready && res_last === 1'b1)
       packets++;
 
-  // res_ready is low through the reset and a while after it, then ready three cycles in four
-  always @(posedge clk)
+  // res_ready is low from the reset until the first result word, then ready three cycles in four
+  always @(posedge clk) begin
+    if (res_valid === 1'b1)
+      backpressure <= 1'b1;
     if (backpressure)
       res_ready <= $urandom_range(3) != 0;
+  end
 
   // with +corrupt=1 the APB reset is left out, so its outputs start unknown and the checks fail
   initial begin
@@ -204,7 +207,6 @@ module xcheck_tb;
       if (read_data[0] === 1'b0)
         break;
     end
-    backpressure = 1'b1;
 
     // an i-set load, a j-set load and a clearing sweep with readback
     beat(1'b0, 128'h0000_0008);
