@@ -22,7 +22,7 @@ timeout 300 poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top xc
 status=$?
 seconds=$((SECONDS - start))
 
-grep -i error "$log" | head -5
+grep -i error "$log" | grep -v "^BENCH" | head -5
 grep -E '^(checked|BENCH)|packets' "$log"
 if [ $status -eq 124 ]; then
   echo "xcheck: FAIL, timed out after $seconds s (log $log)"
