@@ -28,7 +28,8 @@ include tools/flow.mk
 
 SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place cts route final views equiv equiv-layout equiv-route bench signoff early macro-views check-floorplan check-route clean FORCE
+.PHONY: all synth floorplan place cts route final views equiv equiv-layout equiv-route bench signoff early macro-views \
+  check-floorplan check-route clock-report check-cells scan-shift xcheck project-checks clean FORCE
 all: views
 
 # Content stamps. A stamp is rewritten only when the hash of its inputs changes, so the
@@ -257,6 +258,28 @@ check-route: $(ROUTE_RESULTS)/5_route.odb $(MACRO_VIEWS)
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(ASAP7) RCX_RULES=$(ASAP7)/rcx_patterns.rules \
 	  LAYOUT_MESSAGES=tools/layout_messages.tcl $(LAYOUT_EXE) -exit -no_init -threads 4 scripts/check_route.tcl
 
+# clock trees by corner, SRAM clock leads and hold buffers of the final layout
+REPORTS_DIR := $(BUILD)/reports
+clock-report: $(FLOW_RESULTS)/6_final.gds $(MACRO_VIEWS)
+	RESULTS_DIR=$(FLOW_RESULTS) REPORT_DIR=$(REPORTS_DIR) \
+	  LIBS_SS="$(call kit_libs,SS) $(MACRO_VIEWS)" LIBS_TT="$(call kit_libs,TT) $(MACRO_VIEWS)" \
+	  LIBS_FF="$(call kit_libs,FF) $(MACRO_VIEWS)" \
+	  $(LAYOUT_EXE) -exit -no_init scripts/report_clocks.tcl
+
+# SLVT share of the final layout's cells
+check-cells: $(FLOW_RESULTS)/6_final.gds
+	RESULTS_DIR=$(FLOW_RESULTS) $(LAYOUT_EXE) -exit -no_init scripts/check_cells.tcl
+
+# scan shift through every chain, on the final netlist unless SCAN_NETLIST names another
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds ;
+scan-shift: $(SCAN_NETLIST)
+	NETLIST=$(abspath $<) tools/scan_shift.sh
+
+# four-state reset check on the RTL
+xcheck:
+	tools/xcheck.sh
+
 # testbench
 bench:
 	@test -x tests/run_bench.sh || { echo 'bench: tests/run_bench.sh is missing'; exit 1; }
@@ -266,6 +289,15 @@ bench:
 SIGNOFF_CORES := 8
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory project-checks
+
+# The project's own checks of the final layout, which sign-off does not make
+project-checks: views
+	status=0; \
+	for target in check-floorplan check-route equiv-layout clock-report check-cells scan-shift xcheck; do \
+	  $(MAKE) --no-print-directory $$target || { echo "project-checks: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # Constraints and taps before routing: on the placed DEF once it exists, else on the netlist.
 EARLY_INPUT = $(if $(wildcard $(FLOW_RESULTS)/3_place.odb),$(FLOW_RESULTS)/3_place.def,$(SYNTH_NETLIST))

@@ -27,6 +27,9 @@ step function signoff run signoff/ripple_fpe.toml --only lock,design,bench,cover
 # model self-test
 step model python3 model/selftest.py
 
+# four-state reset check
+step xcheck make xcheck
+
 # synthesis and its equivalence with the RTL
 step synthesis make synth
 step equivalence make equiv
@@ -37,6 +40,9 @@ step layout make route
 # routed layout gate, and equivalence of the routed netlist with the RTL
 step route-gate make check-route
 step route-equivalence make equiv-route
+
+# scan shift through every chain of the routed netlist
+step scan-shift make scan-shift SCAN_NETLIST=build/equiv_route/5_route.v
 
 # floorplan and scan targets on the placed and routed databases
 step floorplan make check-floorplan
