@@ -1131,6 +1131,47 @@ def registers():
     return run
 
 
+def hold_across(run, target, bursts, stop, ahead=0):
+    """A sweep that waits on the count of 'target' while 'bursts' move the count past it."""
+    # The first burst is open when the start is written, and its set's count is then 'ahead'
+    # short of the waited one. Once all bursts have closed the count has passed it, so the
+    # sweep must stay queued until the core reset drops it. res_ready is held low meanwhile,
+    # so that a sweep started against the rule fails a few checks instead of every word.
+    run.note()
+    registers = run.model.registers()
+    if target < 8:
+        run.write(WAIT, (registers['JBURSTS'] + ahead) & 0xFF)
+    else:
+        count = registers['IBURSTS'] >> (8 * (target - 8))
+        run.write(WAIT, ((count + ahead) & 0xFF) << 8)
+    _, first_beat = run.send(bursts[0])
+    for burst in bursts[1:]:
+        run.send(burst)
+    run.load_stop(first_beat + stop)
+    run.op(OP_WAIT_BEATS, first_beat + stop)
+    run.poll(STATUS, OPEN_BITS[target])
+    run.sink(0)
+    if target < 8:
+        run.start(target, 0, 1, 1, wait_j=1)
+    else:
+        run.start(0, target - 8, 1, 1, wait_i=1)
+    run.wait_pclk(40)
+    run.read(STATUS, QUEUED | OPEN_BITS[target])
+    run.load_stop(None)
+    run.wait_loaded()
+    for burst in bursts:
+        run.apply(burst)
+    run.wait_pclk(20)
+    run.read(STATUS, QUEUED)
+    run.no_result(6000)
+    run.read(STATUS, QUEUED)
+    run.core_reset(dropped=True)
+    run.sink(100)
+    run.settle()
+    run.check_registers()
+    run.clear_events()
+
+
 # run: ordering with burst counts, load errors, empty bursts and partial records
 
 def ordering():
@@ -1328,89 +1369,29 @@ def ordering():
     run.wait_readbacks()
     run.settle()
     run.check_registers()
-    run.end()
-    return run
 
-
-# run, outside design.json: a burst that closes while a queued sweep waits on its set's count
-
-def count_close():
-    run = Run('count_close', 1111)
-    rnd = run.rnd
-    run.powerup()
-    run.sink(100)
-    run.gaps(0)
-    tblk = 0x2468AC
-    run.config(ENGINE=0x93, EPS2=f32(0.02), TBLK=tblk, JBASE0=0x4000, JBASE1=0x4100)
-    jset = random_jrecords(rnd, 256, tblk)
-    iset = random_irecords(rnd, PARTICLES)
-    run.load(0, jset)
-    run.load(8, iset)
-    run.wait_loaded()
-    run.run(run.start(0, 0, 1, 1))
-    run.wait_readbacks()
-    run.settle()
-
-    # The first burst is open when the start is written and its set's count is then 'ahead'
-    # short of the waited one. Once all bursts have closed the count has passed it, so the
-    # sweep must stay queued until the core reset drops it. res_ready is held low meanwhile,
-    # so that a sweep started against the rule fails a few checks instead of every word.
-    def hold_across(target, bursts, stop, ahead=0):
-        run.note()
-        registers = run.model.registers()
-        if target < 8:
-            run.write(WAIT, (registers['JBURSTS'] + ahead) & 0xFF)
-        else:
-            count = registers['IBURSTS'] >> (8 * (target - 8))
-            run.write(WAIT, ((count + ahead) & 0xFF) << 8)
-        _, first_beat = run.send(bursts[0])
-        for burst in bursts[1:]:
-            run.send(burst)
-        run.load_stop(first_beat + stop)
-        run.op(OP_WAIT_BEATS, first_beat + stop)
-        run.poll(STATUS, OPEN_BITS[target])
-        run.sink(0)
-        if target < 8:
-            run.start(target, 0, 1, 1, wait_j=1)
-        else:
-            run.start(0, target - 8, 1, 1, wait_i=1)
-        run.wait_pclk(40)
-        run.read(STATUS, QUEUED | OPEN_BITS[target])
-        run.load_stop(None)
-        run.wait_loaded()
-        for burst in bursts:
-            run.apply(burst)
-        run.wait_pclk(20)
-        run.read(STATUS, QUEUED)
-        run.no_result(6000)
-        run.read(STATUS, QUEUED)
-        run.core_reset(dropped=True)
-        run.sink(100)
-        run.settle()
-        run.check_registers()
-        run.clear_events()
-
-    # the last beat writes a j-record beat
-    hold_across(0, [fm.load_beats(0, 40, jset[40:42])], 3)
+    # a burst that closes while a queued sweep waits on its set's count: the last beat
+    # writes a j-record beat
+    hold_across(run, 0, [fm.load_beats(0, 40, jsets[2][40:42])], 3)
 
     # the last beat is the first beat of an i-record, which it leaves unchanged
-    beats = fm.load_beats(8, 0, iset[:3])[:1 + 2 * 2 + 1]
+    beats = fm.load_beats(8, 0, isets[3][:3])[:1 + 2 * 2 + 1]
     beats[-1] = (beats[-1][0], True)
-    hold_across(8, [beats], 3)
+    hold_across(run, 8, [beats], 3)
 
     # the last beat lies past j-record 255 and is discarded
-    hold_across(0, [fm.load_beats(0, 255, jset[:2])], 3)
+    hold_across(run, 0, [fm.load_beats(0, 255, jsets[2][:2])], 3)
 
     # the burst that meets the count is followed at once by a header of unknown target and
     # an empty burst into the set
-    hold_across(0, [fm.load_beats(0, 50, jset[50:51]), fm.load_beats(2, 0, []),
-                    fm.load_beats(0, 0, [])], 2, ahead=1)
+    hold_across(run, 0, [fm.load_beats(0, 50, jsets[2][50:51]), fm.load_beats(2, 0, []),
+                         fm.load_beats(0, 0, [])], 2, ahead=1)
     run.end()
     return run
 
 
 RUNS = (workload, passes, backpressure, arith, core_reset, apb_reset, reset_both, crossing,
-        registers, ordering, count_close)
+        registers, ordering)
 
 
 def main(argv):
