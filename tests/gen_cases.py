@@ -649,8 +649,12 @@ def arith_data(tblk):
 
     ladder1 = [still_jrecord(0, Fraction(1005, 1000) + Fraction(k, 100), 0, 1e-3, tblk)
                for k in range(100)]
+    # record 102's mass makes mr3 exactly 2^47, so its pair with the i-particle 2^16 units
+    # further along x converts fx to exactly -2^63, which does not saturate
+    far = position(-4000000)
     jset1 = ladder1 + [still_jrecord(wrap_centre + 1, 0, 0, wrap_mass, tblk),
-                       still_jrecord(60, zone, 0, 1e-2, tblk)]
+                       still_jrecord(60, zone, 0, 1e-2, tblk),
+                       fm.pack_jrecord(0, 0, far, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0x3F000024, tblk)]
     jset1 += random_jrecords(rnd, 256 - len(jset1), tblk, spread=1 << 52)
     z6_index1 = (jbase1 + 101) & 0xFFFF
 
@@ -688,6 +692,8 @@ def arith_data(tblk):
         fm.pack_irecord(position(73), z, 0, f32(400.0)) | (0x5A5A << 241),
         fm.pack_irecord(0, 0, 0, f32(0.0)),
         fm.pack_irecord(0, 0, 0, 0x80000000 | f32(2.25)),
+        fm.pack_irecord(position(61), z, 0, f32(400.0), z6_index1, 1),
+        fm.pack_irecord(1 << 16, 0, far, f32(1.0)),
     ]
     iset0 += [fm.pack_irecord(position(rnd.uniform(-3, 3)), position(rnd.uniform(-3, 3)),
                               position(rnd.uniform(-3, 3)), f32(rnd.uniform(0, 12)))
@@ -703,6 +709,8 @@ def arith_data(tblk):
         fm.pack_irecord(position(saturate_centre) + 1, 0, 0, f32(4.0)),
         fm.pack_irecord(position(wrap_centre) + position(1), 0, 0, f32(4.0)),
     ]
+    iset1 += random_irecords(rnd, 16 - len(iset1), spread=1 << 34)
+    iset1.append(fm.pack_irecord(position(20), z, 0, f32(1.0), (index0['z0'] + 2) & 0xFFFF, 1))
     iset1 += random_irecords(rnd, PARTICLES - len(iset1), spread=1 << 34)
     return jset0, jset1, iset0, iset1, jbase0, jbase1, targets
 
@@ -764,6 +772,13 @@ def arith():
     assert hits(words2[7]) != hits(words2[6])
     words3 = count_words(third['packets'])
     assert hits(words3[0]) >= 1 and hits(words3[2]) == 0 and hits(words3[3]) >= 1
+
+    # self pairs in the second pipeline, apart and coincident, and the fx of exactly -2^63
+    assert hits(words2[20]) == hits(words1[20]) and hits(words3[16]) == 0
+    lowest = fm.pair(fm.unpack_irecord(iset0[21]), fm.predict(fm.unpack_jrecord(jset1[102]), tblk),
+                     0, 0)
+    assert lowest['fx'] == fm.INT64_MIN and not lowest['sat'][0]
+    assert not flag(words2[21], fm.COUNT_SAT[0])
     return run
 
 
