@@ -273,6 +273,9 @@ foreach value [dict values $slowdowns] {
   }
 }
 
+# The new buffers' supply pins join the grid here, not only at the final stage
+global_connect
+
 puts "cts_post: $hung macro clock pins on the register tree, $buffered through buffers of their own, $outside leads outside $lead_low to $lead_high ps at SS, $slowing slowing the tree by over $::max_slowdown ps"
 
 # Port budgets count from the mean arrival at the registers, which exists only now
