@@ -44,7 +44,10 @@ foreach inst [$block getInsts] {
   # The grid takes a pattern: the name's own escapes are optional in it
   set plain [string map {\\ {}} [$inst getName]]
   set pattern ^[string map {. {\.} [ {\\?\[} ] {\\?\]}} $plain]\$
-  define_pdn_grid -name $grid -macro -instances [list $pattern] -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+  # A halo of the rows' 1.08 um took the M3 strap nearest each edge of a j-set's 10 um pin
+  # channel, and cells there lay 4 to 6 um from their rail's strap: the drop peaked in the
+  # channels. At 0.54 um both rails keep a strap near each macro edge.
+  define_pdn_grid -name $grid -macro -instances [list $pattern] -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing [expr {$strap_step - 0.12}] -pitch [expr {2 * $strap_step}] \
     -offset [format %.3f $offset]
   add_pdn_connect -grid $grid -layers {M4 M5}
