@@ -17,8 +17,8 @@ export GDS_ALLOW_EMPTY ?= fake.*
 
 # Floorplan
 # Outline, fixed at RTL freeze (derived in the floorplan description, Outline)
-export DIE_AREA  = 0 0 202.176 281.340
-export CORE_AREA = 2.160 2.160 200.016 279.180
+export DIE_AREA  = 0 0 204.228 284.040
+export CORE_AREA = 2.160 2.160 202.068 281.880
 
 export POST_FLOORPLAN_TCL  = $(LAYOUT_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
