@@ -63,44 +63,35 @@ proc distance {net iterm} {
   return [expr {(abs($dx - $px) + abs($dy - $py)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Clock arrival of the registers whose outputs reach a macro's inputs
-proc feeding_arrivals {inst} {
-  set arrivals {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
+# Clock arrival of the registers that reach, through any logic, the inputs that one
+# macro clock pin checks
+proc feeding_arrivals {inst pin} {
+  set key "[$inst getName]/$pin"
+  if {![dict exists $::feeding_starts $key]} {
+    set clock_pin [sta::db_to_sta_pin [$inst findITerm $pin]]
+    set checked {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        continue
+      }
+      set data_pin [sta::db_to_sta_pin $iterm]
+      if {[llength [get_timing_edges -from $clock_pin -to $data_pin]]} {
+        lappend checked $data_pin
+      }
     }
-    set net [$iterm getNet]
-    for {set hops 0} {$hops < 4} {incr hops} {
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver $candidate
+    set starts {}
+    if {[llength $checked]} {
+      foreach start [get_fanin -to $checked -startpoints_only -flat] {
+        if {[string match SDFH* [get_property [get_property $start instance] ref_name]]} {
+          lappend starts $start
         }
       }
-      if {$driver eq ""} {
-        break
-      }
-      set source [$driver getInst]
-      set clock_pin [$source findITerm CLK]
-      if {[string match SDFH* [[$source getMaster] getName]]} {
-        lappend arrivals [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]
-        break
-      }
-      set inputs {}
-      foreach pin [$source getITerms] {
-        if {[$pin isInputSignal]} {
-          lappend inputs $pin
-        }
-      }
-      if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
-        break
-      }
-      set net [[lindex $inputs 0] getNet]
     }
+    dict set ::feeding_starts $key $starts
   }
-  return $arrivals
+  return [lmap start [dict get $::feeding_starts $key] {get_property $start arrival_max_rise}]
 }
+set ::feeding_starts [dict create]
 
 proc median {values} {
   set values [lsort -real $values]
@@ -145,7 +136,7 @@ proc connect_best {feed clock_pin inst candidates} {
   foreach net $candidates {
     $feed connect $net
     estimate_parasitics -placement
-    set lead [expr {[median [feeding_arrivals $inst]] - [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]}]
+    set lead [expr {[median [feeding_arrivals $inst [[$clock_pin getMTerm] getName]]] - [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]}]
     set slowdown 0.0
     foreach load_pin [expr {[dict exists $loads $net] ? [dict get $loads $net] : {}}] {
       set slowdown [expr {max($slowdown, [get_property $load_pin arrival_max_rise] - [dict get $::tree_arrival $load_pin])}]
@@ -183,20 +174,20 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
-  if {[llength [feeding_arrivals $inst]] == 0} {
-    error "cts_post: no register feeds [$inst getName]"
-  }
   foreach pin {clk rclk wclk} {
     set property [odb::dbStringProperty_find $inst clock_net_$pin]
     if {$property eq "NULL"} {
       continue
+    }
+    if {[llength [feeding_arrivals $inst $pin]] == 0} {
+      error "cts_post: no register feeds the inputs of [$inst getName]/$pin"
     }
     set root [$block findNet [$property getValue]]
     if {$root eq "NULL"} {
       error "cts_post: clock net [$property getValue] of [$inst getName] is gone"
     }
     set iterm [$inst findITerm $pin]
-    set register_arrival [median [feeding_arrivals $inst]]
+    set register_arrival [median [feeding_arrivals $inst $pin]]
     lassign [connect_best $iterm $iterm $inst [ranked_nets $root $iterm $register_arrival 0.0 $reach]] lead slowdown cost
     dict set slowdowns [$inst getName]/$pin $slowdown
     incr hung
@@ -252,13 +243,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
-  set register_arrival [median [feeding_arrivals $inst]]
   foreach pin {clk rclk wclk} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set lead [expr {$register_arrival - [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+    set lead [expr {[median [feeding_arrivals $inst $pin]] - [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
     if {$lead < $lead_low || $lead > $lead_high} {
       incr outside
     }
