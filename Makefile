@@ -29,7 +29,7 @@ include tools/flow.mk
 SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
 .PHONY: all synth floorplan place cts route final views equiv equiv-layout equiv-route bench signoff early macro-views \
-  check-floorplan check-route clock-report check-cells scan-shift xcheck project-checks clean FORCE
+  check-floorplan check-route clock-report check-cells scan-shift xcheck project-checks picture clean FORCE
 all: views
 
 # Content stamps. A stamp is rewritten only when the hash of its inputs changes, so the
@@ -275,6 +275,14 @@ SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds ;
 scan-shift: $(SCAN_NETLIST)
 	NETLIST=$(abspath $<) tools/scan_shift.sh
+
+# layout picture of the final DEF, drawn by OpenROAD itself
+PICTURE := runs/ripple_fpe_placed.png
+picture: $(FLOW_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=640 \
+	  TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	  SC_LEF="$(foreach vt,$(VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)" \
+	  ADDITIONAL_LEFS="$(MACRO_LEFS)" openroad -exit -no_init -no_splash flow/picture.tcl
 
 # four-state reset check on the RTL
 xcheck:
