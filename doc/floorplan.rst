@@ -27,20 +27,22 @@ fakeregfile_64x64  10    8.36 x 28.0    2,341
 fakeram_256x64     4     16.72 x 42.0   2,809
 ================== ===== ============== ========
 
-The first synthesis of the full RTL gives 97,919 cells. After the scan swap
-the floorplan holds 16,672 um2 of standard cells (taps not counted), so the
-core needs (16,672 + 19,498) / 0.66 = 54,803 um2. At the planned 1.4:1
-portrait shape that is 197.85 by 276.99 um, which rounds to 3,664 sites of
-0.054 um and 1,026 rows of 0.27 um:
+The outline is set from the netlist of RTL freeze (run ``flow-8``). After
+the scan swap its floorplan holds 17,432 um2 of standard cells (taps not
+counted), so the core needs (17,432 + 19,498) / 0.66 = 55,955 um2. At the
+planned 1.4:1 portrait shape that is 199.92 by 279.89 um, which rounds to
+3,702 sites of 0.054 um and 1,036 rows of 0.27 um:
 
-* core 197.856 x 277.020 um (54,810 um2, 65.99%);
-* die 202.176 x 281.340 um, with 2.16 um between core and die on every side.
+* core 199.908 x 279.720 um (55,918 um2, 66.04%);
+* die 204.228 x 284.040 um, with 2.16 um between core and die on every side.
 
 The margin of 2.16 um is 8 rows and 45 M4 tracks, so rows and M4 tracks keep
-the same phase in core and die coordinates. The outline is fixed at RTL
-freeze and does not grow. The first estimate of 12,000 um2 of cells gave a
+the same phase in core and die coordinates. The outline is fixed from RTL
+freeze on and does not grow. The first estimate of 12,000 um2 of cells gave a
 core of about 185 x 258 um. Synthesis came out larger, and the swap alone adds
-0.073 um2 to each of the 24,673 flops.
+0.073 um2 to each of the 24,895 flops. The first synthesis held 16,672 um2
+and set a core of 197.856 x 277.020 um, on which the freeze netlist reached
+67.3%.
 
 Regions
 -------
@@ -50,18 +52,18 @@ Coordinates are in um from the core's lower-left corner.
 ============= =========================== =========================================================
 Region        Box (x0, y0 to x1, y1)      Contents
 ============= =========================== =========================================================
-j-set 0       0, 191.16 to 88.94, 277.02  four fakeram_256x128 in two facing pairs, read and write
+j-set 0       0, 195.48 to 88.94, 279.72  four fakeram_256x128 in two facing pairs, read and write
                                           registers in the two pin channels
 j-set 1       0, 0 to 88.94, 84.00        the same, mirrored about the horizontal axis
-West band     0, 84.00 to 88.94, 191.16   load port, APB, control, predictor, pipeline heads
-Lane 0        88.94, 138.51 to 158.71,    pipeline 0 with its i-data macro at the west end
-              277.02
-Lane 1        88.94, 0 to 158.71, 138.51  pipeline 1, mirrored
-Tail 0        158.71, 155.52 to 197.86,   four accumulator files, the count file and two list
-              277.02                      macros of pipeline 0 with the tail logic between them
-Tail 1        158.71, 0 to 197.86, 120.88 the same for pipeline 1
-East band     158.71, 120.88 to 197.86,   readback and the result port
-              155.52
+West band     0, 84.00 to 88.94, 195.48   load port, APB, control, predictor, pipeline heads
+Lane 0        88.94, 139.86 to 160.76,    pipeline 0 with its i-data macro at the west end
+              279.72
+Lane 1        88.94, 0 to 160.76, 139.86  pipeline 1, mirrored
+Tail 0        160.76, 157.68 to 199.91,   four accumulator files, the count file and two list
+              279.72                      macros of pipeline 0 with the tail logic between them
+Tail 1        160.76, 0 to 199.91, 120.88 the same for pipeline 1
+East band     160.76, 120.88 to 199.91,   readback and the result port
+              157.68
 ============= =========================== =========================================================
 
 The floorplan check holds each region to 70% local utilization, counted as
@@ -122,9 +124,9 @@ Power grid
 
 The grid is fed from a bump array over the block. Bumps stand on a 50 um
 pitch, VDD and VSS in a checkerboard, centred so that the outer rows and
-columns lie within 25 um of the die edges. On 202.2 x 281.3 um that takes
-5 columns and 6 rows, 15 bumps a rail. The outer columns sit 1.1 um inside
-the east and west edges and the outer rows 15.7 um inside the north and
+columns lie within 25 um of the die edges. On 204.2 x 284.0 um that takes
+5 columns and 6 rows, 15 bumps a rail. The outer columns sit 2.1 um inside
+the east and west edges and the outer rows 17.0 um inside the north and
 south edges. Each bump's 20 um pad, clipped at the outline, lands on the M9
 straps of its rail that run under it, and the sign-off drop analysis feeds
 the grid at points on those straps, 4 um apart along each strap.
@@ -141,7 +143,11 @@ M1, M2      cell rails       0.018       0.54         follow the rows
 =========== ================ =========== ============ ====================================
 
 The M3 straps join the cells' rails to the mesh through via stacks wherever
-they cross an M8 strap of their rail. M4 to M7 keep only those stacks'
+they cross an M8 strap of their rail. The core grid stops 0.54 um from every
+macro. At the rows' halo of 1.08 um it lost the strap nearest one edge of each
+10 um j-set pin channel, the cells along that edge lay 4 to 6 um from their
+rail's strap, and the drop peaked there (run ``signoff-6``, 2.52% on VSS).
+With 0.54 um each channel keeps two straps of each rail. M4 to M7 keep only those stacks'
 landings, so their tracks stay free for the pipelines, the j-record fanout
 and the accumulator buses. Each macro's M5 straps are offset to lie midway
 between the M3 straps, because a stack's M5 landing beside a macro's edge
