@@ -276,10 +276,10 @@ $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds ;
 scan-shift: $(SCAN_NETLIST)
 	NETLIST=$(abspath $<) tools/scan_shift.sh
 
-# layout picture of the final DEF, drawn by OpenROAD itself
+# picture of the placed layout, drawn by OpenROAD itself
 PICTURE := runs/ripple_fpe_placed.png
-picture: $(FLOW_RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=640 \
+picture: $(FLOW_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=1100 \
 	  TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	  SC_LEF="$(foreach vt,$(VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)" \
 	  ADDITIONAL_LEFS="$(MACRO_LEFS)" openroad -exit -no_init -no_splash flow/picture.tcl
