@@ -41,8 +41,9 @@ export GPL_TIMING_DRIVEN     ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # Clock tree
-# The tree builder spends skew on data paths unless bounded; the target is 30 ps at SS
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -may_skew 0 -useful_skew 0
+# The tree builder spends skew on data paths unless bounded. Its bound is set under the
+# 30 ps target at SS, since the routed tree spread 7 ps more than the builder's estimate.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 20 -may_skew 0 -useful_skew 0
 export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
