@@ -48,6 +48,10 @@ export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Hold is repaired to 5 ps. At 0 the flow's extraction read an input port's hold path at
+# FF 2.3 ps better than sign-off did, and sign-off found it 1.1 ps short.
+export HOLD_SLACK_MARGIN      = 5
+
 # Routing: signals on M1 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
