@@ -31,17 +31,18 @@ requirement was eased.
      - high
      - The flow derives run-time SRAM views without internal power, and the
        specification's per-macro power is added by sign-off.
-     - power check of run ``signoff-4`` (159.6 mW, SRAMs at the
-       specification's figures)
+     - power check of run ``signoff-11`` (161.8 mW, of it 47.75 mW of
+       SRAM against the specification's 47 mW)
    * - R3
      - A centered bump array left one rail's nearest bump 70 um from two
        corners, and the drop reached 16.5 to 20 mV against 16.8 mV.
      - high
      - The array is phased so that the outer rows and columns lie within
-       25 um of the die edges. On the outline set from the first synthesis
+       25 um of the die edges. On the outline of RTL freeze
        that is 5 by 6 sites, 15 bumps a rail.
-     - IR check of run ``signoff-4`` with the bump sources of
-       ``signoff/ripple_fpe.sources.toml``: 1.81% on VDD, 2.10% on VSS
+     - IR check of run ``signoff-11`` with the bump sources of
+       ``signoff/ripple_fpe.sources.toml``: 1.97% on VDD, 2.03% on VSS,
+       map by tile in the first-pass run record
    * - R4
      - Resetting one side of the command crossing repeated or invented a
        command, and a 16-cycle core reset was shorter than the APB side needs.
@@ -94,8 +95,9 @@ requirement was eased.
      - medium
      - SRAM clock pins arrive 15 to 50 ps ahead of their feeding registers
        at FF.
-     - clock-tree hook's report of SRAM clock leads on run ``flow-5``
-       (all 34 within 30 to 100 ps at SS; FF corner not read yet)
+     - clock report of run ``checks-5`` on ``flow-11``: all 34 leads
+       within 21.9 to 47.6 ps at FF, 13,779 hold buffers, hold at FF
+       +2.1 ps in ``signoff-11``
    * - C1
      - After the tree sums the count words, the host cannot split the list
        packet by slot or by engine.

@@ -160,19 +160,22 @@ maximum widths.
 We estimated 150 mW at the peak workload, 103 mW of logic and 47 mW of
 SRAM. Shared by 15 bumps a rail, that is about 14 mA a bump at 0.7 V.
 Sign-off's IR check reads the feed points from the sign-off sources file,
-which the grid script writes. On run ``flow-5`` it measured 159.6 mW and a
-drop of 1.81% on VDD and 2.10% on VSS against 2.4% (estimates, since the
-SRAM power is the specification's).
+which the grid script writes. On run ``signoff-11`` (layout ``flow-11``) it
+measured 161.8 mW and a drop of 1.97% on VDD and 2.03% on VSS against 2.4%
+(estimates, since the SRAM power is the specification's).
 
 Clock
 -----
 
 The tree is built from the ``clk`` pin to a root at the block centre, with
-its skew bounded to 30 ps and none spent on data paths. The SRAM clock pins
+its skew bounded to 20 ps and none spent on data paths. The routed tree
+spreads about 10 ps more than the builder's own estimate, so the bound lies
+under the 30 ps target at SS. The SRAM clock pins
 are taken off their nets before the tree is built, so the tree builder sees
 only registers as sinks. Afterwards each pin is hung on the register tree
 below the net it was taken from, about 60 ps at SS ahead of the median clock
-arrival of the registers that feed it. That is the 15 to 50 ps at FF that
+arrival of the registers that feed it, counted over the registers in the
+timing fan-in of the inputs that the pin checks. That is the 15 to 50 ps at FF that
 keeps the macros' 50 ps hold from costing a delay cell on every input. A
 pin first tries the twelve tree nets within 40 um whose drivers' arrival
 predicts the lead best, measuring each, and hangs there only if it gives
@@ -180,7 +183,10 @@ predicts the lead best, measuring each, and hangs there only if it gives
 loads a net like fifty registers, so otherwise it gets a clock buffer of the
 tree's kind beside it, fed from an earlier net within 80 um, where the
 candidates are ranked by the buffer's delay as measured with the macro's pin
-as its load. On run ``flow-5`` all 34 pins went through buffers of their own.
+as its load. On run ``flow-11`` all 34 pins went through buffers of
+their own, and the clock report reads every lead at 21.9 to 47.6 ps at FF.
+Hold is repaired to a margin of 5 ps, because the flow's extraction read
+port paths at FF a few ps better than sign-off.
 
 Scan
 ----

@@ -57,6 +57,49 @@ flow-5a    final, GDS, flow-5    12.79       0            0.76       54 tracks o
            with the old grid                                         edges
 signoff-5a drop check on         ..          ..           ..         ..                  ..    ..                           grid_stacks.rst
            flow-5a
+flow-6     final, GDS and views, 9.94        0            ..         14 tracks on 14     0     ..                           first_pass.rst
+           RTL of 7dc21c0                                            edges
+signoff-6  whole sign-off on     15.8        ..           1.2        ..                  0     die 56,880 um2, cells        first_pass.rst
+           flow-6                                                                              19,591 um2
+checks-1   clock report, cells,  9.94        ..           1.33       ..                  0     ..                           own_checks.rst,
+           gate on flow-6                                                                                                   route_gate.rst
+synth-4    synthesis of the      -23         ..           ..         ..                  ..    34,688 um2, 102,202 cells    rtl_freeze.rst
+           freeze RTL
+place-2    placement, freeze     -894.41     -51,635      ..         ..                  ..    ..                           first_pass.rst
+           outline, j-channel
+           density cap
+flow-7     route, freeze         8.29        0            ..         4 tracks on 4 edges 0     ..                           first_pass.rst
+           outline, grid halo
+           0.54 um
+signoff-7  drop check on flow-7  ..          ..           ..         ..                  ..    ..                           first_pass.rst
+flow-8     final, GDS and views, 9.21        0            ..         12 tracks on 12     0     ..                           first_pass.rst
+           commit 8356bb6                                            edges
+signoff-8  whole sign-off on     13.6        ..           1.1        ..                  0     die 58,009 um2, cells        first_pass.rst
+           flow-8, on commit                                                                   19,013 um2
+           dc3809b
+checks-2   project checks on     9.21        ..           2.22       ..                  0     ..                           first_pass.rst
+           flow-8
+flow-9     final, GDS and views, 8.03        0            2.75       14 tracks on 14     0     38,791 um2, 69%              first_pass.rst
+           commit 106c44a                                            edges
+signoff-9  whole sign-off on     13.5        ..           0.9        ..                  0     die 58,009 um2, cells        first_pass.rst
+           flow-9, on commit                                                                   19,039 um2
+           106c44a
+checks-3   project checks on     8.03        ..           ..         ..                  0     ..                           first_pass.rst
+           flow-9
+flow-10    final, GDS and views, 6.68        0            1.18       15 tracks on 14     0     38,740 um2, 69%              first_pass.rst
+           commit a139faa                                            edges
+checks-4   project checks on     6.68        ..           1.18       ..                  0     ..                           first_pass.rst
+           flow-10
+signoff-10 whole sign-off on     ..          ..           -1.1       ..                  ..    ..                           first_pass.rst
+           flow-10, stopped
+           after the slack check
+flow-11    final, GDS and views, 9.98        0            3.31       20 tracks on 18     0     39,062 um2, 70%              first_pass.rst
+           commit a590e93                                            edges
+checks-5   project checks on     9.98        ..           3.31       ..                  0     ..                           first_pass.rst
+           flow-11
+signoff-11 whole sign-off on     17.5        ..           2.1        ..                  0     die 58,009 um2, cells        first_pass.rst
+           flow-11, commit                                                                     19,310 um2
+           a590e93, PASS
 ========== ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -82,3 +125,13 @@ DRC counts are sign-off's deck.
 ``7c99a1b`` with an empty HOME. All seven steps passed in 15 minutes. Its
 layout stops at detailed routing, so its slack is that of global route in the
 flow's report.
+
+``flow-6`` and ``flow-8`` to ``flow-11`` were built by ``make views`` in the
+project's build folder, ``place-2`` and ``flow-7`` in a second checkout with
+the changes that their records name. ``signoff-6``, ``signoff-8``,
+``signoff-9`` and ``signoff-11`` are whole sign-off runs of both modes at
+every corner. ``signoff-10`` was stopped once its slack check had failed, and
+``signoff-7`` ran the drop check alone. ``checks-1`` to ``checks-5`` are the
+project's own scripts on those layouts (floorplan check, route gate, clock
+report, SLVT share, scan shift), whose hold figure is the route gate's, with
+parasitics extracted from the routed wires.
