@@ -100,6 +100,12 @@ checks-5   project checks on     9.98        ..           3.31       ..         
 signoff-11 whole sign-off on     17.5        ..           2.1        ..                  0     die 58,009 um2, cells        first_pass.rst
            flow-11, commit                                                                     19,310 um2
            a590e93, PASS
+ci-4       CI script on a clean  9.98        0            3.31       20 tracks on 18     0     ..                           (this table)
+           clone of 405ec7b,                                         edges
+           detailed route
+signoff-12 make signoff on a     17.5        ..           2.1        ..                  0     die 58,009 um2, cells        (this table)
+           clean clone of                                                                      19,310 um2
+           405ec7b, PASS
 ========== ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -135,3 +141,11 @@ every corner. ``signoff-10`` was stopped once its slack check had failed, and
 project's own scripts on those layouts (floorplan check, route gate, clock
 report, SLVT share, scan shift), whose hold figure is the route gate's, with
 parasitics extracted from the routed wires.
+
+``ci-4`` is the CI script run by ``.ci/run`` on a clean clone of ``405ec7b``
+with an empty HOME: 11 steps passed in 12 minutes, with the route gate's
+slack of detailed routing. ``signoff-12`` is ``make signoff`` on another clean
+clone of ``405ec7b``: it rebuilt the design to GDS in its own folder, ran the
+whole sign-off (SIGNOFF PASS, 29 checks, the record check among them, so its
+figures equal ``signoff-11``'s within 2%) and then the project's own checks,
+all passing, in 37 minutes.
