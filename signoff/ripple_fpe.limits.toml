@@ -79,3 +79,9 @@ against = "mean"
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 4200
+
+# Outline fixed at RTL freeze from the 66% starting utilization: die 204.228 x 284.040 um
+# (core 199.908 x 279.720 um). It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 58009.0
