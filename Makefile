@@ -26,6 +26,9 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/flow.mk
 
+# targets of the hand-off views, proofs, test hand-off and records
+include $(sort $(wildcard mk/*.mk))
+
 SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
 .PHONY: all synth floorplan place cts route final views equiv equiv-layout equiv-route bench signoff early macro-views \
