@@ -38,6 +38,8 @@ module ripple_fpe_tb;
   localparam int OP_FIGURE_SWEEP = 'h70;
   localparam int OP_FIGURE_ISET = 'h71;
   localparam int OP_FIGURE_PEAK = 'h72;
+  localparam int OP_MARK = 'h73;
+  localparam int OP_IDLE = 'h74;
   localparam int OP_IRQ_PIN = 'h80;
 
   // reset driver actions
@@ -66,6 +68,14 @@ module ripple_fpe_tb;
 
   localparam int SWEEP_CYCLES_LIMIT = 4200;
   localparam int WAIT_LIMIT = 400000;
+
+  // A clearing pass with every test hitting appends list entries for its first 128 j-particles,
+  // 16 cycles each. The fill allowance is the specification's budget of 4,200 - 4,096 cycles.
+  localparam int APPEND_CYCLES = 128 * 16;
+  localparam int FILL_CYCLES = 104;
+  localparam int IDLE_MIN_NS = 1000;
+  localparam int MARKS = 4;
+  localparam int PORT_FIELDS = 21;
 
   // ports
   logic         clk;
@@ -113,6 +123,7 @@ module ripple_fpe_tb;
   int           load_allowed;
   int           load_stop;
   int           load_gaps;
+  logic         load_hold;
   int           load_query;
   int           load_next;
   int           load_bursts;
@@ -153,6 +164,18 @@ module ripple_fpe_tb;
   int           errors;
   bit           finished;
   bit           trace;
+  longint       marks [MARKS];
+
+  // idle window watch
+  logic [298:0] port_state;
+  logic [298:0] idle_state;
+  string        port_names [PORT_FIELDS];
+  int           port_widths [PORT_FIELDS];
+  // Gate-level runs start bench variables at random values, so the watch is cleared at its
+  // declaration, ahead of the first port change at time zero.
+  bit           idle_watch = 1'b0;
+  longint       idle_from_ps;
+  int           idle_moves;
 
   tb_clock_source u_clocks (
     .clk  (clk),
@@ -201,6 +224,7 @@ module ripple_fpe_tb;
     .allowed        (load_allowed),
     .stop_at        (load_stop),
     .gap_percent    (load_gaps),
+    .hold           (load_hold),
     .query          (load_query),
     .next_beat      (load_next),
     .bursts_done    (load_bursts),
@@ -300,6 +324,49 @@ module ripple_fpe_tb;
     errors++;
     $error("%0t ns: step %0d, op %0d: %s", $realtime, note, pc, message);
   endtask
+
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  task automatic clock_period(output longint period_ps);
+    longint edge_ps;
+    @(posedge clk);
+    edge_ps = now_ps();
+    @(posedge clk);
+    period_ps = now_ps() - edge_ps;
+  endtask
+
+  // every port but the clocks and scan_out, whose netlist bits are the chains' last registers
+  assign port_state = {rst_n, presetn, ld_valid, ld_last, ld_data, ld_ready, res_valid, res_last,
+                       res_data, res_ready, apb_sel, apb_enable, apb_write, apb_addr, apb_wdata,
+                       apb_rdata, apb_ready, apb_slverr, apb_irq, scan_en, scan_in};
+
+  function automatic string moved_ports(input logic [298:0] held, input logic [298:0] seen);
+    string names;
+    int    top;
+    names = "";
+    top = 299;
+    for (int field = 0; field < PORT_FIELDS; field++) begin
+      for (int bit_index = top - port_widths[field]; bit_index < top; bit_index++) begin
+        if (held[bit_index] !== seen[bit_index]) begin
+          names = {names, " ", port_names[field]};
+          break;
+        end
+      end
+      top -= port_widths[field];
+    end
+    return names;
+  endfunction
+
+  always @(port_state) begin
+    if (idle_watch && now_ps() >= idle_from_ps && port_state !== idle_state) begin
+      idle_moves++;
+      if (idle_moves <= 5)
+        fail($sformatf("port moved in the idle window:%s", moved_ports(idle_state, port_state)));
+      idle_state = port_state;
+    end
+  end
 
   task automatic finish_run();
     finished = 1'b1;
@@ -477,6 +544,11 @@ module ripple_fpe_tb;
     longint      iset_cycles;
     longint      start_ps;
     longint      end_ps;
+    longint      period_ps;
+    longint      begun_ps;
+    longint      running_ps;
+    longint      appending_ps;
+    longint      appended_ps;
 
     code = int'(op[127:120]);
     a = int'(op[119:96]);
@@ -654,20 +726,57 @@ module ripple_fpe_tb;
           fail($sformatf("iset_cycles %0d", iset_cycles));
       end
 
+      // The burst must lie where every list still appends. The pass begins no sooner than its
+      // START write and the end of the readback before it, and runs by the STATUS read that
+      // showed it, so its appends begin within the fill after that read and last at least
+      // APPEND_CYCLES after the earliest start.
       OP_FIGURE_PEAK: begin
         load_query = a;
         sink_query = int'(b);
-        @(posedge clk);
+        clock_period(period_ps);
         start_ps = load_start_ps;
         end_ps = load_end_ps;
-        previous = int'(sink_end_ps / 1000);
-        sink_query = int'(c);
-        @(posedge clk);
+        begun_ps = (sink_end_ps > marks[c]) ? sink_end_ps : marks[c];
+        running_ps = marks[d];
+        appending_ps = running_ps + FILL_CYCLES * period_ps;
+        appended_ps = begun_ps + APPEND_CYCLES * period_ps;
         $display("FIGURE peak_start_ns %0d", (start_ps + 999) / 1000);
         $display("FIGURE peak_end_ns %0d", end_ps / 1000);
-        if (start_ps < 0 || end_ps <= start_ps || start_ps / 1000 < longint'(previous + 100) || end_ps >= sink_start_ps)
-          fail($sformatf("peak window %0d to %0d ps lies outside the sweep from %0d ns to %0d ps",
-                         start_ps, end_ps, previous, sink_start_ps));
+        $display("peak window %0d to %0d ps, pass begins after %0d ps and runs by %0d ps, lists append from %0d to at least %0d ps",
+                 start_ps, end_ps, begun_ps, running_ps, appending_ps, appended_ps);
+        if (start_ps < 0 || end_ps <= start_ps || marks[c] < 0 || running_ps < 0 || sink_end_ps < 0)
+          fail($sformatf("peak window %0d to %0d ps, or its pass's bounds, not seen", start_ps, end_ps));
+        else if (running_ps < begun_ps)
+          fail($sformatf("pass seen running at %0d ps, before it can begin at %0d ps", running_ps, begun_ps));
+        else if (start_ps < appending_ps || end_ps >= appended_ps)
+          fail($sformatf("peak window %0d to %0d ps leaves the lists' appending span, %0d to %0d ps",
+                         start_ps, end_ps, appending_ps, appended_ps));
+      end
+
+      OP_MARK: marks[a] = now_ps();
+
+      OP_IDLE: begin
+        load_hold = 1'b1;
+        repeat (2) @(posedge clk);
+        start_ps = now_ps();
+        idle_from_ps = (start_ps + 999) / 1000 * 1000;
+        idle_state = port_state;
+        idle_moves = 0;
+        idle_watch = 1'b1;
+        if (rst_n !== 1'b1 || presetn !== 1'b1)
+          fail($sformatf("idle window with rst_n %b presetn %b", rst_n, presetn));
+        while (now_ps() - idle_from_ps < longint'(a) * 1000)
+          @(posedge clk);
+        end_ps = now_ps();
+        idle_watch = 1'b0;
+        load_hold = 1'b0;
+        $display("FIGURE idle_start_ns %0d", idle_from_ps / 1000);
+        $display("FIGURE idle_end_ns %0d", end_ps / 1000);
+        if (end_ps / 1000 - idle_from_ps / 1000 < IDLE_MIN_NS)
+          fail($sformatf("idle window %0d to %0d ns shorter than %0d ns", idle_from_ps / 1000,
+                         end_ps / 1000, IDLE_MIN_NS));
+        if (idle_moves != 0)
+          fail($sformatf("%0d port changes in the idle window", idle_moves));
       end
 
       OP_IRQ_PIN: begin
@@ -708,6 +817,7 @@ module ripple_fpe_tb;
     load_allowed = 0;
     load_stop = -1;
     load_gaps = 0;
+    load_hold = 1'b0;
     load_query = 0;
     sink_words = 0;
     sink_percent = 100;
@@ -718,6 +828,15 @@ module ripple_fpe_tb;
     note = 0;
     pc = 0;
     finished = 1'b0;
+    for (int slot = 0; slot < MARKS; slot++)
+      marks[slot] = -1;
+    idle_from_ps = 0;
+    idle_moves = 0;
+    port_names = '{"rst_n", "presetn", "ld_valid", "ld_last", "ld_data", "ld_ready", "res_valid",
+                   "res_last", "res_data", "res_ready", "apb_sel", "apb_enable", "apb_write",
+                   "apb_addr", "apb_wdata", "apb_rdata", "apb_ready", "apb_slverr", "apb_irq",
+                   "scan_en", "scan_in"};
+    port_widths = '{1, 1, 1, 1, 128, 1, 1, 1, 64, 1, 1, 1, 1, 12, 32, 32, 1, 1, 1, 1, 16};
 
     test = "workload";
     void'($value$plusargs("test=%s", test));

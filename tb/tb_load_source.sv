@@ -8,6 +8,7 @@ module tb_load_source #(
   input  int           allowed,
   input  int           stop_at,
   input  int           gap_percent,
+  input  logic         hold,
   input  int           query,
   output int           next_beat,
   output int           bursts_done,
@@ -107,6 +108,9 @@ module tb_load_source #(
       ld_valid = 1'b1;
       ld_last = beats[next_beat][128];
       ld_data = beats[next_beat][127:0];
+    end else if (hold) begin
+      // idle window: data and last keep their values between beats
+      ld_valid = 1'b0;
     end else begin
       ld_valid = 1'b0;
       ld_last = random[7];

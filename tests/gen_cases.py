@@ -96,6 +96,8 @@ OP_CROSS = 0x60
 OP_FIGURE_SWEEP = 0x70
 OP_FIGURE_ISET = 0x71
 OP_FIGURE_PEAK = 0x72
+OP_MARK = 0x73
+OP_IDLE = 0x74
 OP_IRQ_PIN = 0x80
 
 # CORE_RESET flags
@@ -380,6 +382,13 @@ class Run:
         self.op(OP_LOAD_STALL, cycles)
         self.budget_ns += cycles * CLK_NS
 
+    def mark(self, slot):
+        self.op(OP_MARK, slot)
+
+    def idle(self, span_ns):
+        self.op(OP_IDLE, span_ns)
+        self.budget_ns += span_ns + 100
+
     def end(self):
         self.op(OP_END)
 
@@ -469,16 +478,23 @@ def workload():
     run.run(first)
     run.wait_readbacks()
 
-    # accumulating pass over j-set 1 while j-set 0 loads; its window is the power window
+    # accumulating pass over j-set 1 while j-set 0 loads, with i-set 1's clearing pass queued
     run.wait_clk(300)
-    peak_burst, _ = run.load(0, jsets[2])
-    third = run.start(0, 1, 1, 0)
+    run.load(0, jsets[2])
+    run.poll(STATUS, 0, QUEUED)
+    run.mark(0)
+    run.write(START, command_word(0, 1, 1, 0))
+    third = run.command(0, 1, 1, 0)
     run.run(second)
     run.wait_readbacks()
+    before_third = run.readbacks - 1
 
-    # i-set 1
-    run.wait_clk(300)
-    run.load(1, jsets[3])
+    # The power window is the load of j-set 1 early in i-set 1's clearing pass, while every
+    # i-particle still appends its hits (the first 128 j-particles, 2,048 cycles).
+    run.poll(STATUS, RUNNING, RUNNING | READBACK)
+    run.mark(1)
+    run.wait_clk(160)
+    peak_burst, _ = run.load(1, jsets[3])
     fourth = run.start(1, 1, 0, 1)
     run.run(third)
     run.poll(STATUS, 0, QUEUED)
@@ -489,12 +505,16 @@ def workload():
 
     run.op(OP_FIGURE_SWEEP, 1)
     run.op(OP_FIGURE_ISET, 2)
-    run.op(OP_FIGURE_PEAK, peak_burst, 0, 1)
+    run.op(OP_FIGURE_PEAK, peak_burst, before_third, 0, 1)
 
     run.settle()
     run.check_registers()
     run.write(IRQ, 0x7)
     run.check_pin()
+
+    # idle window for idle power: clocks running, resets released, nothing at the ports
+    run.idle(1200)
+    run.check_registers()
     run.end()
     return run
 
