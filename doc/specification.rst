@@ -407,96 +407,251 @@ macros' models are estimates.
 Units and internal interfaces
 -----------------------------
 
+The top level, ``ripple_fpe``, holds three reset synchronizers and seven
+units. Synthesis maps the units as modules of their own and writes one flat
+netlist, in which every cell is named by its RTL instance path with a dot
+between the levels, so that the j-record bank of set 0, bank 2 is the macro
+``u_pred.g_set[0].g_bank[2].u_jmem.u_macro``. The layout, the timing reports,
+the clock report and the sign-off configuration use these paths. DEF and the
+layout scripts escape the brackets (``u_pred.g_set\[0\].g_bank\[2\]...``).
+Registers keep their RTL names with a suffix that gives their kind, for
+example ``u_core_reset_sync.stage1$_DFF_P_``.
 
-Internal reset: every unit gets `rst` (active-high, synchronous, from fpe_reset_sync of its domain) and `scan_en` (for fpe_clock_gate). Core units run on `clk`.
+Units
+~~~~~
 
-fpe_pred (instance u_pred)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+===================== ============== ===== ====================================================
+Instance              Module         Clock Contents
+===================== ============== ===== ====================================================
+``u_core_reset_sync`` fpe_reset_sync clk   ``rst`` from ``rst_n``
+``u_apb_reset_sync``  fpe_reset_sync pclk  ``prst`` from ``presetn``
+``u_core_reset_seen`` fpe_reset_sync pclk  ``core_reset_seen`` from ``rst_n``, the APB side's
+                                           view of the core reset
+``u_apb``             fpe_apb        pclk  APB registers, hold registers and request toggle,
+                                           synchronizers of the core's status
+``u_load``            fpe_load       clk   load port registers, two-entry skid buffer, burst
+                                           parser
+``u_ctrl``            fpe_ctrl       clk   core side of the command crossing, start rules,
+                                           status and Gray-coded counters
+``u_pred``            fpe_pred       clk   eight j-record banks, predictor, sweep sequencer
+``u_pipe0``           fpe_pipe       clk   force pipeline 0 with its i-data memory
+``g_pipe1.u_pipe1``   fpe_pipe       clk   force pipeline 1, generated only when ``PIPES`` is 2
+``u_nbr``             fpe_nbr        clk   count words, 16 list gathers and two list banks for
+                                           each pipeline (``g_pipe[p]``)
+``u_acc``             fpe_acc        clk   accumulator lanes ``g_pipe[p].u_fx``, ``u_fy``,
+                                           ``u_fz`` and ``u_pot`` (fpe_acc_lane), readback
+                                           sequencer ``u_readback``, result port ``u_result``
+===================== ============== ===== ====================================================
 
-Holds the eight j-record banks (fpe_ram_256x128, instances under u_pred named u_jmem_s<set>_b<bank>, e.g. u_jmem_s0_b0), the predictor datapath and the sweep sequencer that walks j = 0..255 and slot = 0..15.
-::
+The core units take ``rst`` and ``u_apb`` takes ``prst``, both active high
+and synchronous. Every unit takes ``scan_en``, which reaches only the test
+enables of its clock gates. Each ``fpe_clock_gate`` is one
+ICGx1_ASAP7_75t_R cell named ``.../u_icg``. Synthesis adds gates of the same
+cell for register enables, named ``clockgate$_N`` within their unit.
 
-    module fpe_pred (
-      input  logic         clk,
-      input  logic         rst,
-      input  logic         scan_en,
-      // j-record write port, from u_load (one beat a cycle)
-      input  logic         jw_valid,
-      input  logic         jw_set,
-      input  logic [1:0]   jw_bank,
-      input  logic [7:0]   jw_addr,
-      input  logic [127:0] jw_data,
-      // sweep command from u_ctrl; values are static from sweep_start to the end of the sweep
-      input  logic         sweep_start,     // one-cycle pulse; ignored unless idle
-      input  logic         sweep_jset,
-      input  logic [23:0]  sweep_tblk,
-      input  logic [15:0]  sweep_jbase,     // JBASE of sweep_jset, already selected
-      output logic         jset_busy,       // high from sweep_start until the last j-record of the sweep has been read
-      output logic         predict_sat,     // one-cycle event per saturating displacement conversion
-      // pair stream to the pipelines: one pair slot per cycle, 4,096 cycles per sweep, gaps allowed
-      output logic         pair_valid,
-      output logic [3:0]   pair_slot,
-      output logic         pair_first,      // j == 0
-      output logic         pair_last,       // j == 255 and slot == 15
-      output logic [63:0]  bc_x,
-      output logic [63:0]  bc_y,
-      output logic [63:0]  bc_z,
-      output logic [31:0]  bc_mass,
-      output logic [15:0]  bc_index         // (sweep_jbase + j) mod 2^16
-    );
+SRAMs, clock gates and synchronizers sit behind wrappers:
 
-bc_* are valid whenever pair_valid is high and hold for the 16 pairs of one j-particle. The loads never write the j-set under sweep (u_load holds such headers), so the bank address mux needs no arbitration beyond the set select.
+================ ================= ==================================================
+Module           Contains          Use
+================ ================= ==================================================
+fpe_ram_256x128  fakeram_256x128   j-record bank, ``u_macro``
+fpe_ram_64x256   fakeram7_64x256   i-data store, ``u_macro``
+fpe_ram_256x64   fakeram_256x64    neighbor list bank, ``u_macro``
+fpe_rf_64x64     fakeregfile_64x64 1R1W register file, both ports on ``clk``, every
+                                   write bit enabled, ``u_macro``
+fpe_clock_gate   ICGx1_ASAP7_75t_R passes the clock while ``scan_en`` is high, ``u_icg``
+fpe_sync         two registers     synchronizer of ``WIDTH`` bits, no reset
+fpe_reset_sync   two registers     active-low pin in, active-high reset out
+================ ================= ==================================================
 
-fpe_pipe (instances u_pipe0 and u_pipe1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Memories as placed
+~~~~~~~~~~~~~~~~~~
 
-Holds its i-data memory (fpe_ram_64x256, instance u_imem), the head copy of the broadcast particle, and the force datapath of the specification's "Force pipeline", "Seed table", "Skipped pairs" and the neighbor compare s2 < h2.
-::
+The macro placement finds each macro by its master and its path, and prints
+the slot it takes. Slots of one tail are counted from the block's north edge
+for pipeline 0 and from the south edge for pipeline 1 (Ripple-FPE
+floorplan, Macros).
 
-    module fpe_pipe (
-      input  logic         clk,
-      input  logic         rst,
-      input  logic         scan_en,
-      // i-data write port, from u_load; never active during a sweep
-      input  logic         iw_valid,
-      input  logic [5:0]   iw_addr,         // {iset, slot}
-      input  logic [255:0] iw_data,
-      // static during a sweep
-      input  logic [1:0]   sweep_iset,
-      input  logic [31:0]  sweep_eps2,
-      // pair stream from u_pred
-      input  logic         pair_valid,
-      input  logic [3:0]   pair_slot,
-      input  logic         pair_first,
-      input  logic         pair_last,
-      input  logic [63:0]  bc_x,
-      input  logic [63:0]  bc_y,
-      input  logic [63:0]  bc_z,
-      input  logic [31:0]  bc_mass,
-      input  logic [15:0]  bc_index,
-      // look-ahead: the same pair's valid and slot exactly two cycles before out_valid
-      output logic         pre_valid,
-      output logic [3:0]   pre_slot,
-      // results, one per pair, in pair order, fixed latency; a skipped pair gives zeros, no flags, no hit
-      output logic         out_valid,
-      output logic [3:0]   out_slot,
-      output logic         out_first,
-      output logic         out_last,
-      output logic [63:0]  out_fx,
-      output logic [63:0]  out_fy,
-      output logic [63:0]  out_fz,
-      output logic [63:0]  out_pot,
-      output logic [3:0]   out_sat,         // {pot, fz, fy, fx} conversion saturated
-      output logic         out_hit,
-      output logic [15:0]  out_index
-    );
+======================================== ================= ====================== ============
+Instance                                 Macro             Slot                   Region
+======================================== ================= ====================== ============
+``u_pred.g_set[s].g_bank[b].u_jmem``     fakeram_256x128   ``jmem_s<s>_b<b>``     j-set s
+``u_pipe0.u_imem``                       fakeram7_64x256   ``imem_0``             lane 0
+``g_pipe1.u_pipe1.u_imem``               fakeram7_64x256   ``imem_1``             lane 1
+``u_acc.g_pipe[p].u_fx.u_rf``            fakeregfile_64x64 ``acc_<p>_0``          tail p
+``u_acc.g_pipe[p].u_fy.u_rf``            fakeregfile_64x64 ``acc_<p>_1``          tail p
+``u_acc.g_pipe[p].u_fz.u_rf``            fakeregfile_64x64 ``acc_<p>_2``          tail p
+``u_acc.g_pipe[p].u_pot.u_rf``           fakeregfile_64x64 ``acc_<p>_3``          tail p
+``u_nbr.g_pipe[p].u_count``              fakeregfile_64x64 ``count_<p>``          tail p
+``u_nbr.g_pipe[p].u_list_hi``            fakeram_256x64    ``list_<p>_0``         tail p
+``u_nbr.g_pipe[p].u_list_lo``            fakeram_256x64    ``list_<p>_1``         tail p
+======================================== ================= ====================== ============
 
-Every out_* and pre_* is driven straight from a register.
+Each instance name continues with ``.u_macro``, the macro itself. The clock
+pins are ``clk`` on the SRAMs and ``rclk`` and ``wclk`` on the register
+files, 34 pins in all. ``u_list_lo`` holds the lists of slots 0 to 7 and
+``u_list_hi`` those of slots 8 to 15.
 
-Other units
+Command and status crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ================= ==================================================
+Signal                Width Direction         Meaning
+===================== ===== ================= ==================================================
+``cmd_request``       1     u_apb to u_ctrl   toggle, one edge for each start, synchronized by
+                                              ``u_ctrl.u_request_sync``
+``cmd_acknowledge``   1     u_ctrl to u_apb   toggle, one edge when the command is taken,
+                                              synchronized by ``u_apb.u_acknowledge_sync``
+``hold_command``      7     u_apb to u_ctrl   the START word
+``hold_engine``       8     u_apb to u_ctrl   ENGINE
+``hold_eps2``         32    u_apb to u_ctrl   EPS2
+``hold_tblk``         24    u_apb to u_ctrl   TBLK
+``hold_jbase0``       16    u_apb to u_ctrl   JBASE0
+``hold_jbase1``       16    u_apb to u_ctrl   JBASE1
+``hold_wait``         16    u_apb to u_ctrl   WAIT
+``status_levels``     9     u_ctrl to u_apb   ``waiting``, ``open_i``, ``open_j``, ``reading``
+                                              and ``running``, from the top bit down, as levels
+``status_jbursts``    16    u_ctrl to u_apb   closed bursts of each j-set, 8 bits each, Gray
+``status_ibursts``    32    u_ctrl to u_apb   closed bursts of each i-set, 8 bits each, Gray
+``status_sweeps``     16    u_ctrl to u_apb   SWEEPS, Gray
+``status_events``     10    u_ctrl to u_apb   two-bit Gray counts of readbacks ended, sweeps
+                                              refused for the lists' i-set rule, load target,
+                                              load overrun and predictor saturation events,
+                                              from bit 0 up
+===================== ===== ================= ==================================================
+
+The hold words stay unchanged from the start until the acknowledge returns,
+and the core copies them through a clock gate that the synchronized request
+opens. Each status word passes ``u_apb``'s synchronizers (``u_level_sync``,
+``u_jburst_sync``, ``u_iburst_sync``, ``u_sweep_sync``, ``u_event_sync``).
+
+Load port to the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ========= ==================== ==============================================
+Signal             Width     Direction            Meaning
+================== ========= ==================== ==============================================
+``jw_valid``       1         u_load to u_pred     one j-record beat this cycle
+``jw_set``         1         u_load to u_pred     its j-set
+``jw_bank``        2         u_load to u_pred     its bank, the beat's number within the record
+``jw_addr``        8         u_load to u_pred     record number
+``jw_data``        128       u_load to u_pred     the beat
+``iw_valid``       PIPES     u_load to pipelines  one whole i-record this cycle, bit p for
+                                                  pipeline p
+``iw_addr``        6         u_load to pipelines  ``{i-set, slot}``
+``iw_data``        256       u_load to pipelines  the i-record
+``open_j``         2         u_load to u_ctrl     a burst is open into j-set 0 or 1
+``open_i``         4         u_load to u_ctrl     a burst is open into i-set 0 to 3
+``busy_j``         2         u_load to u_ctrl     a burst is open or its last beat is being written
+``busy_i``         1         u_load to u_ctrl     the same for any i-set
+``header_present`` 1         u_load to u_ctrl     the parser holds a header
+``waiting``        1         u_load to u_ctrl     that header waits for a locked set
+``jbursts``        16        u_load to u_ctrl     closed bursts of each j-set, 8 bits each
+``ibursts``        32        u_load to u_ctrl     closed bursts of each i-set, 8 bits each
+``burst_closed``   1         u_load to u_ctrl     a burst has closed
+``load_target``    1         u_load to u_ctrl     event: a header with an unknown target
+``load_overrun``   1         u_load to u_ctrl     event: a beat past the last record of its set
+``jset_lock``      2         u_ctrl to u_load     the j-set under sweep, which no header may open
+``iset_lock``      1         u_ctrl to u_load     a sweep runs, so no i-set header may open
+================== ========= ==================== ==============================================
+
+Sweep command
+~~~~~~~~~~~~~
+
+``u_ctrl`` holds the taken command in registers that stay unchanged until the
+sweep and its readback have ended.
+
+================== ===== ============================ ==========================================
+Signal             Width Direction                    Meaning
+================== ===== ============================ ==========================================
+``sweep_start``    1     u_ctrl to u_pred             one-cycle pulse that starts the sweep
+``sweep_jset``     1     u_ctrl to u_pred             j-set
+``sweep_tblk``     24    u_ctrl to u_pred             block time
+``sweep_jbase``    16    u_ctrl to u_pred             JBASE of the sweep's j-set
+``sweep_iset``     2     u_ctrl to pipelines, u_nbr,  i-set
+                         u_acc
+``sweep_eps2``     32    u_ctrl to pipelines          EPS2
+``sweep_clear``    1     u_ctrl to u_nbr, u_acc       the clear flag
+``sweep_engine``   8     u_ctrl to u_acc              ENGINE, for the packet headers
+``sweep_readback`` 1     u_ctrl to u_acc              the readback flag
+``jset_busy``      1     u_pred to u_ctrl             high from the start until the sweep's last
+                                                      j-record has been read
+``predict_sat``    1     u_pred to u_ctrl             event: a predicted displacement saturated
+``sweep_end``      1     u_acc to u_ctrl              the last pair's sums have been written
+``readback_end``   1     u_acc to u_ctrl              the list packet's last word has moved
+================== ===== ============================ ==========================================
+
+Pair stream
 ~~~~~~~~~~~
 
-ripple_fpe (top, with parameter PIPES = 2, legal 1 or 2; generate u_pipe1 only for PIPES == 2), fpe_load (u_load), fpe_apb (u_apb, pclk domain), fpe_ctrl (u_ctrl: command crossing core side, queue-take rules, status and counters), fpe_nbr (u_nbr: gathers, count register files u_count0/1, list banks), fpe_acc (u_acc: accumulator register files, readback and result port). u_acc reads the register files at pre_slot (raddr from a register) so that read data lands in a register aligned with out_*, adds in one cycle, and writes back; read to write-back is three cycles. A clearing sweep takes 0 in place of the read value when out_first is high.
+``u_pred`` reads one j-record every 16 cycles and broadcasts the predicted
+particle to both pipelines for 16 cycles, one slot a cycle. A sweep's 4,096
+pairs therefore leave in consecutive cycles, the first 27 cycles after
+``sweep_start``.
 
-Wrappers already committed in rtl/: fpe_ram_256x128, fpe_ram_64x256, fpe_ram_256x64, fpe_rf_64x64, fpe_clock_gate (ICGx1_ASAP7_75t_R, test enable on scan_en), fpe_sync (WIDTH parameter, two stages, no reset), fpe_reset_sync. Macro simulation models are in models/ (fakeram_256x128.sv, fakeram7_64x256.sv, fakeram_256x64.sv, fakeregfile_64x64.sv) and a simulation model of the clock-gate cell for the project's own runs in models/ICGx1_ASAP7_75t_R.sv.
+=============== ===== ================================================================
+Signal          Width Meaning
+=============== ===== ================================================================
+``pair_valid``  1     a pair this cycle
+``pair_slot``   4     i-particle slot, 0 to 15 in order
+``pair_first``  1     the pair's j-particle is record 0
+``pair_last``   1     the sweep's last pair (record 255, slot 15)
+``bc_x``        64    predicted position x (likewise ``bc_y``, ``bc_z``)
+``bc_mass``     32    mass
+``bc_index``    16    list index, ``(sweep_jbase + j) mod 2^16``
+=============== ===== ================================================================
 
+The ``bc_`` words hold for the 16 pairs of one j-particle.
+
+Pipeline results
+~~~~~~~~~~~~~~~~
+
+Each pipeline gives one result for each pair, 37 cycles after the pair, in
+pair order. Every signal below leaves a register. At the top level the
+pipelines' signals are joined into buses, pipeline ``p`` in the ``p``-th
+field (``out_fx[64 * p + 63 : 64 * p]``).
+
+============== ===== ===========================================================
+Signal         Width Meaning
+============== ===== ===========================================================
+``pre_valid``  1     the valid bit of the pair whose result follows two cycles
+                     later
+``pre_slot``   4     that pair's slot
+``out_valid``  1     a result this cycle
+``out_slot``   4     its slot
+``out_first``  1     its j-particle is record 0
+``out_last``   1     the sweep's last pair
+``out_fx``     64    force x in fixed point (likewise ``out_fy``, ``out_fz``)
+``out_pot``    64    potential in fixed point
+``out_sat``    4     saturated conversions, ``{pot, fz, fy, fx}``
+``out_hit``    1     neighbor hit
+``out_index``  16    the j-particle's list index
+============== ===== ===========================================================
+
+A skipped pair gives zero values, no saturation and no hit. Each accumulator
+lane and each count file is read at ``pre_slot``, so the read data lands in a
+register beside the pair's result. The add takes one cycle and the sum is
+written back in the next. In the first pass of a clearing sweep the lane
+loads zero in place of the read data. One slot's accumulators recur every 16
+cycles, so a write-back always lands before the slot's next read.
+
+Readback reads
+~~~~~~~~~~~~~~
+
+================= ========= ================ ===============================================
+Signal            Width     Direction        Meaning
+================= ========= ================ ===============================================
+``acc_overflow``  PIPES     u_acc to u_nbr   an add of the pair overflowed, for the count
+                                             word
+``rb_mode``       1         u_acc to u_nbr   a readback runs, so reads take ``rb_slot``
+``rb_slot``       4         u_acc to u_nbr   slot to read
+``count_read``    PIPES     u_acc to u_nbr   read the count word of ``rb_slot``
+``count_words``   64 PIPES  u_nbr to u_acc   count words as read
+``list_request``  1         u_acc to u_nbr   read a list word
+``list_partial``  1         u_acc to u_nbr   the slot's last word, partly filled, built from
+                                             its gather
+``list_particle`` 5         u_acc to u_nbr   particle, pipeline in the top bit
+``list_word``     5         u_acc to u_nbr   word within the particle's list
+``list_fill``     2         u_acc to u_nbr   stored entries in the partial word
+``list_data``     64        u_nbr to u_acc   list word as read
+================= ========= ================ ===============================================
