@@ -1,0 +1,23 @@
+# Records of the layout and of sign-off
+
+RECORDS_DIR := $(BUILD)/records
+UNITS_DEF ?= $(FLOW_RESULTS)/3_place.def
+UNITS_PICTURE := runs/ripple_fpe_units.png
+
+.PHONY: picture-units
+
+# The layout's files are read and never made here, so none of these targets starts the flow.
+records_need = @test -s $(1) || { echo "$(2): FAIL, no file $(1)"; exit 1; }
+
+# Placement by unit. Highlights work only in the GUI, which runs offscreen and always exits
+# with status 0, so the picture is drawn in the build folder and taken only if it is there.
+picture-units:
+	$(call records_need,$(UNITS_DEF),picture-units)
+	@mkdir -p $(RECORDS_DIR)
+	rm -f $(RECORDS_DIR)/units.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(UNITS_DEF) PICTURE_PNG=$(RECORDS_DIR)/units.png PICTURE_WIDTH=1100 \
+	  TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	  SC_LEF="$(foreach vt,$(VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)" \
+	  ADDITIONAL_LEFS="$(MACRO_LEFS)" timeout 600 openroad -gui -no_init -no_splash -threads 4 flow/picture_units.tcl
+	@test -s $(RECORDS_DIR)/units.png || { echo "picture-units: FAIL, no picture drawn"; exit 1; }
+	cp $(RECORDS_DIR)/units.png $(UNITS_PICTURE)
