@@ -3,8 +3,11 @@
 RECORDS_DIR := $(BUILD)/records
 UNITS_DEF ?= $(FLOW_RESULTS)/3_place.def
 UNITS_PICTURE := runs/ripple_fpe_units.png
+GRT_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+GRT_LOG ?= $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_1_grt.log
+CONGESTION_PICTURE := runs/ripple_fpe_congestion.png
 
-.PHONY: picture-units
+.PHONY: picture-units picture-congestion
 
 # The layout's files are read and never made here, so none of these targets starts the flow.
 records_need = @test -s $(1) || { echo "$(2): FAIL, no file $(1)"; exit 1; }
@@ -21,3 +24,10 @@ picture-units:
 	  ADDITIONAL_LEFS="$(MACRO_LEFS)" timeout 600 openroad -gui -no_init -no_splash -threads 4 flow/picture_units.tcl
 	@test -s $(RECORDS_DIR)/units.png || { echo "picture-units: FAIL, no picture drawn"; exit 1; }
 	cp $(RECORDS_DIR)/units.png $(UNITS_PICTURE)
+
+# congestion at global route, from the GCell usage in the flow's own database
+picture-congestion:
+	$(call records_need,$(GRT_DB),picture-congestion)
+	$(call records_need,$(GRT_LOG),picture-congestion)
+	LAYOUT_EXE=$(LAYOUT_EXE) tools/gcell_usage.sh $(GRT_DB) $(GRT_LOG) $(RECORDS_DIR)/gcell_usage.tsv
+	python3 scripts/congestion_map.py $(RECORDS_DIR)/gcell_usage.tsv $(CONGESTION_PICTURE)
