@@ -1,4 +1,4 @@
-# Records of the layout and of sign-off
+# Records of the layout and of sign-off: unit picture, congestion map, path excerpts
 
 RECORDS_DIR := $(BUILD)/records
 UNITS_DEF ?= $(FLOW_RESULTS)/3_place.def
@@ -6,8 +6,11 @@ UNITS_PICTURE := runs/ripple_fpe_units.png
 GRT_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
 GRT_LOG ?= $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_1_grt.log
 CONGESTION_PICTURE := runs/ripple_fpe_congestion.png
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_RUN ?= sign-off run signoff-11 of commit a590e93 (layout flow-11)
+PATH_EXCERPTS := runs/signoff_paths.rst
 
-.PHONY: picture-units picture-congestion
+.PHONY: picture-units picture-congestion path-excerpts
 
 # The layout's files are read and never made here, so none of these targets starts the flow.
 records_need = @test -s $(1) || { echo "$(2): FAIL, no file $(1)"; exit 1; }
@@ -31,3 +34,8 @@ picture-congestion:
 	$(call records_need,$(GRT_LOG),picture-congestion)
 	LAYOUT_EXE=$(LAYOUT_EXE) tools/gcell_usage.sh $(GRT_DB) $(GRT_LOG) $(RECORDS_DIR)/gcell_usage.tsv
 	python3 scripts/congestion_map.py $(RECORDS_DIR)/gcell_usage.tsv $(CONGESTION_PICTURE)
+
+# worst setup and hold paths of a sign-off output folder
+path-excerpts:
+	python3 scripts/path_excerpts.py $(SIGNOFF_OUT) $(PATH_EXCERPTS) --run "$(SIGNOFF_RUN)"
+	python3 -c "import docutils.core, sys; docutils.core.publish_doctree(open(sys.argv[1]).read(), settings_overrides={'halt_level': 2})" $(PATH_EXCERPTS)
