@@ -1,4 +1,4 @@
-# Placement picture with each unit's cells in its own colour
+# Placement picture with each unit's cells in its own color
 
 proc grouped {count} {
   while {[regsub {^(\d+)(\d{3})} $count {\1,\2} count]} {}
@@ -17,7 +17,7 @@ proc draw_units {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # Units in the order the data flows, with OpenROAD's highlight group and its colour
+  # Units in the order the data flows, with OpenROAD's highlight group and its color
   set units {
     u_load   {^u_load\.}           0 green        "load port"
     u_apb    {^u_apb\.}            3 magenta      "APB slave"

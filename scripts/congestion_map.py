@@ -9,7 +9,7 @@ import numpy as np
 import klayout.db as kdb
 import klayout.lay as klay
 
-# fill at which each colour stop sits
+# fill at which each color stop sits
 STOPS = [
     (0.25, (0x10, 0x1c, 0x6e)),
     (0.45, (0x1f, 0x78, 0xb4)),
@@ -77,7 +77,7 @@ def macro_label(name):
     fail(f"no label for macro {name}")
 
 
-def colour(fill):
+def color(fill):
     """RGB in 0..1 for each fill, white where a GCell overflows."""
     positions = [stop for stop, _ in STOPS]
     rgb = np.empty(fill.shape + (3,))
@@ -152,7 +152,7 @@ def main():
     # heat map as an image, one pixel a GCell; rows run from the bottom
     pitch_x = float(np.median(np.diff(grid_x)))
     pitch_y = float(np.median(np.diff(grid_y)))
-    rgb = colour(fill)
+    rgb = color(fill)
     rgb[overflow > 0] = 1.0
     rows = np.transpose(rgb, (1, 0, 2))
     heat = raster(rows, grid_x[0], grid_y[0], pitch_x, pitch_y)
@@ -188,13 +188,13 @@ def main():
         centre = kdb.DPoint(centre_x[x], centre_y[y])
         top.shapes(marker).insert(kdb.DBox(centre.x - 1.6, centre.y - 1.6, centre.x + 1.6, centre.y + 1.6))
 
-    # colour bar east of the die
+    # color bar east of the die
     bar_x = die[2] + 8
     bar_y0 = die[1] + 40
     bar_height = die[3] - die[1] - 90
     steps = 200
     values = np.linspace(STOPS[0][0], 1.0, steps)
-    bar = colour(values)
+    bar = color(values)
     legend = raster(bar.reshape(steps, 1, 3), bar_x, bar_y0, 8.0, bar_height / steps)
     for tick in (0.25, 0.5, 0.75, 1.0):
         y = bar_y0 + (tick - STOPS[0][0]) / (1.0 - STOPS[0][0]) * bar_height
