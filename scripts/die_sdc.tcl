@@ -113,7 +113,8 @@ proc set_case_analysis {value ports} {
   foreach port $ports { dict set ::cases $port $value }
 }
 
-# Hold-free inputs stay hold-free at the die. The other exceptions bound paths inside the block.
+# An input without a hold relation keeps none at the die, and one with a delay bound of its own
+# is asynchronous there. The exceptions between the clocks bound paths inside the block.
 proc set_false_path {args} {
   set from [option $args -from]
   if {"-hold" in $args && [llength $from] && [llength [lsearch -all -glob $from clock:*]] == 0} {
