@@ -200,20 +200,24 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 
 # hand-off views
 # Each corner's timing view comes from a session of its own, and from constraints without the
-# port drivers, which the timing model would otherwise count into every arc.
+# port drivers, which the timing model would otherwise count into every arc. The router's
+# abstract gives the supply pins as whole straps, so the small views are post-processed
+# (mk/views.mk): supply pins at the bump sites, the bump map and the die-level constraints.
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
   $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
+  $(VIEWS_DIR)/$(TOP)_die.sdc $(VIEWS_DIR)/$(TOP)_bumps.csv \
   $(VIEWS_DIR)/constraints/$(notdir $(FUNC_SDC))
 views: $(VIEW_FILES)
 
-$(VIEW_FILES) &: $(FLOW_RESULTS)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC)
+$(VIEW_FILES) &: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+  $(SMALL_VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS_DIR)/constraints
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/7_views.spef
 	grep -v set_driving_cell $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_views.sdc
 	$(ORFS) ABSTRACT_SOURCE=7_views CORNERS=slow do-generate_abstract
 	$(ORFS) ABSTRACT_SOURCE=7_views CORNERS=fast do-generate_abstract
-	cp $(FLOW_RESULTS)/$(TOP)_slow.lib $(FLOW_RESULTS)/$(TOP)_fast.lib $(FLOW_RESULTS)/$(TOP).lef $(VIEWS_DIR)/
+	$(call small_views,$(FLOW_RESULTS),$(VIEWS_DIR),$(FLOW_RESULTS)/6_final.v)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef

@@ -1,0 +1,108 @@
+# Hand-off views: their post-processing, their checks against the routed block, the timing
+# model against flat timing, the committed small views and the IR excerpt
+
+.PHONY: views-small check-views check-model views-commit ir-excerpt
+
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
+GRID_SOURCES ?= $(FLOW_RESULTS)/power_sources.toml
+VIEW_NETLIST ?= $(VIEWS_DIR)/$(TOP).v
+VIEW_SPEF ?= $(VIEWS_DIR)/$(TOP).spef
+TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) $(MACRO_LEFS)
+
+# The floorplan's bump array and die
+BUMP_PITCH := 50
+BUMP_REACH := 25
+BUMP_PAD := 20
+DIE_SIZE := 204.228 284.040
+
+SMALL_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_die.sdc $(TOP)_bumps.csv
+SMALL_VIEW_SCRIPTS := scripts/bump_map.py scripts/view_post.py scripts/die_sdc.tcl
+
+# Small views from the router's abstract and timing models in $(1), written to $(2), with the
+# port list of the netlist $(3). The views rule calls it on the flow's results.
+define small_views
+python3 scripts/bump_map.py $(ROUTED_DEF) --pitch $(BUMP_PITCH) --edge-reach $(BUMP_REACH) --pad $(BUMP_PAD) \
+  -o $(2)/$(TOP)_bumps.csv
+python3 scripts/view_post.py lef $(1)/$(TOP).lef --bumps $(2)/$(TOP)_bumps.csv --tech $(TECH_LEF) -o $(2)/$(TOP).lef
+python3 scripts/view_post.py lib $(1)/$(TOP)_slow.lib --corner SS -o $(2)/$(TOP)_slow.lib
+python3 scripts/view_post.py lib $(1)/$(TOP)_fast.lib --corner FF -o $(2)/$(TOP)_fast.lib
+tclsh scripts/die_sdc.tcl $(FUNC_SDC) $(3) $(2)/$(TOP)_die.sdc
+endef
+
+# The small views again, from the router's views in SMALL_VIEWS_SOURCE, into a folder of our own
+SMALL_VIEWS_SOURCE ?= $(VIEWS_DIR)
+views-small: $(ROUTED_DEF) $(VIEW_NETLIST) $(SMALL_VIEW_SCRIPTS) $(FUNC_SDC) $(COMMON_SDC)
+	@mkdir -p $(VIEWS_CHECK_DIR)/views
+	$(call small_views,$(SMALL_VIEWS_SOURCE),$(VIEWS_CHECK_DIR)/views,$(VIEW_NETLIST))
+
+# Views under check: those of make views, unless CHECK_VIEWS_DIR names another folder
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+CHECK_SLOW_LIB ?= $(CHECK_VIEWS_DIR)/$(TOP)_slow.lib
+CHECK_FAST_LIB ?= $(CHECK_VIEWS_DIR)/$(TOP)_fast.lib
+
+# timing model against flat timing, one session a corner and a view
+MODEL_DIR ?= $(VIEWS_CHECK_DIR)/model
+MODEL_TOLERANCE := 5
+MODEL_THREADS := 2
+MODEL_FLOP := DFFHQNx1_ASAP7_75t_L
+MODEL_CLOCK_STAGES := clk=12,pclk=4
+MODEL_CSVS := $(foreach corner,SS FF,$(MODEL_DIR)/model_$(corner).csv $(MODEL_DIR)/flat_$(corner).csv)
+
+$(MODEL_DIR)/wrapper.v: $(VIEW_NETLIST) $(CHECK_VIEWS_DIR)/$(TOP)_die.sdc scripts/model_wrapper.py
+	@mkdir -p $(@D)
+	python3 scripts/model_wrapper.py $(VIEW_NETLIST) $(CHECK_VIEWS_DIR)/$(TOP)_die.sdc -o $@ \
+	  --spef $(MODEL_DIR)/wrapper.spef --clock-stages $(MODEL_CLOCK_STAGES)
+
+model_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+model_view = $(if $(filter SS,$(1)),$(CHECK_SLOW_LIB),$(CHECK_FAST_LIB))
+
+$(MODEL_DIR)/%.csv: $(MODEL_DIR)/wrapper.v $(CHECK_SLOW_LIB) $(CHECK_FAST_LIB) $(VIEW_NETLIST) $(VIEW_SPEF) \
+  $(MACRO_VIEWS) scripts/model_accuracy.tcl
+	MODEL_VIEW=$(word 1,$(subst _, ,$*)) MODEL_CORNER=$(word 2,$(subst _, ,$*)) \
+	  MODEL_LIBS="$(call model_libs,$(word 2,$(subst _, ,$*)))" \
+	  MODEL_BLOCK_LIB=$(call model_view,$(word 2,$(subst _, ,$*))) \
+	  MODEL_BLOCK_NETLIST=$(VIEW_NETLIST) MODEL_BLOCK_SPEF=$(VIEW_SPEF) \
+	  MODEL_WRAPPER=$(MODEL_DIR)/wrapper.v MODEL_WRAPPER_SPEF=$(MODEL_DIR)/wrapper.spef \
+	  MODEL_DIE_SDC=$(CHECK_VIEWS_DIR)/$(TOP)_die.sdc MODEL_OUTPUT=$@.new \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(MODEL_THREADS) scripts/model_accuracy.tcl > $(MODEL_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(MODEL_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+
+check-model: $(MODEL_CSVS) scripts/model_accuracy.py
+	python3 scripts/model_accuracy.py --tolerance $(MODEL_TOLERANCE) \
+	  $(foreach corner,SS FF,$(corner):$(MODEL_DIR)/model_$(corner).csv:$(MODEL_DIR)/flat_$(corner).csv)
+
+# views against the routed block; the Liberty check reads the flat arrivals of check-model
+check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(SMALL_VIEWS)) $(ROUTED_DEF) $(GRID_SOURCES) \
+  $(MODEL_DIR)/flat_SS.csv $(MODEL_DIR)/flat_FF.csv scripts/check_views.tcl scripts/check_views.py
+	VIEW_LEF=$(CHECK_VIEWS_DIR)/$(TOP).lef ROUTED_DEF=$(ROUTED_DEF) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  VIEW_DIE="$(DIE_SIZE)" openroad -exit -no_init -no_splash -threads 4 scripts/check_views.tcl \
+	  > $(VIEWS_CHECK_DIR)/check_views_lef.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|^check_views' \
+	  $(VIEWS_CHECK_DIR)/check_views_lef.log || tail -20 $(VIEWS_CHECK_DIR)/check_views_lef.log; \
+	python3 scripts/check_views.py --lef $(CHECK_VIEWS_DIR)/$(TOP).lef --def $(ROUTED_DEF) \
+	  --tech-lefs $(TECH_LEF) $(CELL_LEFS) --sources signoff/$(TOP).sources.toml \
+	  --grid-sources $(GRID_SOURCES) --bumps $(CHECK_VIEWS_DIR)/$(TOP)_bumps.csv \
+	  --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --slow-lib $(CHECK_SLOW_LIB) --fast-lib $(CHECK_FAST_LIB) \
+	  --kit-slow $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(PRIMARY_VT)_SS_nldm_220123.lib \
+	  --kit-fast $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(PRIMARY_VT)_FF_nldm_220123.lib \
+	  --flat-slow $(MODEL_DIR)/flat_SS.csv --flat-fast $(MODEL_DIR)/flat_FF.csv --flop $(MODEL_FLOP)/D \
+	  --derate 1.05 --tolerance $(MODEL_TOLERANCE) --die-sdc $(CHECK_VIEWS_DIR)/$(TOP)_die.sdc \
+	  --limits signoff/$(TOP).limits.toml || status=1; \
+	exit $$status
+
+# Copy the small views into views/ for a commit, after make views on the signed-off layout
+VIEWS_COMMIT_SOURCE ?= $(VIEWS_DIR)
+views-commit: $(addprefix $(VIEWS_COMMIT_SOURCE)/,$(SMALL_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# IR excerpt from the last whole sign-off run; name that run, its layout and commit
+IR_RUN ?= signoff-11
+IR_LAYOUT ?= flow-11
+IR_COMMIT ?= a590e93
+IR_EXCERPT := runs/ir_peak.rst
+ir-excerpt: scripts/ir_excerpt.py scripts/ir_map.py
+	python3 scripts/ir_excerpt.py $(BUILD)/signoff/$(TOP)/ir --report $(BUILD)/signoff/$(TOP)/report.json \
+	  --run $(IR_RUN) --layout $(IR_LAYOUT) --commit $(IR_COMMIT) -o $(IR_EXCERPT)
