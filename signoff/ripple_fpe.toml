@@ -82,3 +82,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[rebuilt]]
+committed = "views/ripple_fpe.lef"
+built = "build/views/ripple_fpe.lef"
+
+[[rebuilt]]
+committed = "views/ripple_fpe_slow.lib"
+built = "build/views/ripple_fpe_slow.lib"
+
+[[rebuilt]]
+committed = "views/ripple_fpe_fast.lib"
+built = "build/views/ripple_fpe_fast.lib"
+
+[[rebuilt]]
+committed = "views/ripple_fpe_die.sdc"
+built = "build/views/ripple_fpe_die.sdc"
+
+[[rebuilt]]
+committed = "views/ripple_fpe_bumps.csv"
+built = "build/views/ripple_fpe_bumps.csv"
