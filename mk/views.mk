@@ -8,6 +8,8 @@ ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
 GRID_SOURCES ?= $(FLOW_RESULTS)/power_sources.toml
 VIEW_NETLIST ?= $(VIEWS_DIR)/$(TOP).v
 VIEW_SPEF ?= $(VIEWS_DIR)/$(TOP).spef
+VIEW_GDS ?= $(VIEWS_DIR)/$(TOP).gds
+VIEW_CONSTRAINTS ?= $(VIEWS_DIR)/constraints
 TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) $(MACRO_LEFS)
 
@@ -75,7 +77,7 @@ check-model: $(MODEL_CSVS) scripts/model_accuracy.py
 	  $(foreach corner,SS FF,$(corner):$(MODEL_DIR)/model_$(corner).csv:$(MODEL_DIR)/flat_$(corner).csv)
 
 # views against the routed block; the Liberty check reads the flat arrivals of check-model
-check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(SMALL_VIEWS)) $(ROUTED_DEF) $(GRID_SOURCES) \
+check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(SMALL_VIEWS)) $(ROUTED_DEF) $(GRID_SOURCES) $(VIEW_GDS) \
   $(MODEL_DIR)/flat_SS.csv $(MODEL_DIR)/flat_FF.csv scripts/check_views.tcl scripts/check_views.py
 	VIEW_LEF=$(CHECK_VIEWS_DIR)/$(TOP).lef ROUTED_DEF=$(ROUTED_DEF) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  VIEW_DIE="$(DIE_SIZE)" openroad -exit -no_init -no_splash -threads 4 scripts/check_views.tcl \
@@ -89,7 +91,10 @@ check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(SMALL_VIEWS)) $(ROUTED_DEF) $(GRI
 	  --kit-fast $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(PRIMARY_VT)_FF_nldm_220123.lib \
 	  --flat-slow $(MODEL_DIR)/flat_SS.csv --flat-fast $(MODEL_DIR)/flat_FF.csv --flop $(MODEL_FLOP)/D \
 	  --derate 1.05 --tolerance $(MODEL_TOLERANCE) --die-sdc $(CHECK_VIEWS_DIR)/$(TOP)_die.sdc \
-	  --limits signoff/$(TOP).limits.toml || status=1; \
+	  --limits signoff/$(TOP).limits.toml --gds $(VIEW_GDS) --netlist $(VIEW_NETLIST) \
+	  --copies $(VIEW_GDS)=$(FLOW_RESULTS)/6_final.gds $(VIEW_NETLIST)=$(FLOW_RESULTS)/6_final.v \
+	  $(VIEW_SPEF)=$(FLOW_RESULTS)/6_final.spef \
+	  $(foreach sdc,$(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC),$(VIEW_CONSTRAINTS)/$(notdir $(sdc))=$(sdc)) || status=1; \
 	exit $$status
 
 # Copy the small views into views/ for a commit, after make views on the signed-off layout

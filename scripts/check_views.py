@@ -2,6 +2,7 @@
 """Hand-off views of ripple_fpe against the routed block: supply pins, obstructions, Liberty, die SDC."""
 import argparse
 import csv
+import hashlib
 import re
 import sys
 
@@ -294,6 +295,46 @@ def kit_nominals(path):
     return values
 
 
+def digest(path):
+    hashed = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 22), b""):
+            hashed.update(chunk)
+    return hashed.hexdigest()
+
+
+def netlist_ports(path):
+    ports = set()
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", line)
+            if match:
+                _, high, low, name = match.groups()
+                if high is None:
+                    ports.add(name)
+                else:
+                    ports |= {f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1)}
+            elif re.match(r"\s*(wire|endmodule)\b", line):
+                break
+    return ports
+
+
+def def_pins(path):
+    names = set()
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("PINS "):
+                inside = True
+            elif line.startswith("END PINS"):
+                break
+            elif inside:
+                match = re.match(r"\s*- (\S+) \+ NET \S+(.*)", line)
+                if match and "USE POWER" not in line and "USE GROUND" not in line:
+                    names.add(match.group(1))
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -315,6 +356,9 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--die-sdc", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--copies", nargs="+", required=True, help="VIEW=SOURCE pairs that must be equal")
     args = parser.parse_args()
 
     tech_vias, master_layers = read_tech(args.tech_lefs)
@@ -324,6 +368,29 @@ def main():
         if master not in master_layers:
             sys.exit(f"check_views: master {master} of the routed DEF is in no LEF given")
         used |= master_layers[master]
+
+    # the large views and the constraints are the routed block's own files
+    differing = []
+    for pair in args.copies:
+        view, source = pair.split("=")
+        if digest(view) != digest(source):
+            differing.append(f"{view} differs from {source}")
+    result(not differing, "view_copies", f"{len(args.copies)} views equal the routed block's files or the "
+           f"committed constraints", differing)
+
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.read(args.gds)
+    tops = [cell.name for cell in layout.top_cells()]
+    box = layout.top_cell().dbbox() if len(tops) == 1 else None
+    outline = (box.left, box.bottom, box.right, box.top) if box else None
+    result(tops == ["ripple_fpe"] and outline is not None and all(abs(a - b) < 0.0005 for a, b in zip(outline, die)),
+           "gds_outline", f"{len(tops)} top cells ({', '.join(tops[:3])}), extent {outline}, die {die}")
+
+    ported = netlist_ports(args.netlist)
+    pinned = def_pins(args.def_file)
+    result(ported == pinned, "netlist_ports", f"{len(ported)} ports in the netlist, {len(pinned)} signal pins in "
+           f"the routed DEF", sorted(ported ^ pinned))
 
     # supply pins
     points, header = read_sources(args.sources)
