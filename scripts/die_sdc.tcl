@@ -133,7 +133,7 @@ proc set_driving_cell {args} {}
 proc set_load {args} {}
 proc set_timing_derate {args} {}
 
-# The sign-off helper's port references have no meaning at the die, where the budgets count
+# The sign-off library's port references have no meaning at the die, where the budgets count
 # from the die's registers, which its tree balances with the block's.
 rename source tcl_source
 proc source {path} {
