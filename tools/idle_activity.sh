@@ -85,11 +85,15 @@ grep '^FIGURE' "$log" > "$build/figures_activity.txt"
 grep '^FIGURE' "$full_log" | head -n "$(wc -l < "$build/figures_activity.txt")" > "$build/figures_whole.txt"
 cmp -s "$build/figures_whole.txt" "$build/figures_activity.txt" || fail "the activity run's figures differ from the whole run's"
 
+bench=$(git -C "$root" rev-parse --short HEAD 2>/dev/null) || fail "the checkout's commit could not be read"
+git -C "$root" diff --quiet HEAD -- tb tests/cases || bench="$bench with changes to the bench"
+
 {
   echo "from_ns $from_ns"
   echo "to_ns $to_ns"
   echo "source $source"
   echo "netlist $netlist"
+  echo "bench $bench"
   echo "seconds $seconds"
 } > "$window"
 echo "idle_activity: window $from_ns to $to_ns ns from $source"
