@@ -18,3 +18,18 @@ idle-power: $(MACRO_VIEWS)
 	  IDLE_REPORT_DIR=$(IDLE_DIR) $(STA_EXE) -threads 4 -exit -no_init -no_splash scripts/idle_power.tcl \
 	  > $(IDLE_DIR)/idle_power.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|idle power|idle_power:|Activity|  (clk|pclk) |Nets:|SRAM)' $(IDLE_DIR)/idle_power.log; test $$status -eq 0
+
+# Generated parts of the integration notes. Name the layout, its commit and the sign-off run
+# that the build folder holds, as the runs table names them.
+NOTES_LAYOUT ?= flow-11
+NOTES_COMMIT ?= a590e93
+NOTES_SIGNOFF ?= signoff-11
+
+integration-notes:
+	python3 scripts/integration_figures.py --layout $(NOTES_LAYOUT) --commit $(NOTES_COMMIT) \
+	  --signoff $(NOTES_SIGNOFF) --results $(FLOW_RESULTS) --lef $(VIEWS_DIR)/$(TOP).lef \
+	  --report $(BUILD)/signoff/$(TOP)/report.json --clocks $(BUILD)/reports/clocks.rpt \
+	  --idle $(IDLE_DIR)/idle_power.txt --scan-log $(BUILD)/sim/scan/scan_shift.log \
+	  --scan-chains $(BUILD)/sim/scan/chains.txt --out doc/generated --pin-map views/$(TOP)_pins.csv
+	cd doc && python3 -c "import docutils.core, sys; docutils.core.publish_doctree(open(sys.argv[1]).read(), \
+	  source_path=sys.argv[1], settings_overrides={'report_level': 2, 'halt_level': 2})" integration.rst

@@ -56,7 +56,7 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
-foreach key {from_ns to_ns source} {
+foreach key {from_ns to_ns source bench} {
   if {![dict exists $window $key]} {
     fail "window: no '$key' line in [dict get $inputs IDLE_WINDOW]"
   }
@@ -237,6 +237,7 @@ set figures [open [file join $report_dir idle_power.txt] w]
 puts $figures "window_from_ns [dict get $window from_ns]"
 puts $figures "window_to_ns [dict get $window to_ns]"
 puts $figures "window_source [dict get $window source]"
+puts $figures "bench [dict get $window bench]"
 puts $figures "corner [expr {[info exists ::env(IDLE_CORNER)] ? $::env(IDLE_CORNER) : "unnamed"}]"
 puts $figures "netlist [dict get $inputs IDLE_NETLIST]"
 puts $figures "spef [dict get $inputs IDLE_SPEF]"
