@@ -1,11 +1,14 @@
-# Test hand-off: chain definition
+# Test hand-off: chain definition and capture test
 
 TEST_DIR := $(BUILD)/test_handoff
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCAN_DEF_BUILD := $(TEST_DIR)/ripple_fpe_scan.stil
 SCAN_DEF_VIEW := views/ripple_fpe_scan.stil
+SCAN_DEF ?= $(SCAN_DEF_BUILD)
+CAPTURE_REFERENCE ?= $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
+CAPTURE_PATTERNS ?= 8
 
-.PHONY: scan-def scan-def-view
+.PHONY: scan-def scan-def-view scan-capture scan-capture-bad
 
 # The layout's files are read, never made here, so that none of these targets starts the flow.
 need_file = @test -s $(1) || { echo "$(2): FAIL, no file $(1)"; exit 1; }
@@ -19,3 +22,24 @@ scan-def:
 scan-def-view: scan-def
 	@mkdir -p $(dir $(SCAN_DEF_VIEW))
 	cp $(SCAN_DEF_BUILD) $(SCAN_DEF_VIEW)
+
+# capture test against the synthesized netlist, through the definition
+scan-capture: $(if $(filter $(SCAN_DEF_BUILD),$(SCAN_DEF)),scan-def)
+	$(call need_file,$(CAPTURE_REFERENCE),scan-capture)
+	NETLIST=$(abspath $(SCAN_NETLIST)) REFERENCE=$(abspath $(CAPTURE_REFERENCE)) DEFINITION=$(abspath $(SCAN_DEF)) \
+	  CAPTURE_BUILD=$(abspath $(TEST_DIR))/capture PATTERNS=$(CAPTURE_PATTERNS) tools/scan_capture.sh
+
+# The same test on two bad copies of the netlist, through the good definition: each run must fail.
+scan-capture-bad: scan-def
+	status=0; \
+	for fault in swap shift-held; do \
+	  python3 tests/capture/bad_netlist.py $(SCAN_NETLIST) $(SCAN_DEF_BUILD) --fault $$fault -o $(TEST_DIR)/bad_$$fault.v || exit 1; \
+	  if NETLIST=$(abspath $(TEST_DIR))/bad_$$fault.v REFERENCE=$(abspath $(CAPTURE_REFERENCE)) \
+	    DEFINITION=$(abspath $(SCAN_DEF_BUILD)) CAPTURE_BUILD=$(abspath $(TEST_DIR))/capture_$$fault \
+	    PATTERNS=$(CAPTURE_PATTERNS) tools/scan_capture.sh; then \
+	    echo "scan-capture-bad: the $$fault netlist passed"; status=1; \
+	  else \
+	    echo "scan-capture-bad: the $$fault netlist failed, as it must"; \
+	  fi; \
+	done; \
+	exit $$status
