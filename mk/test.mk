@@ -1,4 +1,4 @@
-# Test hand-off: chain definition and capture test
+# Test hand-off: chain definition, capture test and random-pattern testability
 
 TEST_DIR := $(BUILD)/test_handoff
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
@@ -7,8 +7,10 @@ SCAN_DEF_VIEW := views/ripple_fpe_scan.stil
 SCAN_DEF ?= $(SCAN_DEF_BUILD)
 CAPTURE_REFERENCE ?= $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 CAPTURE_PATTERNS ?= 8
+TESTABILITY_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+TESTABILITY_EXCERPT := runs/testability.txt
 
-.PHONY: scan-def scan-def-view scan-capture scan-capture-bad
+.PHONY: scan-def scan-def-view scan-capture scan-capture-bad testability
 
 # The layout's files are read, never made here, so that none of these targets starts the flow.
 need_file = @test -s $(1) || { echo "$(2): FAIL, no file $(1)"; exit 1; }
@@ -43,3 +45,14 @@ scan-capture-bad: scan-def
 	  fi; \
 	done; \
 	exit $$status
+
+# COP over the capture logic, after its own self-check. The cells' functions come from the kit's
+# Liberty, and the macros' pins from their own views.
+COP_LIBS = $(call kit_libs,TT) $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
+COP_ENV := OPENBLAS_NUM_THREADS=4 OMP_NUM_THREADS=4
+testability:
+	$(call need_file,$(TESTABILITY_NETLIST),testability)
+	@mkdir -p $(TEST_DIR)
+	$(COP_ENV) python3 scripts/cop.py --self-check $(COP_LIBS)
+	$(COP_ENV) python3 scripts/cop.py $(TESTABILITY_NETLIST) $(COP_LIBS) --report $(TEST_DIR)/testability.rpt \
+	  --excerpt $(TESTABILITY_EXCERPT)
