@@ -1,0 +1,351 @@
+Ripple-FPE test hand-off
+========================
+
+Ripple-FPE is full scan. Every one of its 24,895 flops is an ASAP7 scan flop
+(SDFHx1, SDFHx2 or SDFHx3), and the flops are stitched into 16 chains, one
+clock domain to a chain. The 288 clock gates (ICGx1) take ``scan_en`` as
+their test enable, so every flop shifts. The 24 SRAM macros are outside the
+chains. There are no test points, no compression and no memory test logic.
+
+The die team writes the scan patterns from the chain definition and the
+protocol below. A capture test holds both to the routed netlist, and a
+random-pattern analysis estimates where stuck-at faults are hard to reach.
+The figures are from layout ``flow-11`` of commit ``a590e93``, and the make
+targets below regenerate them on the final layout.
+
+Scan chains
+-----------
+
+Chains 0 to 14 hold the ``clk`` flops in 15 bands of equal count, chain 0 at
+the south edge, and chain 15 holds the ``pclk`` flops. Each chain runs from
+its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east
+edge. The figures are from run ``scan-def-1``.
+
+===== ===== ====== ================ ================= ========
+Chain Clock Length Scan input       Scan output       Inverts
+===== ===== ====== ================ ================= ========
+0     clk   1,623  ``scan_in[0]``   ``scan_out[0]``   yes
+1     clk   1,623  ``scan_in[1]``   ``scan_out[1]``   yes
+2     clk   1,624  ``scan_in[2]``   ``scan_out[2]``   no
+3     clk   1,623  ``scan_in[3]``   ``scan_out[3]``   yes
+4     clk   1,624  ``scan_in[4]``   ``scan_out[4]``   no
+5     clk   1,623  ``scan_in[5]``   ``scan_out[5]``   yes
+6     clk   1,623  ``scan_in[6]``   ``scan_out[6]``   yes
+7     clk   1,624  ``scan_in[7]``   ``scan_out[7]``   no
+8     clk   1,623  ``scan_in[8]``   ``scan_out[8]``   yes
+9     clk   1,624  ``scan_in[9]``   ``scan_out[9]``   no
+10    clk   1,623  ``scan_in[10]``  ``scan_out[10]``  yes
+11    clk   1,623  ``scan_in[11]``  ``scan_out[11]``  yes
+12    clk   1,624  ``scan_in[12]``  ``scan_out[12]``  no
+13    clk   1,623  ``scan_in[13]``  ``scan_out[13]``  yes
+14    clk   1,624  ``scan_in[14]``  ``scan_out[14]``  no
+15    pclk  544    ``scan_in[15]``  ``scan_out[15]``  no
+===== ===== ====== ================ ================= ========
+
+The scan flop has only an inverted output, so each flop's ``QN`` feeds the
+next flop's ``SI``. Every link of the present layout inverts once, the links
+that carry a pair of inverters included, and a chain inverts overall when
+its length is odd.
+
+Chain definition
+~~~~~~~~~~~~~~~~
+
+The chain definition is ``views/ripple_fpe_scan.stil``, a STIL
+``ScanStructures`` block (IEEE Std 1450) generated from the final netlist by
+``scripts/scan_chains.py``. Each ``ScanChain`` gives ``ScanLength``,
+``ScanIn``, ``ScanOut``, ``ScanMasterClock`` (the chain's clock port) and
+``ScanInversion`` (1 when ``scan_out`` shows the complement of the bit that
+entered at ``scan_in``). ``ScanCells`` lists the flops by instance name from
+``scan_in`` to ``scan_out``. The value of a cell is its flop's state, which
+is the complement of its ``QN``. A ``!`` before a cell marks an inverting
+link: that flop loads the complement of the value of the cell before it, or
+of ``scan_in`` for the first cell. A ``!`` after the last cell marks an
+inverting link to ``scan_out``. For example, the first lines of chain 0
+read::
+
+    ScanCells
+      "g_pipe1.u_pipe1.u_rsqrt.u_r2_product.product[1]$_DFF_P_"
+      ! "g_pipe1.u_pipe1.u_rsqrt.u_r2_product.full[31]$_DFF_P_"
+
+so the second flop holds the complement of the first after one shift edge.
+The generator stops on a chain that passes through anything but scan flops,
+buffers and inverters, on a chain that mixes clocks, on a flop clocked by an
+inverted clock and on a flop that is on no chain.
+
+========================== ========================================================
+Target                     Result
+========================== ========================================================
+``make scan-def``          definition of ``SCAN_NETLIST`` (default the final netlist)
+                           in ``build/test_handoff/``
+``make scan-def-view``     the same, copied to ``views/ripple_fpe_scan.stil`` for
+                           commit after the final layout
+``make scan-capture``      capture test through the definition (``SCAN_DEF``
+                           names another one)
+``make scan-capture-bad``  capture test on two bad netlists, which must fail
+``make testability``       COP self-check, the report in ``build/test_handoff/``
+                           and its excerpt ``runs/testability.txt``
+========================== ========================================================
+
+Test protocol
+-------------
+
+The only test signal is ``scan_en``. There is no test mode pin, and no input
+needs a particular level in shift.
+
+============== ========= =========== =========== ======================================
+Step           scan_en   clk         pclk        Ports
+============== ========= =========== =========== ======================================
+load, unload   high      10 ns       10 ns       ``scan_in`` applied before each rising
+                                                 edge, ``scan_out`` strobed before it
+capture on clk low       one pulse   low         inputs applied with ``scan_en`` low,
+                                                 outputs strobed before the pulse
+capture on     low       low         one pulse   as for ``clk``
+pclk
+============== ========= =========== =========== ======================================
+
+Shift runs at 100 MHz on both clocks, the specification's shift mode, whose
+constraints time the chains. ``scan_en`` changes only while both clocks are
+low. In the capture test it fell 6 ns before the capture edge and rose 5 ns
+after the pulse ended.
+
+A pattern captures on one clock only. The clocks are asynchronous, and the
+paths between them end on synchronizers or on words held stable by a
+handshake, so they are timed only against a bound of one core period. A
+capture on both clocks at once would make the result of such paths depend on
+the skew between the two pulses.
+
+Clock gates pass the clock while ``scan_en`` is high, through their test
+enable. In capture a gate follows its enable, which comes from scan flops,
+so a flop behind a gate captures only when the loaded state opens its gate.
+An ATPG tool must model the gate cell (its latch is open while the clock is
+low).
+
+There is no asynchronous reset. ``rst_n`` and ``presetn`` reach only first
+stages of synchronizers, which are scan flops: ``presetn`` the ``pclk`` reset
+synchronizer, and ``rst_n`` the core one and the ``pclk`` synchronizer that
+tells the APB side of a core reset. Every unit's reset comes from a second
+stage. The chains load the resets
+like any other state, and a reset acts only at the capture edge, as a
+synchronous input of the flops behind it. The reset pins may be held at any
+level, and the capture test drove them at random.
+
+The macros' read data goes straight into flops, but the macros themselves
+are not scanned. Their clocks run in shift and their enables come from the
+logic of the shifting flops, so a scan test must be expected to overwrite
+the memories,
+and a tester cannot know their read data in capture. The patterns should
+treat the macros' outputs as unknown, or load the memories first.
+
+Capture test
+------------
+
+The capture test checks the definition and the capture of the routed
+netlist against the synthesized netlist, which has no chains. It runs in two
+simulations:
+
+#. The routed netlist shifts each pattern in through the definition, with
+   random flop states, takes random inputs with ``scan_en`` low, captures
+   once, and shifts out while the next pattern goes in. After each load it
+   reads every flop directly and compares it with the state that the
+   definition says was loaded, and after each unload it compares the bits
+   that came out with the flops read after the capture. It writes a record
+   of the loaded states, the inputs, the outputs before and after the edge,
+   the macros' inputs and the unloaded bits.
+#. The synthesized netlist repeats each recorded pattern. Its flops are
+   given the loaded state by name, it takes the same inputs and one pulse on
+   the same clock, and every flop is compared with the bit that the routed
+   netlist unloaded for it, as are the outputs before and after the edge and
+   the macros' inputs.
+
+The macro models of the test hold their read data at a value drawn for each
+pattern from the pattern number and the macro's instance name, the same in
+both netlists, so the flops behind the macros capture known values. Cells
+are simulated with the kit's models and no delays.
+
+Run ``capture-1`` on layout ``flow-11`` (commit ``a590e93``) used 8 patterns
+on ``clk`` and 8 on ``pclk``:
+
+===================================== ======================================
+Check                                 Result
+===================================== ======================================
+flops loaded through the chains       16 x 24,895, all as the definition says
+flop states compared after capture    398,320, all equal
+outputs before and after the edge     16 x 2 x 102 bits, all equal
+macros' inputs                        16 x 24, all equal
+flops changed by a clk capture        4,844 to 6,410 of 24,895
+flops changed by a pclk capture       127 to 282 of 24,895
+time                                  9 s in the simulator, 20 s for the target
+===================================== ======================================
+
+A clk capture changes about a quarter of the flops. Of the ``clk`` flops 97%
+sit behind clock gates, which COP (below) finds open with a mean probability
+of 0.48, and a flop that captures random data changes with probability one
+half. The same test through the committed definition
+(``SCAN_DEF=views/ripple_fpe_scan.stil``) also passes.
+
+``make scan-capture-bad`` runs the test through the good definition on two
+copies of the routed netlist, and passes only when both fail. In the first,
+two neighbours of chain 3 are exchanged, which leaves the chain's length and
+inversion as they were, so the shift test cannot see it. In the second, one
+flop's scan enable is tied high, so it captures its scan input.
+
+============================ ============================================
+Bad netlist                  Mismatches
+============================ ============================================
+neighbours 700 and 701 of    16 at the load and 18 at the unload in the
+chain 3 exchanged            routed run, 12 after the capture
+``SE`` of chain 3 flop 700   2 after the capture (patterns 1 and 7)
+tied high
+============================ ============================================
+
+The second fault shows only when the flop's clock gate is open and its scan
+input differs from its data input, with a probability of about 0.25 a
+pattern, and it was found in 2 of the 8 clk patterns. The test is a hand-off
+check of the definition and of the capture path, not a pattern set.
+
+Random-pattern testability
+--------------------------
+
+The random-pattern testability of the capture logic was estimated with COP,
+the controllability and observability measure of "A Test Point Insertion
+Method Based on Random Pattern Testability". The controllability of a net is
+the probability that it is 1, computed from the inputs towards the outputs
+under the assumption that the inputs of each cell are independent. The
+observability is the probability that a change on the net reaches an
+observed point, computed from the outputs back. A stuck-at-0 fault is
+detected by a pattern with probability C1 x O, a stuck-at-1 fault with
+probability C0 x O, and N random patterns detect a fault of probability p
+with probability 1 - (1 - p)^N. The estimated coverage is the mean of that
+over the faults.
+
+The analysis reads the final netlist and the Liberty functions of the kit's
+cells. It models one capture:
+
+* Every scan flop's output, every input port and every macro output is 1
+  with probability 0.5. ``scan_en`` is held low.
+* A scan flop's next state, from the ``ff`` group of its Liberty cell, is
+  observed when every clock gate on its clock path is open. The probability
+  of that is the product of the gates' enable controllabilities.
+* A clock gate's enable, from the cell's state table with the clock low, is
+  observed with the probability that at least one of its flops would change
+  state (0.5 for each, as a loaded state is random).
+* Output ports and the macros' data inputs are observed with probability 1,
+  which is optimistic for the macros, since a tester sees them only through
+  a later read.
+* Clock trees (buffers, inverters and the gates' clock paths) are left out.
+* Each pattern is taken to capture every flop. With one capture clock to a
+  pattern, N here stands for N patterns on each clock.
+
+The fault list is the uncollapsed single stuck-at list on every pin of the
+capture logic: the inputs and outputs of the logic cells, the ``D``, ``SI``,
+``SE`` and ``QN`` pins of the scan flops, the ``ENA`` and ``SE`` pins of the
+clock gates, and every port but the clocks, 913,722 faults on 456,861 pins.
+Merging the stem and branch of every net with one load, and each input
+stuck at its cell's controlling value with the output stuck at the value
+that it forces, gives 661,209 collapsed faults. The shift path (the ``SI``
+and ``SE`` pins, the gates' test enables and the nets that reach only those)
+carries 132,950 faults. Most of them cannot be seen in capture, and the
+chain test is the usual way to find them. They stay in the first figure.
+
+Run ``cop-1`` on layout ``flow-11`` (commit ``a590e93``):
+
+==================================== ================ ================
+Estimated stuck-at coverage          10^4 patterns    10^5 patterns
+==================================== ================ ================
+uncollapsed, all faults              81.89%           83.65%
+uncollapsed, shift path left out     92.31%           94.28%
+collapsed                            81.85%           83.62%
+==================================== ================ ================
+
+Of the 105,138 faults that COP gives no chance in capture, 104,014 are on
+the shift path, 902 are on constant nets (tie cells and what they force),
+and 222 are on unloaded pins, mostly unused carry outputs of full adders and
+the unused ``apb_addr[1:0]``.
+
+============ ======= ======== ======== ============ ===================
+Unit         Faults  10^4     10^5     p below 1e-5 10^5, shift path
+                                                    left out
+============ ======= ======== ======== ============ ===================
+u_pipe1      319,822 82.59%   83.89%   18,130       93.74%
+u_pipe0      316,530 82.92%   84.24%   18,096       93.72%
+u_pred       107,194 85.62%   86.47%   3,397        96.58%
+u_acc        80,158  87.49%   89.48%   2,152        96.77%
+u_nbr        46,078  58.71%   68.31%   9,134        88.30%
+u_load       15,502  79.54%   79.61%   5            99.89%
+ports        10,622  62.39%   62.52%   0            99.86%
+u_apb        10,250  72.75%   79.22%   488          94.33%
+u_ctrl       7,426   83.14%   84.11%   16           99.04%
+============ ======= ======== ======== ============ ===================
+
+The cells that the layout added (hold and repair buffers) count in the unit
+of the cell that drives them, and "ports" holds the port faults and the
+input buffers. The three reset synchronizers hold 140 faults between them.
+
+Hardest sites
+~~~~~~~~~~~~~
+
+The faults that random patterns miss gather where a wide word must take one
+exact value:
+
+* In both pipelines, the conversion of the 64-bit position difference to
+  float (``u_itof_x``, ``u_itof_y``, ``u_itof_z``), whose normalization and
+  sticky bit depend on long runs of equal bits, the rounding and saturation
+  of the fixed-point results (``u_ftoi_*``), and the alignment in the
+  inverse-cube correction (``u_rsqrt.u_correction``). The worst faults there
+  have p below 10^-25.
+* In the predictor, the normalization in the float additions of the
+  polynomial (``u_p2``, ``u_p4``).
+* In the accumulators, the carry into the top of the 64-bit adds
+  (``top_carry``), at about 4 x 10^-10.
+* In the neighbor unit, the update of the lists' count words
+  (``count_state`` to ``count_wstate``), at about 6 x 10^-8. This unit has
+  the lowest coverage, and a quarter of its faults are on the shift path.
+* In the APB slave, the decode of the 12-bit address into the read data and
+  ``apb_slverr`` (``addr_q``), at about 10^-10.
+* In the control unit, the sweep start conditions and the sweep counter.
+
+Test points
+~~~~~~~~~~~
+
+Each unit was given one test point at a time, an observe point or a control
+point (an AND or OR gate with a random test input, which pulls the net
+halfway to 0 or to 1), at the nets where its hard faults gather, and COP was
+run again with it. The best point of each unit:
+
+======== ============ ======================================== ========== ========== ==========
+Unit     Point        Place (registers before and after)       All, 10^4  All, 10^5  Unit, 10^5
+======== ============ ======================================== ========== ========== ==========
+u_pipe1  control to 0 ``u_diff_x.magnitude`` to ``u_itof_x``   +0.113     +0.150     +0.43
+u_pipe0  control to 0 ``u_diff_x.magnitude`` to ``u_itof_x``   +0.112     +0.148     +0.43
+u_pred   observe      ``u_p1.product`` to ``u_p2.sticky_1``    +0.017     +0.017     +0.15
+u_acc    observe      readback bytes to ``walk_stored``        +0.020     +0.015     +0.17
+u_nbr    control to 0 ``count_state`` to the list bank address +0.007     +0.006     +0.10
+u_load   control to 1 ``beat``, ``kind`` to ``past_end``       +0.001     +0.001     +0.03
+u_apb    control to 0 ``addr_q`` to ``apb_rdata``              +0.005     +0.011     +1.01
+u_ctrl   control to 1 ``sweeps`` counter                       +0.001     +0.000     +0.03
+======== ============ ======================================== ========== ========== ==========
+
+Gains are in points of coverage. All eight points together raise the
+estimate from 83.65% to 84.00% at 10^5 patterns (81.89% to 82.17% at 10^4).
+No single point gains much, because the hard faults are spread over many
+small cones: each pipeline alone has about 18,000 faults below 10^-5.
+Raising the random-pattern coverage by much would take many test points, or
+deterministic patterns for the faults that random ones miss. The points were
+tried in the analysis only, and their own faults are not counted.
+
+The figures are estimates. COP assumes independent cell inputs, and the
+datapaths reconverge widely, so single faults can be off by orders of
+magnitude either way. The estimate says where random patterns struggle, not
+what a pattern set will reach.
+
+Not given
+---------
+
+* Deterministic stuck-at coverage and ATPG patterns: no ATPG tool is
+  installed here, so the die team's ATPG run gives the coverage of record.
+* Test points: none is inserted in release 1.0.
+* Scan compression: the 16 chains are brought out directly.
+* At-speed and transition-fault test: the capture test ran at the shift
+  period only.
+* Memory test: the 24 SRAM macros have no BIST or bypass, and nothing here
+  tests them.
