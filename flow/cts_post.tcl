@@ -268,6 +268,11 @@ global_connect
 
 puts "cts_post: $hung macro clock pins on the register tree, $buffered through buffers of their own, $outside leads outside $lead_low to $lead_high ps at SS, $slowing slowing the tree by over $::max_slowdown ps"
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# The tree as built, before any repair, for counting what the repair adds
+write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+
 # Port budgets count from the mean arrival at the registers, which exists only now
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
