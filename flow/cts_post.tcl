@@ -268,6 +268,7 @@ global_connect
 
 puts "cts_post: $hung macro clock pins on the register tree, $buffered through buffers of their own, $outside leads outside $lead_low to $lead_high ps at SS, $slowing slowing the tree by over $::max_slowdown ps"
 
+source [file join [file dirname [info script]] gate_balance.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # The tree as built, before any repair, for counting what the repair adds
