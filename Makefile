@@ -165,7 +165,7 @@ export STAGE_STAMP_TCL
 $(STAGE_STAMPS) &: FORCE
 	@mkdir -p $(FLOW_STAMPS)
 	@printf '%s\n' "$$STAGE_STAMP_TCL" > $(FLOW_STAMPS)/stage_stamp.tcl
-	@ORFS_PRINT='$(ORFS)' STAGE_EXTRA_VARS='FLOW_SDC_FILE SCAN_EN_FREE' tclsh $(FLOW_STAMPS)/stage_stamp.tcl $(FLOW_HOME)/scripts/variables.yaml $(FLOW_CONFIG) $(FLOW_STAMPS)
+	@ORFS_PRINT='$(ORFS)' STAGE_EXTRA_VARS='FLOW_SDC_FILE SCAN_EN_FREE REPAIR_OPTIONS_TCL' tclsh $(FLOW_STAMPS)/stage_stamp.tcl $(FLOW_HOME)/scripts/variables.yaml $(FLOW_CONFIG) $(FLOW_STAMPS)
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb

@@ -48,9 +48,10 @@ export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired to 5 ps. At 0 the flow's extraction read an input port's hold path at
-# FF 2.3 ps better than sign-off did, and sign-off found it 1.1 ps short.
-export HOLD_SLACK_MARGIN      = 5
+# Hold is repaired to 0 ps on the estimates. Against extraction they err by under 5 ps at
+# the 99th percentile, either way, so the ECO stage after routing repairs the rest on each
+# corner's extracted parasitics, as sign-off times them.
+export HOLD_SLACK_MARGIN      = 0
 
 # Routing: signals on M1 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER     = M2

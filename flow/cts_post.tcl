@@ -279,6 +279,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(REPAIR_OPTIONS_TCL)]} {
+  source $::env(REPAIR_OPTIONS_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
