@@ -187,8 +187,14 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/plac
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-route
+
+# The ECO's database, written only when the ECO passes, is the routed stage that the final
+# stage reads.
+$(FLOW_RESULTS)/5_route.odb: $(ECO_OUTPUT)
+	cp $(ECO_OUTPUT) $@
+	cp $(basename $(ECO_OUTPUT)).sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
 	$(ORFS) do-finish do-gds
@@ -260,7 +266,7 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 ROUTE_REPORTS ?= $(FLOW_DIR)/reports/asap7/$(TOP)/base
 ROUTE_CHECK_DIR ?= $(BUILD)/check_route
 check-route: $(ROUTE_RESULTS)/5_route.odb $(MACRO_VIEWS)
-	ROUTE_DB=$< ROUTE_SDC=$(ROUTE_RESULTS)/5_route.sdc ROUTE_DRC=$(ROUTE_REPORTS)/5_route_drc.rpt \
+	ROUTE_DB=$< ROUTE_SDC=$(ROUTE_RESULTS)/5_route.sdc ROUTE_DRC=$(ROUTE_RESULTS)/5_4_eco_drc.rpt \
 	  ROUTE_CONSTRAINTS="$(FUNC_SDC) $(SHIFT_SDC)" ROUTE_WORK=$(ROUTE_CHECK_DIR) DESIGN_NAME=$(TOP) \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(ASAP7) RCX_RULES=$(ASAP7)/rcx_patterns.rules \
 	  LAYOUT_MESSAGES=tools/layout_messages.tcl $(LAYOUT_EXE) -exit -no_init -threads 4 scripts/check_route.tcl

@@ -53,6 +53,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # corner's extracted parasitics, as sign-off times them.
 export HOLD_SLACK_MARGIN      = 0
 
+# The ECO stage repairs hold to 4.5 ps on its own extraction, which read the ten worst hold
+# ends at FF 1.2 to 2.5 ps better than sign-off (median 2.0, run slack-1), so that sign-off
+# keeps about 2 ps.
+export ECO_HOLD_MARGIN        = 4.5
+
 # Routing: signals on M1 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

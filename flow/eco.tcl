@@ -130,12 +130,14 @@ proc router_state {tag} {
   return [dict create drc $violations unrouted $unrouted report $report]
 }
 
-# What is left to repair, as "setup slow", "hold fast", "limits" or "routing"
-proc open_items {figures state} {
+# What is left to repair, as "setup slow", "hold fast", "limits" or "routing". Hold counts
+# as open under the ECO's hold margin, and as failed only below 0.
+proc open_items {figures state {hold_target 0}} {
   set items {}
   foreach kind {setup hold} {
+    set target [expr {$kind eq "hold" ? $hold_target : 0}]
     foreach corner {slow fast} {
-      if {[lindex [dict get $figures $kind.$corner] 0] < 0} {
+      if {[lindex [dict get $figures $kind.$corner] 0] < $target} {
         lappend items "$kind $corner"
       }
     }
@@ -223,9 +225,8 @@ proc eco_round {round items} {
       repair_timing -setup -setup_margin $setup_margin -verbose {*}$::eco_setup_options
     }
   }
-  set hold_margin [flow_value HOLD_SLACK_MARGIN 0]
-  if {[lsearch -glob $items "hold *"] >= 0 || min([worst_slack min slow], [worst_slack min fast]) < 0} {
-    repair_timing -hold -hold_margin $hold_margin -verbose {*}$::eco_hold_options
+  if {[lsearch -glob $items "hold *"] >= 0 || min([worst_slack min slow], [worst_slack min fast]) < $::hold_margin} {
+    repair_timing -hold -hold_margin $::hold_margin -verbose {*}$::eco_hold_options
   }
 
   # Every cell that was there before and kept its master is locked while the others are legalized.
@@ -307,10 +308,15 @@ proc write_report {lines} {
   puts [join [lmap line $lines { string cat "eco: " $line }] \n]
 }
 
+# The ECO's hold margin covers how much better this session reads hold than sign-off does:
+# it times both corners in one session, where an input's driving cell comes from the slow
+# library, and sign-off times one corner a session.
+set ::hold_margin [flow_value ECO_HOLD_MARGIN [flow_value HOLD_SLACK_MARGIN 0]]
+
 # before
 set before [measure before]
 set router_before [router_state before]
-set items [open_items $before $router_before]
+set items [open_items $before $router_before $::hold_margin]
 set report [list "input $::env(ECO_INPUT)" "output $output"]
 
 # nothing to repair: the database goes on as it is
@@ -347,7 +353,7 @@ for {set round 1} {$round <= $rounds && [llength $items]} {incr round} {
   set router_after [router_state round$round]
   write_db $output
   set after [measure round$round]
-  set items [open_items $after $router_after]
+  set items [open_items $after $router_after $::hold_margin]
   lappend report "$line, [expr {[clock seconds] - $round_start}] s"
 }
 write_sdc $root.sdc
@@ -358,6 +364,7 @@ lappend report {*}[figure_lines $before $after]
 lappend report "router: [state_line $router_before $before]   ->   [state_line $router_after $after]"
 lappend report "cells: $added added, $resized resized, $removed removed in [expr {$round - 1}] rounds"
 set seconds [expr {[clock seconds] - $started}]
+set items [open_items $after $router_after]
 if {[llength $items]} {
   file rename -force $output ${root}_failed.odb
   lappend report "FAILED, left after the ECO: [join $items {, }]; database kept as [file tail ${root}_failed.odb], $seconds s"

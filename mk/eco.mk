@@ -11,7 +11,7 @@ ECO_THREADS := 4
 ECO_ROUNDS ?= 3
 
 # settings of the flow that the ECO repeats, as the flow itself assigns them
-ECO_FLOW_VARS := FILL_CELLS DONT_USE_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN \
+ECO_FLOW_VARS := FILL_CELLS DONT_USE_CELLS HOLD_SLACK_MARGIN ECO_HOLD_MARGIN SETUP_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
 ECO_ENV = ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_OUTPUT=$(abspath $(ECO_OUTPUT)) \
@@ -23,7 +23,13 @@ ECO_ENV = ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_OUTPUT=$(abspath $(ECO_OUTPUT)) 
 .PHONY: eco
 eco: $(ECO_OUTPUT)
 
-$(ECO_OUTPUT): $(ECO_INPUT) $(ECO_SCRIPT) flow/parasitics.tcl tools/eco_options.tcl tools/layout_messages.tcl $(ECO_SDC) $(COMMON_SDC) $(FLOW_CONFIG) $(MACRO_VIEWS)
+# The stamp hashes the stage's scripts, constraints and settings, so that the ECO is redone on
+# a change of their content and not of their dates.
+ECO_STAMP := $(ECO_DIR)/5_4_eco_inputs.sha
+$(ECO_STAMP): FORCE
+	$(call write_stamp,$(ECO_SCRIPT) flow/parasitics.tcl tools/eco_options.tcl tools/layout_messages.tcl $(ECO_SDC) $(COMMON_SDC) $(FLOW_CONFIG),$(ECO_ROUNDS) $(ECO_THREADS))
+
+$(ECO_OUTPUT): $(ECO_INPUT) $(ECO_STAMP) $(MACRO_VIEWS)
 	@mkdir -p $(@D)
 	@$(ORFS) $(addprefix print-,$(ECO_FLOW_VARS)) | \
 	  sed -n 's/^\([A-Z_]*\): *\(.*\)$$/export \1="\2"/p' > $(basename $@)_flow.sh
