@@ -75,7 +75,21 @@ foreach inst [$block getInsts] {
     continue
   }
   incr chains
-  set from_port [expr {$head_driver ne "" && [$head_driver getTypeName] eq "dbBTerm"}]
+
+  # An input port drives the chain directly or through the flow's port buffer
+  set from_port 0
+  if {$head_driver ne "" && [$head_driver getTypeName] eq "dbBTerm"} {
+    set from_port 1
+  } elseif {$head_driver ne ""} {
+    set port_net [input_net [$head_driver getInst]]
+    if {$port_net ne "NULL" && [regexp {^(BUF|INV)} [[[$head_driver getInst] getMaster] getName]]} {
+      foreach bterm [$port_net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set from_port 1
+        }
+      }
+    }
+  }
 
   set members {}
   set sinks {}
