@@ -315,7 +315,8 @@ signoff: views
 # The project's own checks of the final layout, which sign-off does not make
 project-checks: views
 	status=0; \
-	for target in check-floorplan check-route equiv-layout clock-report check-cells scan-shift xcheck; do \
+	for target in check-floorplan check-route equiv-layout clock-report check-cells scan-shift xcheck \
+	  hold-report check-views check-model scan-capture; do \
 	  $(MAKE) --no-print-directory $$target || { echo "project-checks: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
