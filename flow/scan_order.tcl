@@ -39,7 +39,10 @@ proc scan_loads {net} {
   return $found
 }
 
-# The load that carries a net to a port, directly or through buffers and inverters
+# The pin that drives a port from behind a net: the port itself, or the input of the buffer
+# or inverter whose output carries the port. Repair may have put buffers between a chain's
+# last flop and its port buffer that also drive the flop's own loads, so only the pin next
+# to the port moves to the new last flop.
 proc port_load {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -48,11 +51,21 @@ proc port_load {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL" && [llength [port_load $out $port]]} {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    foreach bterm [$out getBTerms] {
+      if {[$bterm getName] eq $port} {
         return [list $iterm $net]
       }
+    }
+    set found [port_load $out $port]
+    if {[llength $found]} {
+      return $found
     }
   }
   return {}
