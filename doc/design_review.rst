@@ -31,8 +31,9 @@ requirement was eased.
      - high
      - The flow derives run-time SRAM views without internal power, and the
        specification's per-macro power is added by sign-off.
-     - power check of run ``signoff-11`` (161.8 mW, of it 47.75 mW of
-       SRAM against the specification's 47 mW)
+     - power check of run ``signoff-13`` (159.4 mW over the peak window
+       in a clearing pass, of it 47.75 mW of SRAM against the
+       specification's 47 mW)
    * - R3
      - A centered bump array left one rail's nearest bump 70 um from two
        corners, and the drop reached 16.5 to 20 mV against 16.8 mV.
@@ -40,9 +41,9 @@ requirement was eased.
      - The array is phased so that the outer rows and columns lie within
        25 um of the die edges. On the outline of RTL freeze
        that is 5 by 6 sites, 15 bumps a rail.
-     - IR check of run ``signoff-11`` with the bump sources of
-       ``signoff/ripple_fpe.sources.toml``: 1.97% on VDD, 2.03% on VSS,
-       map by tile in the first-pass run record
+     - IR check of run ``signoff-13`` with the bump sources of
+       ``signoff/ripple_fpe.sources.toml``: 1.83% on VDD, 2.07% on VSS,
+       map by tile in the peak-workload IR excerpt
    * - R4
      - Resetting one side of the command crossing repeated or invented a
        command, and a 16-cycle core reset was shorter than the APB side needs.
@@ -95,9 +96,10 @@ requirement was eased.
      - medium
      - SRAM clock pins arrive 15 to 50 ps ahead of their feeding registers
        at FF.
-     - clock report of run ``checks-5`` on ``flow-11``: all 34 leads
-       within 21.9 to 47.6 ps at FF, 13,779 hold buffers, hold at FF
-       +2.1 ps in ``signoff-11``
+     - clock report of run ``checks-7`` on ``flow-23``: all 34 leads
+       within 23.0 to 47.3 ps at FF, 5 hold buffers on SRAM inputs in
+       ``flow-11`` and none in ``flow-23``, hold at FF +2.3 ps in
+       ``signoff-13``
    * - C1
      - After the tree sums the count words, the host cannot split the list
        packet by slot or by engine.

@@ -160,8 +160,8 @@ maximum widths.
 We estimated 150 mW at the peak workload, 103 mW of logic and 47 mW of
 SRAM. Shared by 15 bumps a rail, that is about 14 mA a bump at 0.7 V.
 Sign-off's IR check reads the feed points from the sign-off sources file,
-which the grid script writes. On run ``signoff-11`` (layout ``flow-11``) it
-measured 161.8 mW and a drop of 1.97% on VDD and 2.03% on VSS against 2.4%
+which the grid script writes. On run ``signoff-13`` (layout ``flow-23``) it
+measured 159.4 mW and a drop of 1.83% on VDD and 2.07% on VSS against 2.4%
 (estimates, since the SRAM power is the specification's).
 
 Clock
@@ -183,10 +183,24 @@ predicts the lead best, measuring each, and hangs there only if it gives
 loads a net like fifty registers, so otherwise it gets a clock buffer of the
 tree's kind beside it, fed from an earlier net within 80 um, where the
 candidates are ranked by the buffer's delay as measured with the macro's pin
-as its load. On run ``flow-11`` all 34 pins went through buffers of
-their own, and the clock report reads every lead at 21.9 to 47.6 ps at FF.
-Hold is repaired to a margin of 5 ps, because the flow's extraction read
-port paths at FF a few ps better than sign-off.
+as its load. On run ``flow-23`` all 34 pins went through buffers of
+their own, and the clock report reads every lead at 23.0 to 47.3 ps at FF.
+
+The tree builder hangs a clock gate on a leaf and builds the gated branch
+below it, so a gate whose branch needs two levels comes late. After the tree
+each gate whose branch arrives over 12 ps after the registers' mean moves its
+clock pin to an earlier tree net, an ancestor or one of the twelve nearest,
+that keeps the branch within 14 ps of the mean and slows that net's other
+loads by 3 ps at most. Where no net serves, the gate may take a stronger size
+of its Vt. On ``flow-23`` six gates moved and three were resized, and
+register skew at SS is 27.8 ps.
+
+Hold is repaired to 0 ps on the estimates after the tree and at global
+route, padding only the ends that miss, because the estimates err by under
+5 ps at the 99th percentile in either direction. The ECO stage after routing
+then repairs hold on its own extraction to 4.5 ps, since that extraction read
+the worst hold ends at FF 1.2 to 2.5 ps better than sign-off. The record of
+that work is ``runs/hold_repair.rst``.
 
 Scan
 ----
@@ -200,6 +214,14 @@ each band is walked from west to east in 3 um columns, up one column and
 down the next, so that each chain runs from its ``scan_in`` pin on the west
 edge to its ``scan_out`` pin on the east edge. A chain never ends on a
 synchronizer's first stage: such a flop is moved one place forward.
+
+Once the clock tree is built, each chain is reordered before hold repair. It
+keeps its flops and its ports, but its flops are grouped by the clock leaf
+net that drives them, the groups run west to east, and within a group the
+flops go from the latest clock arrival to the earliest. A shift link then
+launches no earlier than it captures, except where it crosses to the next
+leaf, and the scan links needed 350 hold buffers on ``flow-23`` where they
+had needed 5,831.
 
 Floorplan check
 ---------------

@@ -177,3 +177,30 @@ Weaknesses and what was not checked
 - Slew, capacitance and fanout are counted over both corners together.
 - The extraction uses the platform's rules without via resistance, as the
   route gate does.
+
+In the flow
+-----------
+
+From commit ``d459ebe`` on, the stage runs between detailed routing and the
+final stage, as described above, and repairs hold to a margin of its own,
+``ECO_HOLD_MARGIN``. The flow's margin is now 0 ps on the estimates, so the
+ECO is where hold at FF is closed against extracted wires
+(``runs/hold_repair.rst``). On ``flow-16`` at a margin of 3 ps it added 439
+buffers, and sign-off then read hold at FF at +0.96 ps (run ``slack-1``),
+while the ECO's own session had read +3.07 ps. The ten worst hold ends at FF
+read 1.2 to 2.5 ps better in the ECO's session than in sign-off's, so the
+margin is 4.5 ps. The ECO counts hold under that margin as open and fails
+only below 0 ps.
+
+On ``flow-23`` its report reads::
+
+  round 1 on hold fast: 1145 cells added, 3 resized, 0 removed; 2294 nets changed, 6 of them with wires taken off, 15 s
+  hold   fast     -1.02 ps,     8 endpoints, TNS      -3.76 ps   ->        4.52 ps,     0 endpoints, TNS       0.00 ps
+  router: 0 router violations, 0 unrouted nets, extraction clean   ->   0 router violations, 0 unrouted nets, extraction clean
+  repaired, 22 s
+
+and ``signoff-13`` read hold at FF at +2.3 ps. Only 6 of the 2,294 changed
+nets still had wires when the stage came to take them off. We did not trace
+what removed the others' wires, but the router then left no net unrouted
+and no violation, sign-off's routing and LVS checks passed, and so did the
+route gate and the equivalence of the final netlist (run ``checks-7``).
