@@ -106,6 +106,75 @@ ci-4       CI script on a clean  9.98        0            3.31       20 tracks o
 signoff-12 make signoff on a     17.5        ..           2.1        ..                  0     die 58,009 um2, cells        (this table)
            clean clone of                                                                      19,310 um2
            405ec7b, PASS
+tb-peak-1  function checks of    ..          ..           ..         ..                  ..    ..                           tests/README.rst
+           the bench of 135b957
+           (design, bench,
+           coverage, mutants),
+           PASS
+eco-1a to  ECO stage on copies   0.09 to     ..           3.22 to    ..                  0     ..                           eco_stage.rst
+eco-1d     of flow-11 (nothing   9.98                     4.63
+           to repair, damaged
+           copies)
+records-1  unit picture,         ..          ..           ..         ..                  ..    ..                           records.rst
+           congestion map and
+           path excerpts of
+           flow-11 and
+           signoff-11
+views-1    view checks and       ..          ..           ..         ..                  ..    ..                           views_check.rst
+           timing model against
+           flat timing on
+           flow-11
+idle-1     idle power of flow-11 ..          ..           ..         ..                  ..    6.093 mW at TT               integration.rst (doc)
+           over the idle window
+           of 135b957's bench
+test-1     scan chain            ..          ..           ..         ..                  ..    ..                           test_handoff.rst
+           definition, capture
+           test and testability
+           of flow-11
+flow-12    clock tree, scan      ..          ..           ..         ..                  ..    5,686 hold buffers at the    hold_repair.rst
+           reorder, 5 ps margin                                                                tree
+flow-13    final, margin 0       7.78        0            ..         ..                  0     38,377 um2, 69%              hold_repair.rst
+flow-14    final, gates moved up 10.18       0            ..         ..                  0     38,380 um2, 69%              hold_repair.rst
+flow-15    final, padding only   12.35       0            ..         ..                  0     38,116 um2, 68%              hold_repair.rst
+           where hold misses
+flow-16    final, ECO stage at 3 12.35       0            3.07       ..                  0     38,148 um2, 68%              hold_repair.rst
+           ps
+slack-1    sign-off slack,       18.2        ..           0.96       ..                  ..    ..                           hold_repair.rst
+           clocks and electrical
+           on flow-16, PASS
+flow-17    final, ECO at 4.5 ps, 10.31       0            4.55       ..                  0     38,217 um2, 68%              hold_repair.rst
+           stronger gates
+flow-18    final, tree bound 15  13.68       0            4.56       ..                  0     38,380 um2, 69%              hold_repair.rst
+           ps
+flow-19    final, tree bound 20  13.88       0            4.57       ..                  0     38,249 um2, 68%              hold_repair.rst
+           ps, gates within 14
+           ps
+flow-20    final, nearby tree    13.97       0            4.52       ..                  0     38,239 um2, 68%              hold_repair.rst
+           nets
+flow-21    clock tree, delay     ..          ..           ..         ..                  ..    ..                           hold_repair.rst
+           cells freed, stopped
+flow-22    final, GDS and views, 13.97       0            4.52       22 tracks on 21     0     38,239 um2, 68%              hold_repair.rst
+           commit dd95c3e                                            edges
+checks-6   project checks on     13.97       ..           4.52       ..                  0     ..                           hold_repair.rst
+           flow-22: equivalence
+           inconclusive, capture
+           test failed
+flow-23    final, GDS and views, 13.08       0            4.52       17 tracks on 17     0     38,217 um2, 68%              hold_repair.rst
+           commit 572de52                                            edges
+signoff-13 whole sign-off on     18.1        ..           2.3        ..                  0     die 58,009 um2, cells 18,466 hold_repair.rst
+           flow-23, commit                                                                     um2
+           572de52, PASS
+checks-7   project checks on     13.08       ..           4.52       ..                  0     ..                           hold_repair.rst
+           flow-23, all passing
+idle-2     idle power of flow-23 ..          ..           ..         ..                  ..    6.031 mW at TT               integration.rst (doc)
+           over the bench's idle
+           window
+records-2  pictures, path        ..          ..           ..         17 tracks on 17     ..    ..                           records.rst, ir_peak.rst
+           excerpts, drop                                            edges
+           excerpt and notes
+           regenerated on
+           flow-23 and
+           signoff-13
 ========== ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -149,3 +218,18 @@ clone of ``405ec7b``: it rebuilt the design to GDS in its own folder, ran the
 whole sign-off (SIGNOFF PASS, 29 checks, the record check among them, so its
 figures equal ``signoff-11``'s within 2%) and then the project's own checks,
 all passing, in 37 minutes.
+
+``tb-peak-1`` to ``test-1`` ran on ``flow-11`` and ``signoff-11`` while the
+closure went on. ``flow-12`` to ``flow-21`` were built in a second checkout,
+one change at a time, from the same netlist, and give the flow's final report
+(from ``flow-16`` on, that of the ECO stage, which is the final stage's
+input) where it was kept. ``flow-12`` and ``flow-21`` stopped at the clock
+tree. ``slack-1`` ran sign-off's slack, clocks and electrical checks on
+``flow-16``. ``flow-22`` and ``flow-23`` were built by ``make views`` in the
+project's build folder. ``signoff-13`` is a whole sign-off run of both modes
+at every corner with ``--record``, and ``checks-7`` the project checks of
+``make project-checks`` on the same layout: floorplan, route gate, final
+netlist equivalence, clock report, SLVT share, scan shift, reset check, hold
+report, view checks, timing model and capture test. A first whole run of
+``dd95c3e`` was ended from outside after 9 minutes with every check so far
+passing, and is not in the table.
