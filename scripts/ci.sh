@@ -41,8 +41,9 @@ step layout make route
 step route-gate make check-route
 step route-equivalence make equiv-route
 
-# scan shift through every chain of the routed netlist
+# scan shift through every chain of the routed netlist, and one capture against synthesis
 step scan-shift make scan-shift SCAN_NETLIST=build/equiv_route/5_route.v
+step scan-capture make scan-capture SCAN_NETLIST=build/equiv_route/5_route.v
 
 # floorplan and scan targets on the placed and routed databases
 step floorplan make check-floorplan
