@@ -1,0 +1,18 @@
+# Proofs on the two mutants that the top-level bench does not catch (tests/proofs)
+
+PROOF_DIR := $(BUILD)/proofs
+
+.PHONY: proofs proof-rsqrt proof-strobe
+
+proofs: proof-rsqrt proof-strobe
+
+# Every r2 word through fpe_rsqrt against mutant 14, then against loop bit 25 of the same
+# count, which must differ, after the check that each stage reads only the one before it.
+proof-rsqrt:
+	PROOF_BUILD=$(PROOF_DIR)/rsqrt tests/proofs/rsqrt/check_stages.sh
+	PROOF_BUILD=$(PROOF_DIR)/rsqrt tools/proof_rsqrt.sh equal 0
+	PROOF_BUILD=$(PROOF_DIR)/rsqrt tools/proof_rsqrt.sh differ 25
+
+# Mutant 103 under the reset rule, and the runs that must fail
+proof-strobe:
+	PROOF_BUILD=$(PROOF_DIR)/strobe tests/proofs/strobe/run.sh

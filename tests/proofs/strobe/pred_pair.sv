@@ -1,0 +1,80 @@
+// The predictor and its mutant on the same inputs, in functional mode
+module pred_pair (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         jw_valid,
+  input  logic         jw_set,
+  input  logic [1:0]   jw_bank,
+  input  logic [7:0]   jw_addr,
+  input  logic [127:0] jw_data,
+  input  logic         sweep_start,
+  input  logic         sweep_jset,
+  input  logic [23:0]  sweep_tblk,
+  input  logic [15:0]  sweep_jbase,
+  output logic [1:0]   jset_busy,
+  output logic [1:0]   predict_sat,
+  output logic [1:0]   pair_valid,
+  output logic [7:0]   pair_slot,
+  output logic [1:0]   pair_first,
+  output logic [1:0]   pair_last,
+  output logic [127:0] bc_x,
+  output logic [127:0] bc_y,
+  output logic [127:0] bc_z,
+  output logic [63:0]  bc_mass,
+  output logic [31:0]  bc_index
+);
+
+  // Index 0 is the original, index 1 the mutant.
+  fpe_pred u_original (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (1'b0),
+    .jw_valid    (jw_valid),
+    .jw_set      (jw_set),
+    .jw_bank     (jw_bank),
+    .jw_addr     (jw_addr),
+    .jw_data     (jw_data),
+    .sweep_start (sweep_start),
+    .sweep_jset  (sweep_jset),
+    .sweep_tblk  (sweep_tblk),
+    .sweep_jbase (sweep_jbase),
+    .jset_busy   (jset_busy[0]),
+    .predict_sat (predict_sat[0]),
+    .pair_valid  (pair_valid[0]),
+    .pair_slot   (pair_slot[3:0]),
+    .pair_first  (pair_first[0]),
+    .pair_last   (pair_last[0]),
+    .bc_x        (bc_x[63:0]),
+    .bc_y        (bc_y[63:0]),
+    .bc_z        (bc_z[63:0]),
+    .bc_mass     (bc_mass[31:0]),
+    .bc_index    (bc_index[15:0])
+  );
+
+  fpe_pred_mutant u_mutant (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (1'b0),
+    .jw_valid    (jw_valid),
+    .jw_set      (jw_set),
+    .jw_bank     (jw_bank),
+    .jw_addr     (jw_addr),
+    .jw_data     (jw_data),
+    .sweep_start (sweep_start),
+    .sweep_jset  (sweep_jset),
+    .sweep_tblk  (sweep_tblk),
+    .sweep_jbase (sweep_jbase),
+    .jset_busy   (jset_busy[1]),
+    .predict_sat (predict_sat[1]),
+    .pair_valid  (pair_valid[1]),
+    .pair_slot   (pair_slot[7:4]),
+    .pair_first  (pair_first[1]),
+    .pair_last   (pair_last[1]),
+    .bc_x        (bc_x[127:64]),
+    .bc_y        (bc_y[127:64]),
+    .bc_z        (bc_z[127:64]),
+    .bc_mass     (bc_mass[63:32]),
+    .bc_index    (bc_index[31:16])
+  );
+
+endmodule
