@@ -10,8 +10,10 @@ chains. There are no test points, no compression and no memory test logic.
 The die team writes the scan patterns from the chain definition and the
 protocol below. A capture test holds both to the routed netlist, and a
 random-pattern analysis estimates where stuck-at faults are hard to reach.
-The figures are from layout ``flow-11`` of commit ``a590e93``, and the make
-targets below regenerate them on the final layout.
+The figures are from the signed-off layout ``flow-23`` of commit
+``572de52`` (sign-off run ``signoff-13``), and the make targets below
+regenerate them. The figures of the earlier layout ``flow-11`` (runs
+``capture-1`` and ``cop-1``) are kept in ``runs/test_handoff.rst``.
 
 Scan chains
 -----------
@@ -19,7 +21,14 @@ Scan chains
 Chains 0 to 14 hold the ``clk`` flops in 15 bands of equal count, chain 0 at
 the south edge, and chain 15 holds the ``pclk`` flops. Each chain runs from
 its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east
-edge. The figures are from run ``scan-def-1``.
+edge. The chains are stitched by location after placement and reordered on
+the built clock tree. A chain keeps its flops and its ports in the reorder.
+Its flops are grouped by the clock leaf that drives them, the groups run
+from west to east, and within a group the flops follow each other from the
+latest clock arrival to the earliest. A shift link then launches no earlier
+than it captures, except where it crosses from one leaf to the next. A chain
+never ends on a synchronizer's first stage. The figures are from run
+``scan-def-2`` on layout ``flow-23``.
 
 ===== ===== ====== ================ ================= ========
 Chain Clock Length Scan input       Scan output       Inverts
@@ -65,7 +74,7 @@ read::
 
     ScanCells
       "g_pipe1.u_pipe1.u_rsqrt.u_r2_product.product[1]$_DFF_P_"
-      ! "g_pipe1.u_pipe1.u_rsqrt.u_r2_product.full[31]$_DFF_P_"
+      ! "g_pipe1.u_pipe1.u_rsqrt.u_r2_product.full[47]$_DFF_P_"
 
 so the second flop holds the complement of the first after one shift edge.
 The generator stops on a chain that passes through anything but scan flops,
@@ -162,7 +171,7 @@ pattern from the pattern number and the macro's instance name, the same in
 both netlists, so the flops behind the macros capture known values. Cells
 are simulated with the kit's models and no delays.
 
-Run ``capture-1`` on layout ``flow-11`` (commit ``a590e93``) used 8 patterns
+Run ``capture-2`` on layout ``flow-23`` (commit ``572de52``) used 8 patterns
 on ``clk`` and 8 on ``pclk``:
 
 ===================================== ======================================
@@ -172,15 +181,15 @@ flops loaded through the chains       16 x 24,895, all as the definition says
 flop states compared after capture    398,320, all equal
 outputs before and after the edge     16 x 2 x 102 bits, all equal
 macros' inputs                        16 x 24, all equal
-flops changed by a clk capture        4,844 to 6,410 of 24,895
-flops changed by a pclk capture       127 to 282 of 24,895
-time                                  9 s in the simulator, 20 s for the target
+flops changed by a clk capture        4,868 to 6,201 of 24,895
+flops changed by a pclk capture       124 to 264 of 24,895
+time                                  12 s in the simulator, 22 s for the target
 ===================================== ======================================
 
-A clk capture changes about a quarter of the flops. Of the ``clk`` flops 97%
-sit behind clock gates, which COP (below) finds open with a mean probability
-of 0.48, and a flop that captures random data changes with probability one
-half. The same test through the committed definition
+A clk capture changes a fifth to a quarter of the flops. Of the ``clk``
+flops 97% sit behind clock gates, which COP (below) finds open with a mean
+probability of 0.48, and a flop that captures random data changes with
+probability one half. The same test through the committed definition
 (``SCAN_DEF=views/ripple_fpe_scan.stil``) also passes.
 
 ``make scan-capture-bad`` runs the test through the good definition on two
@@ -192,15 +201,15 @@ flop's scan enable is tied high, so it captures its scan input.
 ============================ ============================================
 Bad netlist                  Mismatches
 ============================ ============================================
-neighbours 700 and 701 of    16 at the load and 18 at the unload in the
-chain 3 exchanged            routed run, 12 after the capture
-``SE`` of chain 3 flop 700   2 after the capture (patterns 1 and 7)
+neighbours 700 and 701 of    16 at the load and 16 at the unload in the
+chain 3 exchanged            routed run, 10 after the capture
+``SE`` of chain 3 flop 700   1 after the capture (pattern 5)
 tied high
 ============================ ============================================
 
 The second fault shows only when the flop's clock gate is open and its scan
 input differs from its data input, with a probability of about 0.25 a
-pattern, and it was found in 2 of the 8 clk patterns. The test is a hand-off
+pattern, and it was found in 1 of the 8 clk patterns. The test is a hand-off
 check of the definition and of the capture path, not a pattern set.
 
 Random-pattern testability
@@ -239,47 +248,47 @@ cells. It models one capture:
 The fault list is the uncollapsed single stuck-at list on every pin of the
 capture logic: the inputs and outputs of the logic cells, the ``D``, ``SI``,
 ``SE`` and ``QN`` pins of the scan flops, the ``ENA`` and ``SE`` pins of the
-clock gates, and every port but the clocks, 913,722 faults on 456,861 pins.
+clock gates, and every port but the clocks, 868,870 faults on 434,435 pins.
 Merging the stem and branch of every net with one load, and each input
 stuck at its cell's controlling value with the output stuck at the value
-that it forces, gives 661,209 collapsed faults. The shift path (the ``SI``
+that it forces, gives 661,719 collapsed faults. The shift path (the ``SI``
 and ``SE`` pins, the gates' test enables and the nets that reach only those)
-carries 132,950 faults. Most of them cannot be seen in capture, and the
+carries 109,458 faults. Most of them cannot be seen in capture, and the
 chain test is the usual way to find them. They stay in the first figure.
 
-Run ``cop-1`` on layout ``flow-11`` (commit ``a590e93``):
+Run ``cop-2`` on layout ``flow-23`` (commit ``572de52``):
 
 ==================================== ================ ================
 Estimated stuck-at coverage          10^4 patterns    10^5 patterns
 ==================================== ================ ================
-uncollapsed, all faults              81.89%           83.65%
-uncollapsed, shift path left out     92.31%           94.28%
-collapsed                            81.85%           83.62%
+uncollapsed, all faults              83.62%           85.47%
+uncollapsed, shift path left out     92.06%           94.08%
+collapsed                            81.83%           83.60%
 ==================================== ================ ================
 
-Of the 105,138 faults that COP gives no chance in capture, 104,014 are on
+Of the 81,740 faults that COP gives no chance in capture, 80,608 are on
 the shift path, 902 are on constant nets (tie cells and what they force),
-and 222 are on unloaded pins, mostly unused carry outputs of full adders and
+and 230 are on unloaded pins, mostly unused carry outputs of full adders and
 the unused ``apb_addr[1:0]``.
 
 ============ ======= ======== ======== ============ ===================
 Unit         Faults  10^4     10^5     p below 1e-5 10^5, shift path
                                                     left out
 ============ ======= ======== ======== ============ ===================
-u_pipe1      319,822 82.59%   83.89%   18,130       93.74%
-u_pipe0      316,530 82.92%   84.24%   18,096       93.72%
-u_pred       107,194 85.62%   86.47%   3,397        96.58%
-u_acc        80,158  87.49%   89.48%   2,152        96.77%
-u_nbr        46,078  58.71%   68.31%   9,134        88.30%
-u_load       15,502  79.54%   79.61%   5            99.89%
-ports        10,622  62.39%   62.52%   0            99.86%
-u_apb        10,250  72.75%   79.22%   488          94.33%
-u_ctrl       7,426   83.14%   84.11%   16           99.04%
+u_pipe1      300,732 84.38%   85.78%   18,213       93.48%
+u_pipe0      299,394 84.39%   85.78%   18,211       93.45%
+u_pred       103,868 87.39%   88.25%   3,444        96.48%
+u_acc        79,452  88.12%   90.16%   2,477        96.68%
+u_nbr        43,052  62.68%   72.91%   9,096        88.35%
+u_load       14,668  84.27%   84.34%   5            99.89%
+u_apb        10,202  72.86%   79.36%   488          94.31%
+ports        10,182  61.81%   61.94%   0            99.85%
+u_ctrl       7,236   85.35%   86.41%   14           99.04%
 ============ ======= ======== ======== ============ ===================
 
 The cells that the layout added (hold and repair buffers) count in the unit
 of the cell that drives them, and "ports" holds the port faults and the
-input buffers. The three reset synchronizers hold 140 faults between them.
+input buffers. The three reset synchronizers hold 84 faults between them.
 
 Hardest sites
 ~~~~~~~~~~~~~
@@ -299,7 +308,7 @@ exact value:
   (``top_carry``), at about 4 x 10^-10.
 * In the neighbor unit, the update of the lists' count words
   (``count_state`` to ``count_wstate``), at about 6 x 10^-8. This unit has
-  the lowest coverage, and a quarter of its faults are on the shift path.
+  the lowest coverage, and a fifth of its faults are on the shift path.
 * In the APB slave, the decode of the 12-bit address into the read data and
   ``apb_slverr`` (``addr_q``), at about 10^-10.
 * In the control unit, the sweep start conditions and the sweep counter.
@@ -315,18 +324,18 @@ run again with it. The best point of each unit:
 ======== ============ ======================================== ========== ========== ==========
 Unit     Point        Place (registers before and after)       All, 10^4  All, 10^5  Unit, 10^5
 ======== ============ ======================================== ========== ========== ==========
-u_pipe1  control to 0 ``u_diff_x.magnitude`` to ``u_itof_x``   +0.113     +0.150     +0.43
-u_pipe0  control to 0 ``u_diff_x.magnitude`` to ``u_itof_x``   +0.112     +0.148     +0.43
-u_pred   observe      ``u_p1.product`` to ``u_p2.sticky_1``    +0.017     +0.017     +0.15
-u_acc    observe      readback bytes to ``walk_stored``        +0.020     +0.015     +0.17
-u_nbr    control to 0 ``count_state`` to the list bank address +0.007     +0.006     +0.10
+u_pipe1  control to 0 ``u_diff_x.magnitude`` to ``u_itof_x``   +0.120     +0.157     +0.45
+u_pipe0  control to 0 ``u_diff_x.magnitude`` to ``u_itof_x``   +0.118     +0.156     +0.45
+u_pred   observe      ``u_p1.product`` to ``u_p2.sticky_1``    +0.018     +0.018     +0.15
+u_acc    observe      readback bytes to ``walk_stored``        +0.024     +0.017     +0.19
+u_nbr    control to 0 ``count_state`` to the list bank address +0.008     +0.007     +0.11
 u_load   control to 1 ``beat``, ``kind`` to ``past_end``       +0.001     +0.001     +0.03
-u_apb    control to 0 ``addr_q`` to ``apb_rdata``              +0.005     +0.011     +1.01
+u_apb    control to 0 ``addr_q`` to ``apb_rdata``              +0.005     +0.012     +1.02
 u_ctrl   control to 1 ``sweeps`` counter                       +0.001     +0.000     +0.03
 ======== ============ ======================================== ========== ========== ==========
 
 Gains are in points of coverage. All eight points together raise the
-estimate from 83.65% to 84.00% at 10^5 patterns (81.89% to 82.17% at 10^4).
+estimate from 85.47% to 85.83% at 10^5 patterns (83.62% to 83.91% at 10^4).
 No single point gains much, because the hard faults are spread over many
 small cones: each pipeline alone has about 18,000 faults below 10^-5.
 Raising the random-pattern coverage by much would take many test points, or
