@@ -1,4 +1,4 @@
-"""Cuts the predictor pair for the proof: clock gates to enables, j-record macros to ports, shared unit registers."""
+"""Cuts the predictor pair for the proof: clock gates to enables, j-record macros to ports, unit registers fed from the original."""
 import argparse
 import json
 import re
@@ -159,7 +159,7 @@ def pair_cells(module):
     return twins
 
 
-def share_registers(module):
+def feed_registers(module):
     """Feeds each register of the mutant's float and conversion units from its twin in the original.
 
     Where the mutant's next-value logic of a register is a copy of the
@@ -177,7 +177,7 @@ def share_registers(module):
                 for index, bit in enumerate(bits):
                     drivers[bit] = (name, pin, index)
     ports = module["ports"]
-    shared_inputs = {bit for name, port in ports.items() if port["direction"] == "input" and name != "ram_rdata"
+    common_inputs = {bit for name, port in ports.items() if port["direction"] == "input" and name != "ram_rdata"
                      for bit in port["bits"]}
     rdata = ports["ram_rdata"]["bits"]
     rdata_mutant = dict(zip(rdata[:1024], rdata[1024:]))
@@ -199,7 +199,7 @@ def share_registers(module):
                 continue
             their_driver = drivers.get(their_bit)
             if their_driver is None:
-                if their_bit in shared_inputs and my_bit == their_bit:
+                if their_bit in common_inputs and my_bit == their_bit:
                     continue
                 if rdata_mutant.get(their_bit) == my_bit:
                     read.append(pair)
@@ -219,7 +219,7 @@ def share_registers(module):
         return sorted(read)
 
     next_bit = fresh_bit(module)
-    shared = 0
+    fed = 0
     for mine, theirs in twins.items():
         cell = cells[mine]
         scope = cell["attributes"].get("scopename", "").split(" ")
@@ -251,8 +251,8 @@ def share_registers(module):
             "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
             "connections": {"A": free, "B": cells[theirs]["connections"]["D"], "S": [equal], "Y": value}}
         cell["connections"]["D"] = value
-        shared += 1
-    return shared
+        fed += 1
+    return fed
 
 
 def main():
@@ -351,12 +351,12 @@ def main():
         print(f"cut: {len(problems)} problems")
         return 1
 
-    shared = share_registers(module)
+    fed = feed_registers(module)
     design["modules"] = {args.top: module}
 
     json.dump(design, open(args.output, "w"))
     print(f"cut: {len(gates)} clock gates made {retimed} register enables, 16 macros made ports, "
-          f"{shared} registers of the mutant's units fed from the original")
+          f"{fed} registers of the mutant's units fed from the original")
     return 0
 
 

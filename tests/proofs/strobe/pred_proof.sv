@@ -142,7 +142,7 @@ module pred_proof #(
       assume (rst);
   end
 
-  // j-record banks. Both copies share one memory, which only the inputs
+  // j-record banks. Both copies use one memory, which only the inputs
   // write. A bank's read data is equal in both copies once both have read
   // the same address in the same cycle, and stays so while neither reads.
   // Until then each copy gets read data of its own.
