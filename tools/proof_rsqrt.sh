@@ -29,10 +29,10 @@ built=$((SECONDS - start))
 # four processes, a quarter of the 2^31 words each
 parts=4
 words=$((1 << 31))
-share=$((words / parts))
+quarter=$((words / parts))
 pids=()
 for part in $(seq 0 $((parts - 1))); do
-  timeout 3600 "$build/obj/sweep" $((part * share)) $share "$build/samples$part.txt" \
+  timeout 3600 "$build/obj/sweep" $((part * quarter)) $quarter "$build/samples$part.txt" \
     > "$build/part$part.log" 2>&1 &
   pids+=($!)
 done
