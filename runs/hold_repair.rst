@@ -142,16 +142,25 @@ A tighter bound for the tree builder, 15 ps in place of 20, was tried in
 ``flow-18`` and made things worse: 46.0 ps of skew at SS, 32 ps more
 insertion delay and 3,768 hold buffers.
 
-==== ======== ===========================================
-Run  Corner   Register skew (ps), insertion min / mean / max
-==== ======== ===========================================
-11   SS       31.9, 277.3 / 290.6 / 309.2
-11   TT       20.9, 212.9 / 223.2 / 233.8
-11   FF       21.9, 175.1 / 186.6 / 197.0
-23   SS       27.8, 276.1 / 289.8 / 303.9
-23   TT       27.1, 205.9 / 222.5 / 233.0
-23   FF       30.1, 166.5 / 185.9 / 196.6
-==== ======== ===========================================
+The clock report (``make clock-report``, runs ``checks-5`` and ``checks-7``,
+on the final SPEF of each layout) gives, by clock and corner:
+
+==== ====== ======== ===========================================
+Run  Clock  Corner   Register skew (ps), insertion min / mean / max
+==== ====== ======== ===========================================
+11   clk    SS       31.9, 277.3 / 290.6 / 309.2
+11   clk    TT       20.9, 212.9 / 223.2 / 233.8
+11   clk    FF       21.9, 175.1 / 186.6 / 197.0
+11   pclk   SS       4.6, 131.2 / 133.3 / 135.8
+11   pclk   TT       3.9, 96.6 / 98.7 / 100.6
+11   pclk   FF       4.7, 77.5 / 80.2 / 82.2
+23   clk    SS       27.8, 276.1 / 289.8 / 303.9
+23   clk    TT       27.1, 205.9 / 222.5 / 233.0
+23   clk    FF       30.1, 166.5 / 185.9 / 196.6
+23   pclk   SS       4.5, 130.9 / 133.3 / 135.3
+23   pclk   TT       4.1, 96.5 / 98.6 / 100.6
+23   pclk   FF       4.7, 77.4 / 80.1 / 82.1
+==== ====== ======== ===========================================
 
 Skew at TT and FF rose, because the gate of ``u_nbr.g_pipe[1].g_slot[15]``
 moved two levels up is judged at SS alone: its branch came 10 ps early at
