@@ -175,6 +175,19 @@ records-2  pictures, path        ..          ..           ..         17 tracks o
            regenerated on
            flow-23 and
            signoff-13
+ci-5       CI script on a clean  13.08       0            4.52       17 tracks on 17     0     ..                           (this table)
+           clone of 4444980,                                         edges
+           detailed route and
+           ECO, 12 of 12
+signoff-14 make signoff on a     18.1        ..           2.3        ..                  0     die 58,009 um2, cells 18,466 release_1.0.rst
+           clean clone of v1.0                                                                 um2
+           (720965e), PASS
+ci-6       CI script on a clean  13.08       0            4.52       17 tracks on 17     0     ..                           release_1.0.rst
+           clone of v1.0, 13 of                                      edges
+           13
+release-1  sign-off --release on ..          ..           ..         ..                  ..    ..                           release_1.0.rst
+           the clone of
+           signoff-14, PASS
 ========== ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -233,3 +246,7 @@ netlist equivalence, clock report, SLVT share, scan shift, reset check, hold
 report, view checks, timing model and capture test. A first whole run of
 ``dd95c3e`` was ended from outside after 9 minutes with every check so far
 passing, and is not in the table.
+
+``ci-5`` and ``ci-6`` are the CI script on clean clones with an empty HOME,
+``signoff-14`` is ``make signoff`` on a clean clone of ``v1.0`` and
+``release-1`` the release run in that clone (``runs/release_1.0.rst``).
