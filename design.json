@@ -7,6 +7,7 @@
     "rtl/fpe_clock_gate.sv",
     "rtl/fpe_ctrl.sv",
     "rtl/fpe_delay.sv",
+    "rtl/fpe_delay_buffer.sv",
     "rtl/fpe_diff.sv",
     "rtl/fpe_fadd.sv",
     "rtl/fpe_fmul.sv",
