@@ -187,10 +187,14 @@ module fpe_pipe (
     .q         (control_2)
   );
 
-  fpe_delay #(.W(8), .N(21)) u_control_23 (
-    .stage_clk (gclk[23:3]),
-    .d         (control_2),
-    .q         (control_23)
+  fpe_delay_buffer #(.W(8), .N(21)) u_control_23 (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .valid_in (valid[2]),
+    .out_clk  (gclk[23]),
+    .d        (control_2),
+    .q        (control_23)
   );
 
   fpe_delay #(.W(8), .N(5)) u_control_28 (
@@ -289,16 +293,23 @@ module fpe_pipe (
   );
 
   // A pair is skipped for its own index, or at zero distance without softening.
+  // The skip bit rides in the fd buffer from stage 6 to 32.
   logic skip_4;
+  logic skip_5;
+  logic skip_32;
   logic skip_35;
 
   always_ff @(posedge gclk[4]) begin
     skip_4 <= self_3 || (dx_zero && dy_zero && dz_zero && eps2_zero);
   end
 
-  fpe_delay #(.W(1), .N(31)) u_skip_delay (
-    .stage_clk (gclk[35:5]),
-    .d         (skip_4),
+  always_ff @(posedge gclk[5]) begin
+    skip_5 <= skip_4;
+  end
+
+  fpe_delay #(.W(1), .N(3)) u_skip_delay (
+    .stage_clk (gclk[35:33]),
+    .d         (skip_32),
     .q         (skip_35)
   );
 
@@ -357,10 +368,14 @@ module fpe_pipe (
   logic        hit_12;
   logic        hit_36;
 
-  fpe_delay #(.W(31), .N(8)) u_h2_delay (
-    .stage_clk (gclk[11:4]),
-    .d         (h2_3),
-    .q         (h2_11)
+  fpe_delay_buffer #(.W(31), .N(8)) u_h2_delay (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .valid_in (valid[3]),
+    .out_clk  (gclk[11]),
+    .d        (h2_3),
+    .q        (h2_11)
   );
 
   always_ff @(posedge gclk[12]) begin
@@ -434,10 +449,14 @@ module fpe_pipe (
     .product   (mr1)
   );
 
-  fpe_delay #(.W(32), .N(8)) u_mr1_delay (
-    .stage_clk (gclk[35:28]),
-    .d         (mr1),
-    .q         (mr1_35)
+  fpe_delay_buffer #(.W(32), .N(8)) u_mr1_delay (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .valid_in (valid[27]),
+    .out_clk  (gclk[35]),
+    .d        (mr1),
+    .q        (mr1_35)
   );
 
   always_ff @(posedge gclk[29]) begin
@@ -457,10 +476,14 @@ module fpe_pipe (
   logic [31:0] force_y;
   logic [31:0] force_z;
 
-  fpe_delay #(.W(96), .N(27)) u_fd_delay (
-    .stage_clk (gclk[32:6]),
-    .d         ({fdx, fdy, fdz}),
-    .q         (fd_32)
+  fpe_delay_buffer #(.W(97), .N(27)) u_fd_delay (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .valid_in (valid[5]),
+    .out_clk  (gclk[32]),
+    .d        ({skip_5, fdx, fdy, fdz}),
+    .q        ({skip_32, fd_32})
   );
 
   fpe_fmul #(.AW(24), .BW(24), .PARTS(3), .STAGES(3)) u_force_x (
