@@ -180,11 +180,11 @@ ci-5       CI script on a clean  13.08       0            4.52       17 tracks o
            detailed route and
            ECO, 12 of 12
 signoff-14 make signoff on a     18.1        ..           2.3        ..                  0     die 58,009 um2, cells 18,466 release_1.0.rst
-           clean clone of v1.0                                                                 um2
-           (720965e), PASS
+           clean clone of                                                                      um2
+           720965e, PASS
 ci-6       CI script on a clean  13.08       0            4.52       17 tracks on 17     0     ..                           release_1.0.rst
-           clone of v1.0, 13 of                                      edges
-           13
+           clone of 720965e, 13                                      edges
+           of 13
 release-1  sign-off --release on ..          ..           ..         ..                  ..    ..                           release_1.0.rst
            the clone of
            signoff-14, PASS
@@ -248,5 +248,5 @@ report, view checks, timing model and capture test. A first whole run of
 passing, and is not in the table.
 
 ``ci-5`` and ``ci-6`` are the CI script on clean clones with an empty HOME,
-``signoff-14`` is ``make signoff`` on a clean clone of ``v1.0`` and
+``signoff-14`` is ``make signoff`` on a clean clone of ``720965e`` and
 ``release-1`` the release run in that clone (``runs/release_1.0.rst``).
