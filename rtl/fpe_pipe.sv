@@ -79,10 +79,24 @@ module fpe_pipe (
   logic [30:0] eps2;
   logic        eps2_zero;
 
-  always_ff @(posedge gclk[1]) begin
+  // The predictor changes bc_x, bc_y and bc_z only where it starts a particle
+  // at slot 0, so the position copy loads there and holds for slots 1 to 15.
+  logic head_clk;
+
+  fpe_clock_gate u_gate_head (
+    .clk     (clk),
+    .enable  (pair_valid && pair_slot == 4'd0),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     head_x <= bc_x;
     head_y <= bc_y;
     head_z <= bc_z;
+  end
+
+  always_ff @(posedge gclk[1]) begin
     head_mass <= bc_mass;
     head_index <= bc_index;
     head_slot <= pair_slot;
@@ -164,8 +178,18 @@ module fpe_pipe (
     i_self_valid <= imem_rdata[240];
   end
 
+  // The head position changes only behind a slot 0 pair.
+  logic j_clk;
+
+  fpe_clock_gate u_gate_j (
+    .clk     (clk),
+    .enable  (valid[1] && head_slot == 4'd0),
+    .scan_en (scan_en),
+    .gclk    (j_clk)
+  );
+
   fpe_delay #(.W(192), .N(1)) u_j_delay (
-    .stage_clk (gclk[2]),
+    .stage_clk (j_clk),
     .d         ({head_x, head_y, head_z}),
     .q         ({j_x, j_y, j_z})
   );
