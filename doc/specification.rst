@@ -601,7 +601,10 @@ Signal          Width Meaning
 ``bc_index``    16    list index, ``(sweep_jbase + j) mod 2^16``
 =============== ===== ================================================================
 
-The ``bc_`` words hold for the 16 pairs of one j-particle.
+The ``bc_`` words hold for the 16 pairs of one j-particle. They change only
+at an edge that also sets ``pair_slot`` to 0, because the broadcast register's
+clock gate and the pair stream take the same strobe. The pipelines copy the
+position at slot 0 alone, so this rule must be kept.
 
 Pipeline results
 ~~~~~~~~~~~~~~~~
@@ -634,6 +637,46 @@ register beside the pair's result. The add takes one cycle and the sum is
 written back in the next. In the first pass of a clearing sweep the lane
 loads zero in place of the read data. One slot's accumulators recur every 16
 cycles, so a write-back always lands before the slot's next read.
+
+Delay lines of the force pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage ``k`` of a force pipeline holds the pair that entered ``k`` cycles ago,
+and its registers run on ``gclk[k]``, whose gate is enabled by ``valid[k-1]``.
+Words that only ride along for many stages are kept in delay buffers
+(fpe_delay_buffer) instead of one register per stage. A buffer for ``N``
+stages has ``N - 1`` entries and an output register. Its pointer runs on
+``clk``, is cleared by ``rst`` and steps every cycle modulo ``N - 1``. Entry
+``e`` is written through its own clock gate, which is enabled while the first
+stage's valid bit is set and the pointer equals ``e``. The output register
+runs on the last stage's clock and loads the entry under the pointer. Because
+the valid bits shift every cycle, a word written at one edge is read ``N - 1``
+edges later, in the cycle its entry is next written. Entries and output
+register have no reset, like the stage registers they replace.
+
+================ ===== ====== ======= ============= ============ ===============================
+Instance         Width Stages Entries Write enable  Output clock Word
+================ ===== ====== ======= ============= ============ ===============================
+``u_control_23`` 8     3-23   20      ``valid[2]``  ``gclk[23]`` ``{tag, slot, first, last}``
+``u_h2_delay``   31    4-11   7       ``valid[3]``  ``gclk[11]`` ``h2`` of the i-particle
+``u_fd_delay``   97    6-32   26      ``valid[5]``  ``gclk[32]`` ``{skip, fdx, fdy, fdz}``
+``u_mr1_delay``  32    28-35  7       ``valid[27]`` ``gclk[35]`` ``mr1``
+================ ===== ====== ======= ============= ============ ===============================
+
+Within an instance the pointer is ``pointer``, entry ``e`` is
+``g_entry[e].held`` on the gate ``g_entry[e].u_gate``, and the output register
+is ``q``. For example, entry 3 of the fd buffer in pipeline 1 is
+``g_pipe1.u_pipe1.u_fd_delay.g_entry[3].held``. The skip bit is registered at
+stage 5 as ``skip_5``, rides in the fd buffer, and is brought to stage 35 by
+the three registers of ``u_skip_delay``. The other lines, ``u_hit_delay`` and
+those of ``u_rsqrt`` among them, remain register chains (fpe_delay).
+
+Two wide registers of the pipeline load only for slot 0 pairs. The position
+copy ``head_x``, ``head_y`` and ``head_z`` runs on ``u_gate_head``, enabled by
+``pair_valid`` with ``pair_slot`` 0, and ``u_j_delay`` (``j_x``, ``j_y``,
+``j_z``) runs on ``u_gate_j``, enabled by ``valid[1]`` with ``head_slot`` 0.
+For slots 1 to 15 both would reload the value they hold, by the rule of the
+pair stream above.
 
 Readback reads
 ~~~~~~~~~~~~~~
