@@ -1,0 +1,750 @@
+#!/usr/bin/env python3
+"""Power excerpt of a sign-off power run, by class, unit, clock level, delay line, logic block and hold class."""
+
+import argparse
+import collections
+import csv
+import json
+import math
+import re
+import statistics
+import sys
+import tomllib
+from pathlib import Path
+
+TOLERANCE = 0.001
+HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+REGISTER_CELL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+FLOW_CELLS = {"rebuffer": "repair", "remap": "remap", "hold": "hold", "input": "ports", "output": "ports",
+              "load_slew": "slew"}
+FLOW_COLUMNS = ["repair", "remap", "hold", "ports", "slew", "other"]
+PIPELINES = "u_pipe0, u_pipe1"
+SMALL_MW = 0.05
+BEGIN = ".. power_breakdown begin"
+END = ".. power_breakdown end"
+
+
+class Failure(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def strip_index(part):
+    return re.sub(r"\[\d+\]", "", part.split("$")[0])
+
+
+# inputs
+
+def read_instances(path):
+    power = {}
+    cells = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, None)
+        if header != HEADER:
+            raise Failure(f"{path}:1: header is {header}, expected {HEADER}")
+        for number, row in enumerate(reader, start=2):
+            if len(row) != len(HEADER):
+                raise Failure(f"{path}:{number}: {len(row)} fields, expected {len(HEADER)}")
+            try:
+                values = [float(field) for field in row[2:]]
+            except ValueError:
+                raise Failure(f"{path}:{number}: a power field is not a number: {row[2:]}")
+            if any(math.isnan(value) or value < 0 for value in values):
+                raise Failure(f"{path}:{number}: negative or undefined power {values}")
+            internal, switching, leakage, total = values
+            if abs(internal + switching + leakage - total) > 1e-6 * total + 1e-15:
+                raise Failure(f"{path}:{number}: parts add up to {internal + switching + leakage}, total is {total}")
+            name = plain(row[0])
+            if name in power:
+                raise Failure(f"{path}:{number}: instance {name} listed twice")
+            power[name] = tuple(value * 1e3 for value in values)
+            cells[name] = row[1]
+    if not power:
+        raise Failure(f"{path}: no instances")
+    return power, cells
+
+
+def read_dump(path):
+    ports = []
+    nodes = {}
+    sinks = []
+    drivers = {}
+    loads = collections.defaultdict(list)
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            fields = line.split()
+            kind = fields[0] if fields else ""
+            if kind == "port" and len(fields) == 2:
+                ports.append(fields[1])
+            elif kind == "node" and len(fields) == 6 and fields[3].isdigit():
+                nodes[plain(fields[1])] = (fields[2], int(fields[3]), plain(fields[4]))
+            elif kind == "sink" and len(fields) == 5:
+                sinks.append((plain(fields[1]), fields[2], fields[3], plain(fields[4])))
+            elif kind in ("drive", "load") and len(fields) == 4:
+                net = plain(fields[1])
+                pin = (plain(fields[2]), fields[3])
+                if kind == "load":
+                    loads[net].append(pin)
+                elif net in drivers:
+                    raise Failure(f"{path}:{number}: net {net} has two drivers")
+                else:
+                    drivers[net] = pin
+            else:
+                raise Failure(f"{path}:{number}: cannot parse: {line.rstrip()}")
+    if not ports or not nodes or not sinks or not drivers:
+        raise Failure(f"{path}: no clock ports, nodes, sinks or nets")
+    return ports, nodes, sinks, drivers, loads
+
+
+def read_figures(path):
+    try:
+        figures = json.loads(Path(path).read_text())["checks"]["power"]["figures"]
+        return {name: entry["value"] for name, entry in figures.items()}
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        raise Failure(f"{path}: no power figures ({error})")
+
+
+# names
+
+def unit_of(name):
+    parts = name.split(".")
+    if len(parts) == 1:
+        return None
+    if parts[0].startswith("g_") and len(parts) > 2:
+        return parts[1]
+    return parts[0]
+
+
+def local_parts(name):
+    parts = name.split(".")
+    if parts[0].startswith("g_") and len(parts) > 2:
+        return parts[2:]
+    return parts[1:]
+
+
+def delay_line(name):
+    parts = local_parts(name)
+    for position, part in enumerate(parts[1:], start=1):
+        stage = re.fullmatch(r"g_stage\[(\d+)\]", part)
+        if stage:
+            bit = re.search(r"\[(\d+)\]", parts[position + 1]) if position + 1 < len(parts) else None
+            return ".".join(parts[:position]), int(stage.group(1)), int(bit.group(1)) if bit else 0
+    return None
+
+
+def block_of(name):
+    line = delay_line(name)
+    if line:
+        return line[0]
+    parts = local_parts(name)
+    if not parts:
+        return "(unit)"
+    if parts[0] == "u_rsqrt" and len(parts) > 1:
+        return "u_rsqrt." + strip_index(parts[1])
+    return strip_index(parts[0])
+
+
+def gate_family(name):
+    parts = [part for part in local_parts(name) if part not in ("u_gate", "u_icg")]
+    return re.sub(r"\$_\d+$", "", re.sub(r"\[\d+\]", "[]", ".".join(parts))) or name
+
+
+def flow_kind(name):
+    match = re.fullmatch(r"([a-z_]+?)\d+", name)
+    if match and match.group(1) in FLOW_CELLS:
+        return FLOW_CELLS[match.group(1)]
+    return None
+
+
+# rst
+
+def mw(value):
+    return f"{value:.2f}"
+
+
+def table(title, header, rows, total, note=None):
+    body = [header] + rows + [total]
+    widths = [max(len(str(row[column])) for row in body) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(str(value).ljust(widths[column]) if column == 0 else str(value).rjust(widths[column])
+                         for column, value in enumerate(row)).rstrip()
+
+    out = [title, "~" * len(title), ""]
+    if note:
+        out += [note, ""]
+    return out + [rule, line(header), rule] + [line(row) for row in rows + [total]] + [rule, ""]
+
+
+class Checks:
+    def __init__(self):
+        self.failures = []
+
+    def close(self, what, value, expected):
+        if abs(value - expected) > TOLERANCE * abs(expected):
+            self.failures.append(f"{what}: {value:.4f} mW against {expected:.4f} mW")
+
+
+# breakdown
+
+def breakdown(args):
+    power, cells = read_instances(args.instances)
+    ports, nodes, sinks, drivers, loads = read_dump(args.netlist)
+    figures = read_figures(args.report)
+    fixed = tomllib.loads(Path(args.limits).read_text()).get("power", {}).get("macro_mw", {})
+    if not fixed:
+        raise Failure(f"{args.limits}: no power.macro_mw")
+    checks = Checks()
+    total_of = lambda names: sum(power[name][3] for name in names)
+
+    # classes
+    for name in list(nodes) + [sink[0] for sink in sinks]:
+        if name not in power:
+            raise Failure(f"{args.netlist}: {name} is not in {args.instances}")
+    macros = {name for name, cell in cells.items() if cell in fixed}
+    registers = set()
+    for name, master, pin, driver in sinks:
+        if name in macros:
+            continue
+        if not REGISTER_CELL.match(master) or pin != "CLK":
+            raise Failure(f"{args.netlist}: the clock reaches {name} ({master}) at pin {pin}")
+        registers.add(name)
+    for name, cell in cells.items():
+        if REGISTER_CELL.match(cell) and name not in registers:
+            raise Failure(f"register {name} ({cell}) is on no traced clock")
+        if cell.startswith("ICG") and name not in nodes:
+            raise Failure(f"clock gate {name} is on no traced clock")
+
+    def category(name):
+        if name in nodes:
+            return "clock"
+        if name in registers:
+            return "registers"
+        if name in macros:
+            return "macros"
+        return "logic"
+
+    fixed_total = sum(fixed[cells[name]] for name in macros)
+    grand = total_of(power) + fixed_total
+    checks.close("total against the run's power_mw", grand, figures["power_mw"])
+    for index, figure in enumerate(("internal_power_mw", "switching_power_mw", "leakage_power_mw")):
+        checks.close(f"{figure} against the run", sum(values[index] for values in power.values()), figures[figure])
+    members = collections.defaultdict(list)
+    for name in power:
+        members[category(name)].append(name)
+
+    # clock tree
+    children = collections.defaultdict(list)
+    fed = collections.defaultdict(list)
+    for name, (master, depth, driver) in nodes.items():
+        children[driver].append(name)
+    for name, master, pin, driver in sinks:
+        fed[driver].append(name)
+    is_gate = lambda name: name in nodes and nodes[name][0].startswith("ICG")
+    level = {}
+    gated = {}
+    for name in sorted(nodes, key=lambda name: nodes[name][1]):
+        master, depth, driver = nodes[name]
+        gated[name] = gated.get(driver, False) or is_gate(driver)
+        if is_gate(name):
+            level[name] = "gate"
+        elif fed[name]:
+            level[name] = "leaf"
+        elif driver.startswith("port:") or is_gate(driver):
+            level[name] = "root"
+        else:
+            level[name] = "trunk"
+
+    below = {}
+    for port in ports:
+        stack = [("port:" + port, False)]
+        while stack:
+            current, done = stack.pop()
+            if done:
+                below[current] = len(fed[current]) + sum(below[child] for child in children[current])
+            else:
+                stack.append((current, True))
+                stack.extend((child, False) for child in children[current])
+
+    # Each clock cell's power is shared equally over the sink instances below it.
+    share = collections.defaultdict(lambda: collections.Counter())
+    stack = [("port:" + port, collections.Counter()) for port in ports]
+    while stack:
+        current, carried = stack.pop()
+        for child in children[current]:
+            if below.get(child, 0) == 0:
+                raise Failure(f"clock cell {child} feeds no register or macro")
+            part = collections.Counter(carried)
+            key = level[child] if level[child] in ("leaf", "gate") else "tree"
+            part[key] += power[child][3] / below[child]
+            stack.append((child, part))
+        for sink in fed[current]:
+            share[sink].update(carried)
+    clock_of = lambda name: sum(share[name].values())
+    checks.close("clock tree shared over its sinks", sum(clock_of(name) for name in share),
+                 total_of(members["clock"]))
+
+    # logic cones
+    inputs = collections.defaultdict(list)
+    outputs = collections.defaultdict(list)
+    for net, pins in loads.items():
+        for inst, pin in pins:
+            inputs[inst].append((pin, net))
+    for net, (inst, pin) in drivers.items():
+        outputs[inst].append(net)
+    clock_pins = {(name, pin) for name, master, pin, driver in sinks}
+    label = {}
+    queue = collections.deque()
+
+    def seed(inst, pins, tag):
+        for pin, net in inputs[inst]:
+            wanted = pin in pins if pins else (inst, pin) not in clock_pins
+            if wanted:
+                queue.append((net, tag))
+
+    def reach():
+        while queue:
+            net, tag = queue.popleft()
+            driver = drivers.get(net)
+            if not driver or driver[0].startswith("port:"):
+                continue
+            inst = driver[0]
+            if inst in label or inst in registers or inst in macros or inst in nodes:
+                continue
+            label[inst] = tag
+            for pin, onward in inputs[inst]:
+                queue.append((onward, tag))
+
+    # A cell goes to the nearest register, SRAM, clock gate or port that it
+    # feeds with data. The scan pins are walked last, so that a buffer shared
+    # by a scan link and the logic stays with the logic.
+    for name in sorted(registers):
+        seed(name, {"D"}, (unit_of(name) or "(top)", block_of(name)))
+    for name in sorted(macros):
+        seed(name, set(), (unit_of(name) or "(top)", block_of(name)))
+    for name in sorted(nodes):
+        if is_gate(name):
+            seed(name, {"ENA"}, (unit_of(name) or "(top)", "clock gate enables"))
+    for net in sorted(loads):
+        if any(inst.startswith("port:") for inst, pin in loads[net]):
+            queue.append((net, ("(ports)", "output ports")))
+    reach()
+    for name in sorted(registers):
+        seed(name, {"SE", "SI"}, ("(scan)", "scan enable and links"))
+    reach()
+
+    def home(name):
+        unit = unit_of(name)
+        if unit:
+            return unit
+        if category(name) == "clock":
+            return "(clock)"
+        return label[name][0] if name in label else "(unreached)"
+
+    # A still register's output did not toggle. Where its leaf buffer toggled,
+    # its internal power is what a running clock alone costs.
+    still = {name for name in registers if power[name][1] == 0.0}
+    leaf_of = {name: driver for name, master, pin, driver in sinks}
+    clocked_still = [power[name][0] for name in still if power.get(leaf_of[name], (0.0, 0.0))[1] > 0.0]
+    if not clocked_still:
+        raise Failure("no still register on a running clock, so the cost of a clock edge is unknown")
+    quiet_internal = statistics.median(clocked_still)
+    pipes = sorted({unit_of(name) for name in registers if (unit_of(name) or "").startswith("u_pipe")})
+    pipe_logic = [name for name in members["logic"] if home(name) in pipes]
+    out = [f"Total {grand:.2f} mW against the run's {figures['power_mw']:.2f} mW, over its workload window of "
+           f"{figures['workload_ns']:.0f} ns.", ""]
+
+    # by unit
+    units = collections.defaultdict(collections.Counter)
+    for name in power:
+        if category(name) != "clock":
+            units[home(name)][category(name)] += power[name][3]
+    for name in macros:
+        units[home(name)]["macros"] += fixed[cells[name]]
+    for name in share:
+        units[home(name)]["clock"] += clock_of(name)
+    columns = ["registers", "logic", "clock", "macros"]
+    rows = []
+    for unit, entry in sorted(units.items(), key=lambda item: -sum(item[1][column] for column in columns)):
+        total = sum(entry[column] for column in columns)
+        if total > 0.0:
+            rows.append([unit] + [mw(entry[column]) for column in columns] + [mw(total), f"{100 * total / grand:.1f}"])
+    unit_total = sum(sum(entry[column] for column in columns) for entry in units.values())
+    checks.close("by unit", unit_total, grand)
+    out += table("By unit", ["Unit", "Registers", "Logic", "Clock tree", "Macros", "Total (mW)", "%"], rows,
+                 ["Total"] + [mw(sum(entry[column] for entry in units.values())) for column in columns] +
+                 [mw(unit_total), "100.0"],
+                 "The clock tree is shared over the registers and SRAMs that it feeds, and the flow's cells at the top level "
+                 "go to the unit whose logic they feed. A macro's fixed figure is counted with its pins.")
+
+    # by class
+    rows = []
+    for key, label_text, figure in (("clock", "Clock network", "clock_power_mw"),
+                                    ("registers", "Registers", "sequential_power_mw"),
+                                    ("logic", "Combinational", "combinational_power_mw"),
+                                    ("macros", "Macros, pins", None)):
+        values = [sum(power[name][index] for name in members[key]) for index in range(4)]
+        rows.append([label_text, len(members[key])] + [mw(value) for value in values] +
+                    [f"{100 * values[3] / grand:.1f}"])
+        if figure:
+            checks.close(f"{label_text} against the run's {figure}", values[3], figures[figure])
+    rows.append(["Macros, fixed", len(macros), "..", "..", "..", mw(fixed_total), f"{100 * fixed_total / grand:.1f}"])
+    checks.close("macros against the run's macro_power_mw", total_of(members["macros"]) + fixed_total,
+                 figures["macro_power_mw"])
+    out += table("By class", ["Class", "Cells", "Internal", "Switching", "Leakage", "Total (mW)", "%"], rows,
+                 ["Total", len(power)] + [mw(sum(values[index] for values in power.values())) for index in range(3)] +
+                 [mw(grand), "100.0"],
+                 "Fill, decap and tap cells are among the combinational cells, at zero power.")
+
+    # clock tree by level
+    names = {"root": "Root buffers", "trunk": "Trunk buffers", "leaf": "Leaf buffers", "gate": "Clock gates"}
+    levels = collections.defaultdict(list)
+    for name in nodes:
+        if level[name] == "gate":
+            where = ""
+        elif level[name] == "leaf" and all(sink in macros for sink in fed[name]):
+            where = "free clock, to SRAMs"
+        else:
+            where = "under a gate" if gated[name] else "free clock"
+        levels[list(names).index(level[name]), where].append(name)
+    rows = []
+    for key in sorted(levels):
+        group = levels[key]
+        rows.append([names[list(names)[key[0]]], key[1], len(group),
+                     mw(sum(power[name][0] for name in group)), mw(sum(power[name][1] for name in group)),
+                     mw(total_of(group))])
+    out += table("Clock tree by level", ["Level", "Clock", "Cells", "Internal", "Switching", "Total (mW)"], rows,
+                 ["Total", "", len(nodes), mw(sum(power[name][0] for name in nodes)),
+                  mw(sum(power[name][1] for name in nodes)), mw(total_of(nodes))],
+                 "A leaf buffer drives register or SRAM clock pins, and a root buffer is driven by a port or a gate.")
+
+    # clock gates and their trees
+    families = collections.defaultdict(lambda: [0, 0.0, 0.0, 0])
+    for name in nodes:
+        if not is_gate(name):
+            continue
+        subtree = 0.0
+        stack = list(children[name])
+        while stack:
+            current = stack.pop()
+            subtree += power[current][3]
+            stack.extend(children[current])
+        entry = families[unit_of(name) or "(top)", gate_family(name)]
+        entry[0] += 1
+        entry[1] += power[name][3]
+        entry[2] += subtree
+        entry[3] += below[name]
+    order = sorted(families, key=lambda key: (-families[key][1] - families[key][2], key))
+    small = [key for key in order if families[key][1] + families[key][2] < SMALL_MW]
+    rows = [[key[0], key[1], families[key][0], families[key][3], mw(families[key][1]), mw(families[key][2]),
+             mw(families[key][1] + families[key][2])] for key in order if key not in small]
+    if small:
+        rows.append([f"other ({len(small)} groups)", "", sum(families[key][0] for key in small),
+                     sum(families[key][3] for key in small), mw(sum(families[key][1] for key in small)),
+                     mw(sum(families[key][2] for key in small)),
+                     mw(sum(families[key][1] + families[key][2] for key in small))])
+    out += table("Clock gates and the trees below them",
+                 ["Unit", "Gates", "Count", "Sinks", "Gates (mW)", "Tree below", "Total (mW)"], rows,
+                 ["Total", "", sum(entry[0] for entry in families.values()),
+                  sum(entry[3] for entry in families.values()), mw(sum(entry[1] for entry in families.values())),
+                  mw(sum(entry[2] for entry in families.values())),
+                  mw(sum(entry[1] + entry[2] for entry in families.values()))])
+
+    # clock tree by what it feeds
+    def feed_group(name):
+        unit = unit_of(name) or "(top)"
+        if unit in pipes:
+            line = delay_line(name)
+            kind = "macros" if name in macros else (line[0] if line else "other registers")
+            return PIPELINES, kind
+        return unit, "macros" if name in macros else "registers"
+
+    line_shape = collections.defaultdict(lambda: [0, 0, 0])
+    for name in registers:
+        line = delay_line(name)
+        if line:
+            shape = line_shape[line[0] if unit_of(name) in pipes else (unit_of(name), line[0])]
+            shape[0] = max(shape[0], line[2] + 1)
+            shape[1] = max(shape[1], line[1] + 1)
+            shape[2] += 1
+
+    def shape_text(kind):
+        return f"{line_shape[kind][0]} x {line_shape[kind][1]}" if kind in line_shape else ""
+
+    feeds = collections.defaultdict(collections.Counter)
+    for name in share:
+        entry = feeds[feed_group(name)]
+        entry["sinks"] += 1
+        entry.update(share[name])
+    rows = []
+    for key, entry in sorted(feeds.items(), key=lambda item: -sum(item[1][part] for part in ("leaf", "gate", "tree"))):
+        rows.append([key[0], key[1], shape_text(key[1]), entry["sinks"], mw(entry["leaf"]), mw(entry["gate"]),
+                     mw(entry["tree"]), mw(entry["leaf"] + entry["gate"] + entry["tree"])])
+    out += table("Clock tree by the sinks it feeds",
+                 ["Unit", "Sinks", "W x N", "Count", "Leaves", "Gates", "Root, trunk", "Total (mW)"], rows,
+                 ["Total", "", "", sum(entry["sinks"] for entry in feeds.values())] +
+                 [mw(sum(entry[part] for entry in feeds.values())) for part in ("leaf", "gate", "tree")] +
+                 [mw(sum(clock_of(name) for name in share))],
+                 "Each clock cell's power is shared equally over the register and SRAM instances below it. "
+                 "The two pipelines are summed, and W x N gives a delay line's width and stages.")
+
+    # leaves by the activity of their registers
+    leaf_groups = collections.defaultdict(list)
+    for name in nodes:
+        if level[name] != "leaf" or not any(sink in registers for sink in fed[name]):
+            continue
+        held = sum(1 for sink in fed[name] if sink in still) / len(fed[name])
+        if power[name][1] == 0.0:
+            key = "leaf stopped"
+        elif held == 1.0:
+            key = "every register still"
+        elif held >= 0.5:
+            key = "half or more still"
+        else:
+            key = "less than half still"
+        leaf_groups[key].append(name)
+    rows = [[key, len(leaf_groups[key]), sum(len(fed[name]) for name in leaf_groups[key]),
+             mw(total_of(leaf_groups[key]))]
+            for key in ("every register still", "half or more still", "less than half still", "leaf stopped")]
+    leaves = [name for group in leaf_groups.values() for name in group]
+    out += table("Leaf buffers by the registers they clock", ["Registers", "Leaves", "Sinks", "Total (mW)"], rows,
+                 ["Total", len(leaves), sum(len(fed[name]) for name in leaves), mw(total_of(leaves))],
+                 "A leaf is stopped where its output did not toggle in the window.")
+
+    # registers by unit
+    def register_row(label_text, group, shape=""):
+        internal = sum(power[name][0] for name in group)
+        switching = sum(power[name][1] for name in group)
+        total = total_of(group)
+        clock = sum(clock_of(name) for name in group)
+        quiet = [name for name in group if name in still]
+        quiet_cost = total_of(quiet) + sum(clock_of(name) for name in quiet)
+        return [label_text, shape, len(group), mw(internal), mw(switching), mw(total), mw(clock), mw(total + clock),
+                len(quiet), mw(quiet_cost)]
+
+    header = ["Unit", "W x N", "Count", "Internal", "Switching", "Total (mW)", "Clock share", "With clock", "Still",
+              "Still, with clock"]
+    by_unit = collections.defaultdict(list)
+    for name in registers:
+        by_unit[unit_of(name) or "(top)"].append(name)
+    rows = [register_row(unit, group) for unit, group in by_unit.items()]
+    rows.sort(key=lambda row: -float(row[7]))
+    rows = [row[:1] + row[2:] for row in rows]
+    total_row = register_row("Total", list(registers))
+    checks.close("registers by unit", total_of(registers), figures["sequential_power_mw"])
+    out += table("Registers by unit", header[:1] + header[2:], rows, total_row[:1] + total_row[2:],
+                 "A still register's output did not toggle in the window while its clock ran.")
+
+    by_block = collections.defaultdict(list)
+    for name in registers:
+        if unit_of(name) in pipes:
+            by_block[block_of(name)].append(name)
+    rows = [register_row(block, group, shape_text(block)) for block, group in by_block.items()]
+    rows.sort(key=lambda row: -float(row[7]))
+    kept = [row for row in rows if float(row[7]) >= SMALL_MW]
+    small = [name for block, group in by_block.items() if block not in {row[0] for row in kept} for name in group]
+    if small:
+        kept.append(register_row(f"other ({len(rows) - len(kept)} groups)", small))
+    pipe_registers = [name for group in by_block.values() for name in group]
+    out += table("Pipeline registers by delay line and block", ["Registers"] + header[1:], kept,
+                 register_row("Total", pipe_registers),
+                 f"Both pipelines summed. A still register on a running clock costs {quiet_internal * 1e3:.2f} uW "
+                 "of internal power (median) on top of its clock share.")
+
+    # logic by unit
+    logic_units = collections.defaultdict(collections.Counter)
+    for name in members["logic"]:
+        kind = flow_kind(name)
+        entry = logic_units[home(name)]
+        if unit_of(name):
+            entry["named"] += power[name][3]
+            entry["cells"] += 1
+        elif power[name][3] > 0.0 or kind:
+            entry[kind or "other"] += power[name][3]
+    kinds = ["named"] + FLOW_COLUMNS
+    rows = []
+    for unit, entry in sorted(logic_units.items(), key=lambda item: -sum(item[1][kind] for kind in kinds)):
+        total = sum(entry[kind] for kind in kinds)
+        if total > 0.0 or entry["cells"]:
+            rows.append([unit, entry["cells"]] + [mw(entry[kind]) for kind in kinds] + [mw(total)])
+    logic_total = sum(sum(entry[kind] for kind in kinds) for entry in logic_units.values())
+    checks.close("combinational logic by unit", logic_total, total_of(members["logic"]))
+    out += table("Combinational logic by unit",
+                 ["Unit", "Cells", "In the unit", "Repair", "Remap", "Hold", "Ports", "Slew", "Other", "Total (mW)"],
+                 rows, ["Total", sum(entry["cells"] for entry in logic_units.values())] +
+                 [mw(sum(entry[kind] for entry in logic_units.values())) for kind in kinds] + [mw(logic_total)],
+                 "Cells named in a unit stay there. The flow's cells at the top level (repair buffers, remapped "
+                 "drivers, hold and port buffers) go to the unit of the nearest register, SRAM, clock gate or port "
+                 "that they feed with data, and cells that feed only scan pins to (scan).")
+
+    # pipeline logic by block
+    blocks = collections.defaultdict(collections.Counter)
+    for name in pipe_logic:
+        tag = label.get(name)
+        unit = home(name)
+        block = tag[1] if tag and tag[0] == unit else f"feeds {tag[0] if tag else '(nothing)'}"
+        blocks[block][unit] += power[name][3]
+        blocks[block]["cells"] += 1
+    rows = []
+    for block, entry in sorted(blocks.items(), key=lambda item: -sum(item[1][pipe] for pipe in pipes)):
+        rows.append([block, entry["cells"]] + [mw(entry[pipe]) for pipe in pipes] +
+                    [mw(sum(entry[pipe] for pipe in pipes))])
+    kept = [row for row in rows if float(row[-1]) >= SMALL_MW]
+    small = [block for block in blocks if block not in {row[0] for row in kept}]
+    if small:
+        kept.append([f"other ({len(small)} groups)", sum(blocks[block]["cells"] for block in small)] +
+                    [mw(sum(blocks[block][pipe] for block in small)) for pipe in pipes] +
+                    [mw(sum(blocks[block][pipe] for block in small for pipe in pipes))])
+    checks.close("pipeline logic by block", sum(sum(entry[pipe] for pipe in pipes) for entry in blocks.values()),
+                 total_of(pipe_logic))
+    out += table("Pipeline logic by datapath block", ["Block", "Cells"] + pipes + ["Total (mW)"], kept,
+                 ["Total", len(pipe_logic)] + [mw(sum(entry[pipe] for entry in blocks.values())) for pipe in pipes] +
+                 [mw(total_of(pipe_logic))],
+                 "A cell goes to the block of the nearest register that it feeds, the flow's top-level cells "
+                 "included. A delay line's row is the logic in front of it.")
+
+    # hold buffers
+    holds = sorted(name for name in power if flow_kind(name) == "hold")
+    hold_set = set(holds)
+    hold_classes = collections.defaultdict(lambda: [0, 0, 0.0])
+    walked = 0
+    for name in holds:
+        head = next((drivers.get(net) for pin, net in inputs[name]), None)
+        if head and head[0] in hold_set:
+            continue
+        from_port = bool(head) and head[0].startswith("port:")
+        if head and not from_port and re.match(r"^(BUF|INV)", cells.get(head[0], "")):
+            from_port = any((drivers.get(net) or ("",))[0].startswith("port:") for pin, net in inputs[head[0]])
+        chain = []
+        classes = set()
+        frontier = [name]
+        while frontier:
+            step = []
+            for member in frontier:
+                chain.append(member)
+                for net in outputs[member]:
+                    for inst, pin in loads[net]:
+                        if inst.startswith("port:"):
+                            classes.add("output_port")
+                        elif inst in hold_set:
+                            step.append(inst)
+                        elif inst in macros:
+                            classes.add("sram")
+                        elif pin in ("SI", "SE"):
+                            classes.add("scan_link" if pin == "SI" else "scan_enable")
+                        elif is_gate(inst):
+                            classes.add("clock_gate")
+                        elif inst in registers:
+                            classes.add("register")
+                        else:
+                            classes.add("other")
+            frontier = step
+        if from_port:
+            kind = "input_port"
+        elif len(classes) == 1:
+            kind = classes.pop()
+        else:
+            kind = "mixed(" + ",".join(sorted(classes)) + ")" if classes else "unloaded"
+        entry = hold_classes[kind]
+        entry[0] += 1
+        entry[1] += len(chain)
+        entry[2] += total_of(chain)
+        walked += len(chain)
+    if walked != len(holds):
+        checks.failures.append(f"hold chains hold {walked} buffers, the run lists {len(holds)}")
+    checks.close("hold buffers by class", sum(entry[2] for entry in hold_classes.values()), total_of(holds))
+    rows = [[kind, entry[0], entry[1], mw(entry[2])]
+            for kind, entry in sorted(hold_classes.items(), key=lambda item: -item[1][2])]
+    out += table("Hold buffers by the pins they repair", ["Class", "Chains", "Buffers", "Total (mW)"], rows,
+                 ["Total", sum(entry[0] for entry in hold_classes.values()), walked, mw(total_of(holds))])
+
+    # macros
+    by_macro = collections.defaultdict(list)
+    for name in macros:
+        by_macro[cells[name]].append(name)
+    rows = [[cell, len(group), f"{fixed[cell]:.1f}", mw(fixed[cell] * len(group)), mw(total_of(group)),
+             mw(fixed[cell] * len(group) + total_of(group))] for cell, group in sorted(by_macro.items())]
+    out += table("Macros", ["Macro", "Count", "Each (mW)", "Fixed", "Pins", "Total (mW)"], rows,
+                 ["Total", len(macros), "", mw(fixed_total), mw(total_of(macros)), mw(fixed_total + total_of(macros))],
+                 "The fixed figure of each macro is the specification's. Pins is the switching power of the nets "
+                 "that the macros drive.")
+
+    # delay lines as buffers
+    logic_cell = total_of([name for name in pipe_logic if unit_of(name)]) / max(
+        1, sum(1 for name in pipe_logic if unit_of(name)))
+    free = [name for name in nodes if not gated[name] and level[name] in ("root", "trunk")]
+    gates = [name for name in nodes if is_gate(name)]
+    gate_cost = (total_of(free) + total_of(gates)) / len(gates)
+    rows = []
+    sums = [0.0, 0.0]
+    for block, group in sorted(by_block.items(), key=lambda item: -len(item[1])):
+        if block not in line_shape or line_shape[block][1] < 3:
+            continue
+        width, stages, count = line_shape[block]
+        copies = len({unit_of(name) for name in group})
+        word = count / stages
+        internal = sum(power[name][0] for name in group) / count
+        clock = sum(clock_of(name) for name in group) / count
+        switching = sum(power[name][1] for name in group)
+        today = count * (internal + clock) + switching
+        written = 2 * word * (internal + clock)
+        idle = word * (stages - 1) * max(0.0, internal - quiet_internal)
+        mux = word * (stages - 1) * logic_cell
+        added_gates = stages * copies * gate_cost
+        after = written + idle + switching + mux + added_gates
+        sums[0] += today
+        sums[1] += today - after
+        rows.append([block, f"{width} x {stages}", mw(today), mw(written), mw(idle), mw(switching), mw(mux),
+                     mw(added_gates), mw(after), mw(today - after)])
+    out += table("Delay lines as write-once buffers, estimate",
+                 ["Line", "W x N", "Today", "Written", "Idle D pins", "Fan-out", "Read mux", "Gates", "After",
+                  "Saving (mW)"], rows, ["Total", "", mw(sums[0])] + [""] * 6 + [mw(sums[1])],
+                 f"Both pipelines summed, with the registers that synthesis kept. Today is the line's registers with "
+                 f"their clock share. After, the entry "
+                 f"written and the output register are clocked every cycle at today's cost per register, the idle "
+                 f"entries keep the internal power that the data on their D pins causes (today's per register less "
+                 f"{quiet_internal * 1e3:.2f} uW), the write fan-out keeps today's switching power, the read "
+                 f"multiplexer costs W x (N - 1) cells at the pipelines' average of {logic_cell * 1e3:.2f} uW, and "
+                 f"each entry's gate {gate_cost * 1e3:.1f} uW, the average gate with its share of the free clock's "
+                 f"root and trunk.")
+
+    if checks.failures:
+        raise Failure("totals do not add up:\n  " + "\n  ".join(checks.failures))
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--instances", required=True, help="power/instances.tsv of a sign-off power run")
+    parser.add_argument("--report", help="the run's report.json (default: beside power/)")
+    parser.add_argument("--netlist", required=True, help="the dump written by scripts/clock_network.tcl")
+    parser.add_argument("--limits", default="signoff/ripple_fpe.limits.toml")
+    parser.add_argument("--into", help="rst file whose generated block is replaced")
+    args = parser.parse_args()
+    if not args.report:
+        args.report = str(Path(args.instances).resolve().parent.parent / "report.json")
+    try:
+        text = "\n".join(breakdown(args))
+        if args.into:
+            path = Path(args.into)
+            old = path.read_text()
+            if old.count(BEGIN) != 1 or old.count(END) != 1:
+                raise Failure(f"{path} needs one '{BEGIN}' and one '{END}' line")
+            head, rest = old.split(BEGIN)
+            tail = rest.split(END)[1]
+            path.write_text(head + BEGIN + "\n\n" + text + "\n" + END + tail)
+        else:
+            print(text)
+    except (Failure, OSError) as error:
+        print(f"power_breakdown: FAIL: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
