@@ -1,10 +1,10 @@
-# Proofs on the two mutants that the top-level bench does not catch (tests/proofs)
+# Proofs of tests/proofs: the two mutants that the top-level bench does not catch, and the pair stream's broadcast rule
 
 PROOF_DIR := $(BUILD)/proofs
 
-.PHONY: proofs proof-rsqrt proof-strobe
+.PHONY: proofs proof-rsqrt proof-strobe proof-broadcast
 
-proofs: proof-rsqrt proof-strobe
+proofs: proof-rsqrt proof-strobe proof-broadcast
 
 # Every r2 word through fpe_rsqrt against mutant 14, then against loop bit 25 of the same
 # count, which must differ, after the check that each stage reads only the one before it.
@@ -16,3 +16,8 @@ proof-rsqrt:
 # Mutant 103 under the reset rule, and the runs that must fail
 proof-strobe:
 	PROOF_BUILD=$(PROOF_DIR)/strobe tests/proofs/strobe/run.sh
+
+# The pair stream's rule on bc_x, bc_y and bc_z, which the slot 0 head registers rely on, and
+# the two mutants that must break it
+proof-broadcast:
+	PROOF_BUILD=$(PROOF_DIR)/broadcast tests/proofs/broadcast/run.sh
