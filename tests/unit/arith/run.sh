@@ -8,15 +8,16 @@ build=${1:-$root/build/arith/unit}
 count=${UNIT_VECTORS:-20000}
 mkdir -p "$build"
 
-rtl=$root/rtl
-units="$rtl/fpe_fmul.sv $rtl/fpe_round_product.sv $rtl/fpe_fsquare.sv $rtl/fpe_fadd.sv $rtl/fpe_fsum.sv
-  $rtl/fpe_itof.sv $rtl/fpe_ftoi.sv $rtl/fpe_diff.sv $rtl/fpe_rsqrt.sv $rtl/fpe_seed_rom.sv $rtl/fpe_delay.sv"
-gates="$rtl/fpe_clock_gate.sv $root/models/ICGx1_ASAP7_75t_R.sv"
+# Every bench reads the design's whole file list and the cell and macro models, and elaborates
+# only below its own top, so a new RTL file needs no edit here.
+sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
+  "$root/design.json" "$root")
+models=$(ls "$root"/models/*.sv)
 
 build_bench() {
   local top=$1
   shift
-  verilator --binary --timing -Wno-fatal -Wno-INITIALDLY --top-module "$top" -Mdir "$build/obj_$top" \
+  verilator --binary --build-jobs 2 --timing -Wno-fatal -Wno-INITIALDLY --top-module "$top" -Mdir "$build/obj_$top" \
     -o "$top" "$@" > "$build/$top.build.log" 2>&1
 }
 
@@ -54,12 +55,9 @@ expect_failure() {
   fi
 }
 
-build_bench tb_arith $here/tb_arith.sv $here/unit_check.sv $units
-build_bench tb_pipe $here/tb_pipe.sv $rtl/fpe_pipe.sv $units $gates $rtl/fpe_ram_64x256.sv \
-  $root/models/fakeram7_64x256.sv
-
-build_bench tb_pred $here/tb_pred.sv $rtl/fpe_pred.sv $units $gates $rtl/fpe_ram_256x128.sv \
-  $root/models/fakeram_256x128.sv
+build_bench tb_arith $here/tb_arith.sv $here/unit_check.sv $sources $models
+build_bench tb_pipe $here/tb_pipe.sv $sources $models
+build_bench tb_pred $here/tb_pred.sv $sources $models
 
 python3 $here/gen_vectors.py "$build/units" --count "$count"
 run "$build/units.log" "$build/obj_tb_arith/tb_arith" +vectors="$build/units"
