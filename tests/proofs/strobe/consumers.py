@@ -1,4 +1,4 @@
-"""Lists every register that reads the predictor's broadcast particle, and checks that its clock gate takes pair_valid."""
+"""Lists every register that reads the predictor's broadcast particle, and checks that its clock gate's enable implies pair_valid."""
 import argparse
 import json
 import sys
@@ -6,6 +6,38 @@ import sys
 GATE = "ICGx1_ASAP7_75t_R"
 SEQUENTIAL = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$dffsr", "$dffsre",
               "$aldff", "$aldffe", "$dlatch", "$adlatch", "$sr", "$ff"}
+
+AND_CELLS = {"$and", "$logic_and", "$reduce_and"}
+
+
+def width(cell, name):
+    value = cell["parameters"][name]
+    return value if isinstance(value, int) else int(value, 2)
+
+
+def implies(bit, valid, drivers, cells, depth=0):
+    """True if bit is valid itself, or a one-bit AND of which one input implies valid.
+
+    Any other driver, a wider AND among them, counts as not implying valid.
+    """
+    if bit == valid:
+        return True
+    if depth > 32 or bit not in drivers:
+        return False
+    name, pin = drivers[bit]
+    cell = cells[name]
+    if cell["type"] not in AND_CELLS or pin != "Y" or width(cell, "Y_WIDTH") != 1:
+        return False
+    inputs = ["A"] if cell["type"] == "$reduce_and" else ["A", "B"]
+    if cell["type"] == "$and" and any(width(cell, f"{side}_WIDTH") != 1 for side in inputs):
+        return False
+    for side in inputs:
+        bits = cell["connections"][side]
+        if cell["type"] == "$logic_and" and len(bits) != 1:
+            continue
+        if any(implies(term, valid, drivers, cells, depth + 1) for term in bits):
+            return True
+    return False
 
 
 def main():
@@ -21,15 +53,22 @@ def main():
     cells = module["cells"]
     netnames = module["netnames"]
     valid = netnames[f"{args.source}.{args.valid}"]["bits"]
+    if len(valid) != 1:
+        print(f"{args.source}.{args.valid} has {len(valid)} bits, not one")
+        return 1
     scan_en = module["ports"]["scan_en"]["bits"]
 
     readers = {}
+    drivers = {}
     gates = {}
     for name, cell in cells.items():
         for pin, bits in cell["connections"].items():
-            if cell["port_directions"].get(pin) == "input":
-                for bit in bits:
+            direction = cell["port_directions"].get(pin)
+            for bit in bits:
+                if direction == "input":
                     readers.setdefault(bit, []).append((name, pin))
+                elif direction == "output" and isinstance(bit, int):
+                    drivers[bit] = (name, pin)
         if cell["type"] == GATE:
             gates[cell["connections"]["GCLK"][0]] = cell["connections"]
 
@@ -59,14 +98,16 @@ def main():
                 else:
                     problems.append(f"{signal} reaches pin {pin} of {cell['type']} {name}")
 
-    # each register must sit on a gate that passes the clock with pair_valid, or with scan_en alone
+    # each register must sit on a gate whose enable implies pair_valid, and whose test enable is scan_en
     for name in sorted(registers):
         clock = cells[name]["connections"]["CLK"][0]
         gate = gates.get(clock)
         if not gate:
             problems.append(f"{name} is not on a clock gate")
-        elif gate["ENA"] != valid or gate["SE"] != scan_en:
-            problems.append(f"{name} is on a gate enabled by something else than {args.valid}")
+        elif gate["SE"] != scan_en:
+            problems.append(f"{name} is on a gate whose test enable is not scan_en")
+        elif len(gate["ENA"]) != 1 or not implies(gate["ENA"][0], valid[0], drivers, cells):
+            problems.append(f"{name} is on a gate whose enable does not imply {args.valid}")
     for problem in problems[:20]:
         print(problem)
     print(f"registers reading {', '.join(args.signals)}: {len(registers)}, problems {len(problems)}")

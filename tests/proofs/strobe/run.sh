@@ -57,25 +57,29 @@ run_task() {
   echo "${summary[-1]}"
 }
 
-# consumers of the broadcast particle in the whole design, and on a copy that breaks the rule
+# consumers of the broadcast particle in the whole design, and on copies that break the rule
 consumers() {
   local dir=$build/consumers
+  rm -rf "$dir"
   mkdir -p "$dir"
   local files
   files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
-  python3 - "$rtl/fpe_pipe.sv" "$dir/fpe_pipe.sv" <<'PY' || return 1
-import re, sys
-text = open(sys.argv[1]).read()
-text, count = re.subn(r"always_ff @\(posedge gclk\[1\]\) begin\n    head_x <= bc_x;",
-                      "always_ff @(posedge clk) begin\n    head_x <= bc_x;", text)
-open(sys.argv[2], "w").write(text)
-sys.exit(0 if count == 1 else 1)
-PY
-  for variant in design spoiled; do
+  # Each copy must fail with its own problem on the head position registers of both pipelines.
+  local -A expected=(
+    [head_on_clk]="head_x is not on a clock gate"
+    [slot_only]="head_x is on a gate whose enable does not imply pair_valid"
+    [valid_or_slot]="head_x is on a gate whose enable does not imply pair_valid"
+  )
+  for variant in design head_on_clk slot_only valid_or_slot; do
+    local pipe=$rtl/fpe_pipe.sv
+    if [ "$variant" != design ]; then
+      pipe=$dir/fpe_pipe_$variant.sv
+      python3 "$here/spoil.py" "$variant" "$rtl/fpe_pipe.sv" "$pipe" || return 1
+    fi
     local sources=""
     for file in $files; do
-      if [ "$variant" = spoiled ] && [ "$file" = rtl/fpe_pipe.sv ]; then
-        sources="$sources $dir/fpe_pipe.sv"
+      if [ "$file" = rtl/fpe_pipe.sv ]; then
+        sources="$sources $pipe"
       else
         sources="$sources $root/$file"
       fi
@@ -85,17 +89,23 @@ PY
     python3 "$here/consumers.py" "$dir/$variant.json" > "$dir/$variant.log"
     local status=$?
     tail -1 "$dir/$variant.log"
-    if { [ $variant = design ] && [ $status -ne 0 ]; } || { [ $variant = spoiled ] && [ $status -eq 0 ]; }; then
+    local good=0
+    if [ "$variant" = design ]; then
+      [ $status -eq 0 ] && grep -q ', problems 0$' "$dir/$variant.log" && good=1
+    else
+      [ $status -eq 1 ] && [ "$(grep -c "${expected[$variant]}" "$dir/$variant.log")" -eq 2 ] && good=1
+    fi
+    if [ $good -ne 1 ]; then
       summary+=("consumers, $variant: unexpected result (log $dir/$variant.log)")
       failed=1
     else
-      summary+=("consumers, $variant: as expected")
+      summary+=("consumers, $variant: $(tail -1 "$dir/$variant.log" | sed 's/.*: //'), as expected")
     fi
   done
 }
 
 start=$SECONDS
-prepare mutant strobe_reset 64 || { echo "proof-strobe: FAIL, no model of mutant 103"; exit 1; }
+prepare mutant strobe_reset 64 || { echo "proof-strobe: FAIL, no model of the strobe reset mutant"; exit 1; }
 cat "$build/mutant/cut.log"
 run_task mutant control pass
 run_task mutant data pass
