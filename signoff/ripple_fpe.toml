@@ -1,6 +1,12 @@
 include = ["signoff/ripple_fpe.limits.toml", "signoff/ripple_fpe.sources.toml"]
 design = "design.json"
 
+# Release 1.1: peak-workload power at least 10% below release 1.0's 159.4 mW (signoff-13), at
+# the same window, corner and SRAM figures
+[[goal]]
+figure = "power_mw"
+max = 143.5
+
 [files]
 synth = "build/synth/ripple_fpe.v"
 def = "build/flow/results/asap7/ripple_fpe/base/6_final.def"
