@@ -35,3 +35,6 @@ set_io_pin_constraint -pin_names [port_names {scan_en scan_in*}] \
 # Result port and scan outputs on the east band
 set_io_pin_constraint -pin_names [port_names {res_* scan_out*}] \
   -region right:[format %.3f $east_y0]-[format %.3f $east_y1]
+
+# Release 1.0's positions, so that a later release drops into the same die
+source [file join [file dirname [info script]] pins_1_0.tcl]
