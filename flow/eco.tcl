@@ -130,12 +130,12 @@ proc router_state {tag} {
   return [dict create drc $violations unrouted $unrouted report $report]
 }
 
-# What is left to repair, as "setup slow", "hold fast", "limits" or "routing". Hold counts
-# as open under the ECO's hold margin, and as failed only below 0.
-proc open_items {figures state {hold_target 0}} {
+# What is left to repair, as "setup slow", "hold fast", "limits" or "routing". Setup and hold
+# count as open under the ECO's margins, and as failed only below 0.
+proc open_items {figures state {hold_target 0} {setup_target 0}} {
   set items {}
   foreach kind {setup hold} {
-    set target [expr {$kind eq "hold" ? $hold_target : 0}]
+    set target [expr {$kind eq "hold" ? $hold_target : $setup_target}]
     foreach corner {slow fast} {
       if {[lindex [dict get $figures $kind.$corner] 0] < $target} {
         lappend items "$kind $corner"
@@ -213,7 +213,7 @@ proc eco_round {round items} {
   }
 
   # Setup repair on routed wires stops after a few steps, so it is called again while it gains.
-  set setup_margin [flow_value SETUP_SLACK_MARGIN 0]
+  set setup_margin $::setup_margin
   if {[lsearch -glob $items "setup *"] >= 0} {
     set last ""
     for {set call 0} {$call < 8} {incr call} {
@@ -313,10 +313,13 @@ proc write_report {lines} {
 # library, and sign-off times one corner a session.
 set ::hold_margin [flow_value ECO_HOLD_MARGIN [flow_value HOLD_SLACK_MARGIN 0]]
 
+# Its setup margin likewise covers how much worse this session reads setup at SS than sign-off.
+set ::setup_margin [flow_value ECO_SETUP_MARGIN [flow_value SETUP_SLACK_MARGIN 0]]
+
 # before
 set before [measure before]
 set router_before [router_state before]
-set items [open_items $before $router_before $::hold_margin]
+set items [open_items $before $router_before $::hold_margin $::setup_margin]
 set report [list "input $::env(ECO_INPUT)" "output $output"]
 
 # nothing to repair: the database goes on as it is
@@ -353,7 +356,7 @@ for {set round 1} {$round <= $rounds && [llength $items]} {incr round} {
   set router_after [router_state round$round]
   write_db $output
   set after [measure round$round]
-  set items [open_items $after $router_after $::hold_margin]
+  set items [open_items $after $router_after $::hold_margin $::setup_margin]
   lappend report "$line, [expr {[clock seconds] - $round_start}] s"
 }
 write_sdc $root.sdc
