@@ -316,7 +316,7 @@ signoff: views
 project-checks: views
 	status=0; \
 	for target in check-floorplan check-route equiv-layout clock-report check-cells scan-shift xcheck \
-	  hold-report check-views check-model scan-capture; do \
+	  hold-report check-views check-model scan-capture trace-compare; do \
 	  $(MAKE) --no-print-directory $$target || { echo "project-checks: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
