@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements in three ways: ordinary operation, limits and errors, and the
 budgets. A second reading of the plan added cases C1 to C5, and writing the
-specification added S1 to S3. Each row gives the failing case, its severity,
-the change that answers it, and the test or run that covers it. No
-requirement was eased.
+specification added S1 to S3. The plan of release 1.1, which lowers the
+peak-workload power, was read once for faults in the same way, and gave J1
+to J5. Each row gives the failing case, its severity, the change that
+answers it, and the test or run that covers it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,64 @@ requirement was eased.
      - medium
      - Counters cross in Gray code, single bits as levels.
      - crossing check of run ``signoff-4``
+   * - J1
+     - If three attempts stopped short of the 143.5 mW goal, a release "at
+       that figure" would call an open run a release: the goal's pending
+       row makes the whole run SIGNOFF OPEN, and a release run allows
+       nothing open.
+     - high
+     - A missed goal leaves 1.1 unreleased: views and records come from the
+       best routed database, and the README says that 1.1 is not signed
+       off at its power target while 1.0 stays the signed-off release. The
+       goal was met, so the rule was not used.
+     - whole run ``signoff-15`` of ``2b09eed`` on ``flow-26``: SIGNOFF PASS
+       with 138.45 mW against the goal; the README's status of 1.1
+   * - J2
+     - A delay line rebuilt with a read multiplexer puts an AO222 and an OR
+       level on the worst setup paths at SS, which start at
+       ``u_rsqrt.u_y0_delay`` and at ``fd_32``, below the +15 ps floor.
+     - high
+     - Every rebuilt line (``fpe_delay_buffer``) ends in a plain output
+       register on the line's last stage clock. ``u_y0_delay`` stays a
+       shift line; the fd line's output register feeds the force
+       multipliers as before.
+     - setup at SS +17.5 ps in ``signoff-15``; its worst paths in
+       ``runs/signoff_paths.rst``
+   * - J3
+     - The number of STATUS polls follows the latency, so a transaction
+       compare that counts every APB read rejects a sweep that ends a few
+       cycles earlier with the function unchanged.
+     - medium
+     - Transactions defined before the change: load beats and result words
+       in order, APB writes and reads other than status polls in order, a
+       run of equal poll reads counted once. Traces are first compared
+       cycle for cycle.
+     - ``make trace-compare`` (run ``traces-1``): all 12 bench runs
+       cycle-equal between 1.0 and 1.1; the altered copies (one-cycle
+       shift, one changed word) fail as they must
+       (``runs/trace_compare.rst``)
+   * - J4
+     - The flow gave no power figure before the final netlist, and a placed
+       netlist has neither the clock tree nor the activity that shows a
+       buffer entry standing still.
+     - medium
+     - A power step after the clock tree and after global route
+       (``make power-cts``, ``make power-grt``) on that stage's netlist
+       with the peak window's simulated activity, checked once against
+       ``signoff-13``'s 159.4 mW.
+     - ``runs/power_step.rst``: ``power-cts-1`` 161.2 and ``power-grt-1``
+       161.5 mW on 1.0's layout against 159.4 mW; ``power-cts-2`` 139.55
+       and ``power-grt-2`` 140.16 mW on ``flow-26`` against
+       ``signoff-15``'s 138.45 mW
+   * - J5
+     - A register with a synchronous reset moved behind a clock gate
+       enabled by its load keeps its value through a core reset that comes
+       while its load is low (``res_valid`` with ``res_ready`` low).
+     - high
+     - Only data registers without a reset move behind gates: the buffer
+       entries and output registers, and the slot 0 head and j position
+       registers. The valid chain, the buffers' pointers and
+       ``res_valid`` stay on the free clock with their resets.
+     - bench run ``core_reset`` and the four-state reset check
+       (``make xcheck``) on the 1.1 RTL; port traces equal to 1.0's in
+       every bench run (``traces-1``)
