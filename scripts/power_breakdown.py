@@ -22,6 +22,10 @@ PIPELINES = "u_pipe0, u_pipe1"
 SMALL_MW = 0.05
 BEGIN = ".. power_breakdown begin"
 END = ".. power_breakdown end"
+COMPARE_BEGIN = ".. power_compare begin"
+COMPARE_END = ".. power_compare end"
+CHANGED_ROWS = ("u_fd_delay,u_skip_delay,u_mr1_delay,u_h2_delay,u_control_23,u_rsqrt.u_y0_delay,u_hit_delay,"
+                "head_x,head_y,head_z,u_j_delay,head_mass,head_index,mass_24,mass_29,g_table,eps2")
 
 
 class Failure(Exception):
@@ -129,11 +133,17 @@ def local_parts(name):
 def delay_line(name):
     parts = local_parts(name)
     for position, part in enumerate(parts[1:], start=1):
-        stage = re.fullmatch(r"g_stage\[(\d+)\]", part)
+        stage = re.fullmatch(r"g_(stage|entry)\[(\d+)\]", part)
         if stage:
             bit = re.search(r"\[(\d+)\]", parts[position + 1]) if position + 1 < len(parts) else None
-            return ".".join(parts[:position]), int(stage.group(1)), int(bit.group(1)) if bit else 0
+            return (".".join(parts[:position]), int(stage.group(2)), int(bit.group(1)) if bit else 0,
+                    "buffer" if stage.group(1) == "entry" else "shift")
     return None
+
+
+def buffer_entry(name):
+    line = delay_line(name)
+    return bool(line) and line[3] == "buffer"
 
 
 def block_of(name):
@@ -237,6 +247,9 @@ def breakdown(args):
     members = collections.defaultdict(list)
     for name in power:
         members[category(name)].append(name)
+    summary = {"power": {"Total": grand}, "classes": {}, "cells": {}, "rows": {}, "estimates": {}}
+    for index, part in enumerate(("Internal", "Switching", "Leakage")):
+        summary["power"][part] = sum(values[index] for values in power.values())
 
     # clock tree
     children = collections.defaultdict(list)
@@ -350,7 +363,10 @@ def breakdown(args):
     # its internal power is what a running clock alone costs.
     still = {name for name in registers if power[name][1] == 0.0}
     leaf_of = {name: driver for name, master, pin, driver in sinks}
-    clocked_still = [power[name][0] for name in still if power.get(leaf_of[name], (0.0, 0.0))[1] > 0.0]
+    # The entries of a write-once buffer are clocked once in N cycles, so they
+    # are left out of the cost of a clock edge.
+    clocked_still = [power[name][0] for name in still
+                     if power.get(leaf_of[name], (0.0, 0.0))[1] > 0.0 and not buffer_entry(name)]
     if not clocked_still:
         raise Failure("no still register on a running clock, so the cost of a clock edge is unknown")
     quiet_internal = statistics.median(clocked_still)
@@ -376,6 +392,7 @@ def breakdown(args):
             rows.append([unit] + [mw(entry[column]) for column in columns] + [mw(total), f"{100 * total / grand:.1f}"])
     unit_total = sum(sum(entry[column] for column in columns) for entry in units.values())
     checks.close("by unit", unit_total, grand)
+    summary["units"] = {unit: sum(entry[column] for column in columns) for unit, entry in units.items()}
     out += table("By unit", ["Unit", "Registers", "Logic", "Clock tree", "Macros", "Total (mW)", "%"], rows,
                  ["Total"] + [mw(sum(entry[column] for entry in units.values())) for column in columns] +
                  [mw(unit_total), "100.0"],
@@ -393,6 +410,7 @@ def breakdown(args):
                     [f"{100 * values[3] / grand:.1f}"])
         if figure:
             checks.close(f"{label_text} against the run's {figure}", values[3], figures[figure])
+        summary["classes"][label_text.split(",")[0]] = values[3] + (fixed_total if key == "macros" else 0.0)
     rows.append(["Macros, fixed", len(macros), "..", "..", "..", mw(fixed_total), f"{100 * fixed_total / grand:.1f}"])
     checks.close("macros against the run's macro_power_mw", total_of(members["macros"]) + fixed_total,
                  figures["macro_power_mw"])
@@ -412,6 +430,10 @@ def breakdown(args):
         else:
             where = "under a gate" if gated[name] else "free clock"
         levels[list(names).index(level[name]), where].append(name)
+    summary["cells"]["Registers"] = len(registers)
+    summary["cells"]["Clock gates"] = sum(1 for name in nodes if is_gate(name))
+    for key, text in (("root", "Clock buffers, root"), ("trunk", "Clock buffers, trunk"), ("leaf", "Clock buffers, leaf")):
+        summary["cells"][text] = sum(1 for name in nodes if level[name] == key)
     rows = []
     for key in sorted(levels):
         group = levels[key]
@@ -464,14 +486,16 @@ def breakdown(args):
             return PIPELINES, kind
         return unit, "macros" if name in macros else "registers"
 
-    line_shape = collections.defaultdict(lambda: [0, 0, 0])
+    line_shape = collections.defaultdict(lambda: [0, 0, 0, "shift"])
     for name in registers:
         line = delay_line(name)
         if line:
             shape = line_shape[line[0] if unit_of(name) in pipes else (unit_of(name), line[0])]
             shape[0] = max(shape[0], line[2] + 1)
-            shape[1] = max(shape[1], line[1] + 1)
+            shape[1] = max(shape[1], line[1] + 1 + (line[3] == "buffer"))
             shape[2] += 1
+            shape[3] = line[3]
+    buffers = sorted(str(kind) for kind, shape in line_shape.items() if shape[3] == "buffer")
 
     def shape_text(kind):
         return f"{line_shape[kind][0]} x {line_shape[kind][1]}" if kind in line_shape else ""
@@ -533,7 +557,7 @@ def breakdown(args):
     for name in registers:
         by_unit[unit_of(name) or "(top)"].append(name)
     rows = [register_row(unit, group) for unit, group in by_unit.items()]
-    rows.sort(key=lambda row: -float(row[7]))
+    rows.sort(key=lambda row: (-float(row[7]), row[0]))
     rows = [row[:1] + row[2:] for row in rows]
     total_row = register_row("Total", list(registers))
     checks.close("registers by unit", total_of(registers), figures["sequential_power_mw"])
@@ -545,16 +569,20 @@ def breakdown(args):
         if unit_of(name) in pipes:
             by_block[block_of(name)].append(name)
     rows = [register_row(block, group, shape_text(block)) for block, group in by_block.items()]
-    rows.sort(key=lambda row: -float(row[7]))
+    rows.sort(key=lambda row: (-float(row[7]), row[0]))
     kept = [row for row in rows if float(row[7]) >= SMALL_MW]
     small = [name for block, group in by_block.items() if block not in {row[0] for row in kept} for name in group]
     if small:
         kept.append(register_row(f"other ({len(rows) - len(kept)} groups)", small))
     pipe_registers = [name for group in by_block.values() for name in group]
+    for block, group in by_block.items():
+        summary["rows"][block] = [len(group), total_of(group) + sum(clock_of(name) for name in group), 0.0]
     out += table("Pipeline registers by delay line and block", ["Registers"] + header[1:], kept,
                  register_row("Total", pipe_registers),
                  f"Both pipelines summed. A still register on a running clock costs {quiet_internal * 1e3:.2f} uW "
-                 "of internal power (median) on top of its clock share.")
+                 "of internal power (median) on top of its clock share." +
+                 (f" {', '.join(buffers)} are write-once buffers, whose N stages are held in N - 1 entries and an "
+                  "output register, and the buffers' entries are left out of the median." if buffers else ""))
 
     # logic by unit
     logic_units = collections.defaultdict(collections.Counter)
@@ -590,6 +618,8 @@ def breakdown(args):
         block = tag[1] if tag and tag[0] == unit else f"feeds {tag[0] if tag else '(nothing)'}"
         blocks[block][unit] += power[name][3]
         blocks[block]["cells"] += 1
+    for block, entry in blocks.items():
+        summary["rows"].setdefault(block, [0, 0.0, 0.0])[2] = sum(entry[pipe] for pipe in pipes)
     rows = []
     for block, entry in sorted(blocks.items(), key=lambda item: -sum(item[1][pipe] for pipe in pipes)):
         rows.append([block, entry["cells"]] + [mw(entry[pipe]) for pipe in pipes] +
@@ -658,6 +688,8 @@ def breakdown(args):
     if walked != len(holds):
         checks.failures.append(f"hold chains hold {walked} buffers, the run lists {len(holds)}")
     checks.close("hold buffers by class", sum(entry[2] for entry in hold_classes.values()), total_of(holds))
+    summary["cells"]["Hold buffers"] = walked
+    summary["holds"] = {kind: tuple(entry) for kind, entry in hold_classes.items()}
     rows = [[kind, entry[0], entry[1], mw(entry[2])]
             for kind, entry in sorted(hold_classes.items(), key=lambda item: -item[1][2])]
     out += table("Hold buffers by the pins they repair", ["Class", "Chains", "Buffers", "Total (mW)"], rows,
@@ -683,9 +715,9 @@ def breakdown(args):
     rows = []
     sums = [0.0, 0.0]
     for block, group in sorted(by_block.items(), key=lambda item: -len(item[1])):
-        if block not in line_shape or line_shape[block][1] < 3:
+        if block not in line_shape or line_shape[block][1] < 3 or line_shape[block][3] == "buffer":
             continue
-        width, stages, count = line_shape[block]
+        width, stages, count, kind = line_shape[block]
         copies = len({unit_of(name) for name in group})
         word = count / stages
         internal = sum(power[name][0] for name in group) / count
@@ -699,6 +731,7 @@ def breakdown(args):
         after = written + idle + switching + mux + added_gates
         sums[0] += today
         sums[1] += today - after
+        summary["estimates"][block] = today - after
         rows.append([block, f"{width} x {stages}", mw(today), mw(written), mw(idle), mw(switching), mw(mux),
                      mw(added_gates), mw(after), mw(today - after)])
     out += table("Delay lines as write-once buffers, estimate",
@@ -715,7 +748,88 @@ def breakdown(args):
 
     if checks.failures:
         raise Failure("totals do not add up:\n  " + "\n  ".join(checks.failures))
+    return out, summary
+
+
+# before and after
+
+def change(before, after, digits=2):
+    return f"{after - before:+.{digits}f}"
+
+
+def compare(before, after, labels, row_names):
+    first, second = labels
+    out = []
+
+    rows = []
+    for part in ("Total", "Internal", "Switching", "Leakage"):
+        rows.append([part, mw(before["power"][part]), mw(after["power"][part]), change(before["power"][part],
+                     after["power"][part]), f"{100 * (after['power'][part] / before['power'][part] - 1):+.1f}"])
+    for part in ("Clock network", "Registers", "Combinational", "Macros"):
+        rows.append([part, mw(before["classes"][part]), mw(after["classes"][part]),
+                     change(before["classes"][part], after["classes"][part]),
+                     f"{100 * (after['classes'][part] / before['classes'][part] - 1):+.1f}"])
+    out += table("Power by part and class", ["mW", first, second, "Change", "%"], rows[1:], rows[0],
+                 "Internal, switching and leakage leave out the SRAMs' fixed figures, which the macro class holds.")
+
+    units = sorted(set(before["units"]) | set(after["units"]), key=lambda unit: -before["units"].get(unit, 0.0))
+    rows = [[unit, mw(before["units"].get(unit, 0.0)), mw(after["units"].get(unit, 0.0)),
+             change(before["units"].get(unit, 0.0), after["units"].get(unit, 0.0))]
+            for unit in units if max(before["units"].get(unit, 0.0), after["units"].get(unit, 0.0)) >= 0.005]
+    out += table("By unit", ["Unit", first, second, "Change (mW)"], rows,
+                 ["Total", mw(sum(before["units"].values())), mw(sum(after["units"].values())),
+                  change(sum(before["units"].values()), sum(after["units"].values()))])
+
+    rows = []
+    sums = [0.0, 0.0]
+    for name in row_names:
+        if name not in before["rows"] and name not in after["rows"]:
+            raise Failure(f"row {name} is in neither run's pipeline registers or logic")
+        old = before["rows"].get(name, [0, 0.0, 0.0])
+        new = after["rows"].get(name, [0, 0.0, 0.0])
+        saving = old[1] + old[2] - new[1] - new[2]
+        sums[0] += saving
+        estimate = before["estimates"].get(name)
+        if estimate is not None:
+            sums[1] += estimate
+        rows.append([name, old[0], new[0], mw(old[1]), mw(new[1]), mw(old[2]), mw(new[2]), mw(saving),
+                     mw(estimate) if estimate is not None else ".."])
+    out += table("Delay lines and particle copies",
+                 ["Row", f"Registers {first}", second, f"With clock {first}", second, f"Logic {first}", second,
+                  "Saving", "Estimate"], rows,
+                 ["Total", "", "", "", "", "", "", mw(sums[0]), mw(sums[1])],
+                 f"Both pipelines summed, in mW. With clock is the row's "
+                 "registers with their clock share, logic the pipeline cells that feed them, and the saving is the "
+                 f"fall of both. The estimate is the table of write-once buffers in {first}'s excerpt.")
+
+    kinds = [kind for kind in before["cells"] if kind.startswith("Clock")]
+    rows = [[kind, before["cells"][kind], after["cells"][kind], f"{after['cells'][kind] - before['cells'][kind]:+d}"]
+            for kind in kinds]
+    totals = [sum(run["cells"][kind] for kind in kinds) for run in (before, after)]
+    out += table("Clock network cells", ["Cells", first, second, "Change"], rows,
+                 ["Total", totals[0], totals[1], f"{totals[1] - totals[0]:+d}"],
+                 f"The clock network drives {before['cells']['Registers']} registers in {first} and "
+                 f"{after['cells']['Registers']} in {second}.")
+
+    kinds = sorted(set(before["holds"]) | set(after["holds"]), key=lambda kind: -before["holds"].get(kind, (0, 0, 0))[1])
+    empty = (0, 0, 0.0)
+    rows = [[kind, before["holds"].get(kind, empty)[1], after["holds"].get(kind, empty)[1],
+             mw(before["holds"].get(kind, empty)[2]), mw(after["holds"].get(kind, empty)[2])] for kind in kinds]
+    out += table("Hold buffers by the pins they repair",
+                 ["Class", f"Buffers {first}", second, f"mW {first}", second], rows,
+                 ["Total", before["cells"]["Hold buffers"], after["cells"]["Hold buffers"],
+                  mw(sum(entry[2] for entry in before["holds"].values())),
+                  mw(sum(entry[2] for entry in after["holds"].values()))])
     return out
+
+
+def replace_block(path, begin, end, text):
+    old = path.read_text()
+    if old.count(begin) != 1 or old.count(end) != 1:
+        raise Failure(f"{path} needs one '{begin}' and one '{end}' line")
+    head, rest = old.split(begin)
+    tail = rest.split(end)[1]
+    path.write_text(head + begin + "\n\n" + text + "\n" + end + tail)
 
 
 def main():
@@ -725,21 +839,37 @@ def main():
     parser.add_argument("--netlist", required=True, help="the dump written by scripts/clock_network.tcl")
     parser.add_argument("--limits", default="signoff/ripple_fpe.limits.toml")
     parser.add_argument("--into", help="rst file whose generated block is replaced")
+    parser.add_argument("--before-instances", help="instances.tsv of an earlier run, for a before and after block")
+    parser.add_argument("--before-report", help="the earlier run's report.json (default: beside power/)")
+    parser.add_argument("--before-netlist", help="the earlier layout's dump")
+    parser.add_argument("--labels", default="before,after", help="column names of the two runs")
+    parser.add_argument("--rows", default=CHANGED_ROWS, help="pipeline rows to set side by side")
     args = parser.parse_args()
     if not args.report:
         args.report = str(Path(args.instances).resolve().parent.parent / "report.json")
+    if bool(args.before_instances) != bool(args.before_netlist):
+        parser.error("--before-instances and --before-netlist go together")
     try:
-        text = "\n".join(breakdown(args))
+        lines, summary = breakdown(args)
+        text = "\n".join(lines)
+        comparison = None
+        if args.before_instances:
+            earlier = argparse.Namespace(instances=args.before_instances, netlist=args.before_netlist,
+                                         limits=args.limits, report=args.before_report or str(
+                                             Path(args.before_instances).resolve().parent.parent / "report.json"))
+            labels = args.labels.split(",")
+            if len(labels) != 2:
+                raise Failure(f"--labels needs two names, got {args.labels}")
+            comparison = "\n".join(compare(breakdown(earlier)[1], summary, labels, args.rows.split(",")))
         if args.into:
             path = Path(args.into)
-            old = path.read_text()
-            if old.count(BEGIN) != 1 or old.count(END) != 1:
-                raise Failure(f"{path} needs one '{BEGIN}' and one '{END}' line")
-            head, rest = old.split(BEGIN)
-            tail = rest.split(END)[1]
-            path.write_text(head + BEGIN + "\n\n" + text + "\n" + END + tail)
+            if comparison:
+                replace_block(path, COMPARE_BEGIN, COMPARE_END, comparison)
+            replace_block(path, BEGIN, END, text)
         else:
             print(text)
+            if comparison:
+                print(comparison)
     except (Failure, OSError) as error:
         print(f"power_breakdown: FAIL: {error}", file=sys.stderr)
         return 1
