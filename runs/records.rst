@@ -1,6 +1,11 @@
 records-1: unit picture, congestion map and sign-off paths
 ==========================================================
 
+The pictures and the path excerpt in ``runs/`` are now those of layout
+``flow-26`` (commit ``2b09eed``) and its whole run ``signoff-15``, made by
+the same targets (run ``records-3``). The figures in the text below are
+still those of ``flow-11``, where the record was first made.
+
 Three records let the layout and the sign-off results be read without the
 machine: a placement picture colored by unit (``ripple_fpe_units.png``), a
 congestion map of the global route (``ripple_fpe_congestion.png``) and an
