@@ -9,186 +9,319 @@ router's final DRC report. ``signoff`` rows give the sign-off command's
 figures for the checks that were run. A record of its own explains each run
 that decided something.
 
-========== ===================== =========== ============ ========== =================== ===== ============================ =========================
-Run        Stage reached         WNS (ps)    TNS (ps)     Hold (ps)  Overflow            DRC   Area                         Record
-========== ===================== =========== ============ ========== =================== ===== ============================ =========================
-synth-1    synthesis, medium     -1,293      ..           ..         ..                  ..    33,840 um2, 97,919 cells     first_synthesis.rst,
-           effort                                                                                                           synthesis_effort.rst
-synth-2    synthesis, high       -20         ..           ..         ..                  ..    34,251 um2, 97,330 cells     first_synthesis.rst,
-           effort                                                                                                           equivalence.rst
-synth-3    synthesis, PIPES=1    -30         ..           ..         ..                  ..    24,240 um2, 60,579 cells     first_synthesis.rst
-flow-1     final, GDS            -49.87      -20,545      1.64       127 tracks on 120   0     39,462 um2, 72%              scan_en_bound.rst
-                                                                     edges
-flow-2     final, GDS            11.09       0            3.55       72 tracks on 71     0     39,628 um2, 72%              scan_en_bound.rst
-                                                                     edges
-flow-3     final, GDS and views  7.30        0            2.32       71 tracks on 71     0     39,044 um2, 71%              timing_port_skew.rst
-                                                                     edges
-flow-3b    final, GDS, from a     7.30        0            2.32       71 tracks on 71     0     39,044 um2, 71%              make_flow.rst
-           clean clone                                                   edges
-signoff-1  sign-off, slack,      16.8        ..           1.78       ..                  ..    ..                           timing_port_skew.rst
-           clocks, electrical
-           on flow-2 or a mix
-signoff-2  whole sign-off on     13.7        ..           2.0        ..                  1,536 die 56,880 um2, cells         first_signoff.rst
-           flow-3                                                                              19,297 um2
-cts-1      clock tree, trial     0.65        0            2.29       ..                  ..    40,452 um2, 74%              arithmetic_timing.rst
-           re-pipelining 1
-cts-2      clock tree, trial     7.12        0            2.68       ..                  ..    39,830 um2, 73%              arithmetic_timing.rst
-           re-pipelining 2
-cts-3      clock tree            5.74        0            4.62       ..                  ..    38,756 um2, 71%              arithmetic_timing.rst
-place-1    placement, on the     -1,003.7    -1,916,600   -6.3       0.0994 density      ..    37,216 um2, 68%              place_1.rst
-           synth-1 netlist
-cts-0      clock tree, SRAM      -236.0      -296,900     0.4        ..                  ..    38,794 um2, 71%              cts_sram_clocks.rst
-           clocks, synth-1
-route-0    detailed route on     -238.1      -305,800     ..         103 GCells          0     39,024 um2, 71%              route_1.rst
-           cts-0
-ci-3       detailed route, CI    7.89        0            ..         26 GCells           0     ..                           (this table)
-           script on 7c99a1b
-flow-4     final, GDS, names and 16.50       0            2.10       1 track on 1 edge   0     38,832 um2, 71%              sram_clock_names.rst,
-           grid fixed                                                                                                       grid_stacks.rst
-signoff-3  sign-off, logic,      22.8        ..           1.4        ..                  0     die 56,880 um2, cells        sram_clock_names.rst
-           layout and timing                                                                   19,086 um2
-           checks on flow-4
-flow-5     final, GDS, SRAM      11.59       0            2.84       3 tracks on 3 edges 0     38,758 um2, 71%              tree_macro_load.rst
-           clock taps that keep
-           the tree's delays
-signoff-4  the same checks on    18.5        ..           1.6        ..                  0     die 56,880 um2, cells        tree_macro_load.rst
-           flow-5                                                                              19,011 um2
-flow-5a    final, GDS, flow-5    12.79       0            0.76       54 tracks on 53     0     38,939 um2, 71%              grid_stacks.rst
-           with the old grid                                         edges
-signoff-5a drop check on         ..          ..           ..         ..                  ..    ..                           grid_stacks.rst
-           flow-5a
-flow-6     final, GDS and views, 9.94        0            ..         14 tracks on 14     0     ..                           first_pass.rst
-           RTL of 7dc21c0                                            edges
-signoff-6  whole sign-off on     15.8        ..           1.2        ..                  0     die 56,880 um2, cells        first_pass.rst
-           flow-6                                                                              19,591 um2
-checks-1   clock report, cells,  9.94        ..           1.33       ..                  0     ..                           own_checks.rst,
-           gate on flow-6                                                                                                   route_gate.rst
-synth-4    synthesis of the      -23         ..           ..         ..                  ..    34,688 um2, 102,202 cells    rtl_freeze.rst
-           freeze RTL
-place-2    placement, freeze     -894.41     -51,635      ..         ..                  ..    ..                           first_pass.rst
-           outline, j-channel
-           density cap
-flow-7     route, freeze         8.29        0            ..         4 tracks on 4 edges 0     ..                           first_pass.rst
-           outline, grid halo
-           0.54 um
-signoff-7  drop check on flow-7  ..          ..           ..         ..                  ..    ..                           first_pass.rst
-flow-8     final, GDS and views, 9.21        0            ..         12 tracks on 12     0     ..                           first_pass.rst
-           commit 8356bb6                                            edges
-signoff-8  whole sign-off on     13.6        ..           1.1        ..                  0     die 58,009 um2, cells        first_pass.rst
-           flow-8, on commit                                                                   19,013 um2
-           dc3809b
-checks-2   project checks on     9.21        ..           2.22       ..                  0     ..                           first_pass.rst
-           flow-8
-flow-9     final, GDS and views, 8.03        0            2.75       14 tracks on 14     0     38,791 um2, 69%              first_pass.rst
-           commit 106c44a                                            edges
-signoff-9  whole sign-off on     13.5        ..           0.9        ..                  0     die 58,009 um2, cells        first_pass.rst
-           flow-9, on commit                                                                   19,039 um2
-           106c44a
-checks-3   project checks on     8.03        ..           ..         ..                  0     ..                           first_pass.rst
-           flow-9
-flow-10    final, GDS and views, 6.68        0            1.18       15 tracks on 14     0     38,740 um2, 69%              first_pass.rst
-           commit a139faa                                            edges
-checks-4   project checks on     6.68        ..           1.18       ..                  0     ..                           first_pass.rst
-           flow-10
-signoff-10 whole sign-off on     ..          ..           -1.1       ..                  ..    ..                           first_pass.rst
-           flow-10, stopped
-           after the slack check
-flow-11    final, GDS and views, 9.98        0            3.31       20 tracks on 18     0     39,062 um2, 70%              first_pass.rst
-           commit a590e93                                            edges
-checks-5   project checks on     9.98        ..           3.31       ..                  0     ..                           first_pass.rst
-           flow-11
-signoff-11 whole sign-off on     17.5        ..           2.1        ..                  0     die 58,009 um2, cells        first_pass.rst
-           flow-11, commit                                                                     19,310 um2
-           a590e93, PASS
-ci-4       CI script on a clean  9.98        0            3.31       20 tracks on 18     0     ..                           (this table)
-           clone of 405ec7b,                                         edges
-           detailed route
-signoff-12 make signoff on a     17.5        ..           2.1        ..                  0     die 58,009 um2, cells        (this table)
-           clean clone of                                                                      19,310 um2
-           405ec7b, PASS
-tb-peak-1  function checks of    ..          ..           ..         ..                  ..    ..                           tests/README.rst
-           the bench of 135b957
-           (design, bench,
-           coverage, mutants),
-           PASS
-eco-1a to  ECO stage on copies   0.09 to     ..           3.22 to    ..                  0     ..                           eco_stage.rst
-eco-1d     of flow-11 (nothing   9.98                     4.63
-           to repair, damaged
-           copies)
-records-1  unit picture,         ..          ..           ..         ..                  ..    ..                           records.rst
-           congestion map and
-           path excerpts of
-           flow-11 and
-           signoff-11
-views-1    view checks and       ..          ..           ..         ..                  ..    ..                           views_check.rst
-           timing model against
-           flat timing on
-           flow-11
-idle-1     idle power of flow-11 ..          ..           ..         ..                  ..    6.093 mW at TT               integration.rst (doc)
-           over the idle window
-           of 135b957's bench
-test-1     scan chain            ..          ..           ..         ..                  ..    ..                           test_handoff.rst
-           definition, capture
-           test and testability
-           of flow-11
-flow-12    clock tree, scan      ..          ..           ..         ..                  ..    5,686 hold buffers at the    hold_repair.rst
-           reorder, 5 ps margin                                                                tree
-flow-13    final, margin 0       7.78        0            ..         ..                  0     38,377 um2, 69%              hold_repair.rst
-flow-14    final, gates moved up 10.18       0            ..         ..                  0     38,380 um2, 69%              hold_repair.rst
-flow-15    final, padding only   12.35       0            ..         ..                  0     38,116 um2, 68%              hold_repair.rst
-           where hold misses
-flow-16    final, ECO stage at 3 12.35       0            3.07       ..                  0     38,148 um2, 68%              hold_repair.rst
-           ps
-slack-1    sign-off slack,       18.2        ..           0.96       ..                  ..    ..                           hold_repair.rst
-           clocks and electrical
-           on flow-16, PASS
-flow-17    final, ECO at 4.5 ps, 10.31       0            4.55       ..                  0     38,217 um2, 68%              hold_repair.rst
-           stronger gates
-flow-18    final, tree bound 15  13.68       0            4.56       ..                  0     38,380 um2, 69%              hold_repair.rst
-           ps
-flow-19    final, tree bound 20  13.88       0            4.57       ..                  0     38,249 um2, 68%              hold_repair.rst
-           ps, gates within 14
-           ps
-flow-20    final, nearby tree    13.97       0            4.52       ..                  0     38,239 um2, 68%              hold_repair.rst
-           nets
-flow-21    clock tree, delay     ..          ..           ..         ..                  ..    ..                           hold_repair.rst
-           cells freed, stopped
-flow-22    final, GDS and views, 13.97       0            4.52       22 tracks on 21     0     38,239 um2, 68%              hold_repair.rst
-           commit dd95c3e                                            edges
-checks-6   project checks on     13.97       ..           4.52       ..                  0     ..                           hold_repair.rst
-           flow-22: equivalence
-           inconclusive, capture
-           test failed
-flow-23    final, GDS and views, 13.08       0            4.52       17 tracks on 17     0     38,217 um2, 68%              hold_repair.rst
-           commit 572de52                                            edges
-signoff-13 whole sign-off on     18.1        ..           2.3        ..                  0     die 58,009 um2, cells 18,466 hold_repair.rst
-           flow-23, commit                                                                     um2
-           572de52, PASS
-checks-7   project checks on     13.08       ..           4.52       ..                  0     ..                           hold_repair.rst
-           flow-23, all passing
-idle-2     idle power of flow-23 ..          ..           ..         ..                  ..    6.031 mW at TT               integration.rst (doc)
-           over the bench's idle
-           window
-records-2  pictures, path        ..          ..           ..         17 tracks on 17     ..    ..                           records.rst, ir_peak.rst
-           excerpts, drop                                            edges
-           excerpt and notes
-           regenerated on
-           flow-23 and
-           signoff-13
-ci-5       CI script on a clean  13.08       0            4.52       17 tracks on 17     0     ..                           (this table)
-           clone of 4444980,                                         edges
-           detailed route and
-           ECO, 12 of 12
-signoff-14 make signoff on a     18.1        ..           2.3        ..                  0     die 58,009 um2, cells 18,466 release_1.0.rst
-           clean clone of                                                                      um2
-           720965e, PASS
-ci-6       CI script on a clean  13.08       0            4.52       17 tracks on 17     0     ..                           release_1.0.rst
-           clone of 720965e, 13                                      edges
-           of 13
-release-1  sign-off --release on ..          ..           ..         ..                  ..    ..                           release_1.0.rst
-           the clone of
-           signoff-14, PASS
-========== ===================== =========== ============ ========== =================== ===== ============================ =========================
+============ ===================== =========== ============ ========== =================== ===== ============================ =========================
+Run          Stage reached         WNS (ps)    TNS (ps)     Hold (ps)  Overflow            DRC   Area                         Record
+============ ===================== =========== ============ ========== =================== ===== ============================ =========================
+synth-1      synthesis, medium     -1,293      ..           ..         ..                  ..    33,840 um2, 97,919 cells     first_synthesis.rst,
+             effort                                                                                                           synthesis_effort.rst
+synth-2      synthesis, high       -20         ..           ..         ..                  ..    34,251 um2, 97,330 cells     first_synthesis.rst,
+             effort                                                                                                           equivalence.rst
+synth-3      synthesis, PIPES=1    -30         ..           ..         ..                  ..    24,240 um2, 60,579 cells     first_synthesis.rst
+flow-1       final, GDS            -49.87      -20,545      1.64       127 tracks on 120   0     39,462 um2, 72%              scan_en_bound.rst
+                                                                       edges
+flow-2       final, GDS            11.09       0            3.55       72 tracks on 71     0     39,628 um2, 72%              scan_en_bound.rst
+                                                                       edges
+flow-3       final, GDS and views  7.30        0            2.32       71 tracks on 71     0     39,044 um2, 71%              timing_port_skew.rst
+                                                                       edges
+flow-3b      final, GDS, from a     7.30        0            2.32       71 tracks on 71     0     39,044 um2, 71%              make_flow.rst
+             clean clone                                                   edges
+signoff-1    sign-off, slack,      16.8        ..           1.78       ..                  ..    ..                           timing_port_skew.rst
+             clocks, electrical
+             on flow-2 or a mix
+signoff-2    whole sign-off on     13.7        ..           2.0        ..                  1,536 die 56,880 um2, cells         first_signoff.rst
+             flow-3                                                                              19,297 um2
+cts-1        clock tree, trial     0.65        0            2.29       ..                  ..    40,452 um2, 74%              arithmetic_timing.rst
+             re-pipelining 1
+cts-2        clock tree, trial     7.12        0            2.68       ..                  ..    39,830 um2, 73%              arithmetic_timing.rst
+             re-pipelining 2
+cts-3        clock tree            5.74        0            4.62       ..                  ..    38,756 um2, 71%              arithmetic_timing.rst
+place-1      placement, on the     -1,003.7    -1,916,600   -6.3       0.0994 density      ..    37,216 um2, 68%              place_1.rst
+             synth-1 netlist
+cts-0        clock tree, SRAM      -236.0      -296,900     0.4        ..                  ..    38,794 um2, 71%              cts_sram_clocks.rst
+             clocks, synth-1
+route-0      detailed route on     -238.1      -305,800     ..         103 GCells          0     39,024 um2, 71%              route_1.rst
+             cts-0
+ci-3         detailed route, CI    7.89        0            ..         26 GCells           0     ..                           (this table)
+             script on 7c99a1b
+flow-4       final, GDS, names and 16.50       0            2.10       1 track on 1 edge   0     38,832 um2, 71%              sram_clock_names.rst,
+             grid fixed                                                                                                       grid_stacks.rst
+signoff-3    sign-off, logic,      22.8        ..           1.4        ..                  0     die 56,880 um2, cells        sram_clock_names.rst
+             layout and timing                                                                   19,086 um2
+             checks on flow-4
+flow-5       final, GDS, SRAM      11.59       0            2.84       3 tracks on 3 edges 0     38,758 um2, 71%              tree_macro_load.rst
+             clock taps that keep
+             the tree's delays
+signoff-4    the same checks on    18.5        ..           1.6        ..                  0     die 56,880 um2, cells        tree_macro_load.rst
+             flow-5                                                                              19,011 um2
+flow-5a      final, GDS, flow-5    12.79       0            0.76       54 tracks on 53     0     38,939 um2, 71%              grid_stacks.rst
+             with the old grid                                         edges
+signoff-5a   drop check on         ..          ..           ..         ..                  ..    ..                           grid_stacks.rst
+             flow-5a
+flow-6       final, GDS and views, 9.94        0            ..         14 tracks on 14     0     ..                           first_pass.rst
+             RTL of 7dc21c0                                            edges
+signoff-6    whole sign-off on     15.8        ..           1.2        ..                  0     die 56,880 um2, cells        first_pass.rst
+             flow-6                                                                              19,591 um2
+checks-1     clock report, cells,  9.94        ..           1.33       ..                  0     ..                           own_checks.rst,
+             gate on flow-6                                                                                                   route_gate.rst
+synth-4      synthesis of the      -23         ..           ..         ..                  ..    34,688 um2, 102,202 cells    rtl_freeze.rst
+             freeze RTL
+place-2      placement, freeze     -894.41     -51,635      ..         ..                  ..    ..                           first_pass.rst
+             outline, j-channel
+             density cap
+flow-7       route, freeze         8.29        0            ..         4 tracks on 4 edges 0     ..                           first_pass.rst
+             outline, grid halo
+             0.54 um
+signoff-7    drop check on flow-7  ..          ..           ..         ..                  ..    ..                           first_pass.rst
+flow-8       final, GDS and views, 9.21        0            ..         12 tracks on 12     0     ..                           first_pass.rst
+             commit 8356bb6                                            edges
+signoff-8    whole sign-off on     13.6        ..           1.1        ..                  0     die 58,009 um2, cells        first_pass.rst
+             flow-8, on commit                                                                   19,013 um2
+             dc3809b
+checks-2     project checks on     9.21        ..           2.22       ..                  0     ..                           first_pass.rst
+             flow-8
+flow-9       final, GDS and views, 8.03        0            2.75       14 tracks on 14     0     38,791 um2, 69%              first_pass.rst
+             commit 106c44a                                            edges
+signoff-9    whole sign-off on     13.5        ..           0.9        ..                  0     die 58,009 um2, cells        first_pass.rst
+             flow-9, on commit                                                                   19,039 um2
+             106c44a
+checks-3     project checks on     8.03        ..           ..         ..                  0     ..                           first_pass.rst
+             flow-9
+flow-10      final, GDS and views, 6.68        0            1.18       15 tracks on 14     0     38,740 um2, 69%              first_pass.rst
+             commit a139faa                                            edges
+checks-4     project checks on     6.68        ..           1.18       ..                  0     ..                           first_pass.rst
+             flow-10
+signoff-10   whole sign-off on     ..          ..           -1.1       ..                  ..    ..                           first_pass.rst
+             flow-10, stopped
+             after the slack check
+flow-11      final, GDS and views, 9.98        0            3.31       20 tracks on 18     0     39,062 um2, 70%              first_pass.rst
+             commit a590e93                                            edges
+checks-5     project checks on     9.98        ..           3.31       ..                  0     ..                           first_pass.rst
+             flow-11
+signoff-11   whole sign-off on     17.5        ..           2.1        ..                  0     die 58,009 um2, cells        first_pass.rst
+             flow-11, commit                                                                     19,310 um2
+             a590e93, PASS
+ci-4         CI script on a clean  9.98        0            3.31       20 tracks on 18     0     ..                           (this table)
+             clone of 405ec7b,                                         edges
+             detailed route
+signoff-12   make signoff on a     17.5        ..           2.1        ..                  0     die 58,009 um2, cells        (this table)
+             clean clone of                                                                      19,310 um2
+             405ec7b, PASS
+tb-peak-1    function checks of    ..          ..           ..         ..                  ..    ..                           tests/README.rst
+             the bench of 135b957
+             (design, bench,
+             coverage, mutants),
+             PASS
+eco-1a to    ECO stage on copies   0.09 to     ..           3.22 to    ..                  0     ..                           eco_stage.rst
+eco-1d       of flow-11 (nothing   9.98                     4.63
+             to repair, damaged
+             copies)
+records-1    unit picture,         ..          ..           ..         ..                  ..    ..                           records.rst
+             congestion map and
+             path excerpts of
+             flow-11 and
+             signoff-11
+views-1      view checks and       ..          ..           ..         ..                  ..    ..                           views_check.rst
+             timing model against
+             flat timing on
+             flow-11
+idle-1       idle power of flow-11 ..          ..           ..         ..                  ..    6.093 mW at TT               integration.rst (doc)
+             over the idle window
+             of 135b957's bench
+test-1       scan chain            ..          ..           ..         ..                  ..    ..                           test_handoff.rst
+             definition, capture
+             test and testability
+             of flow-11
+flow-12      clock tree, scan      ..          ..           ..         ..                  ..    5,686 hold buffers at the    hold_repair.rst
+             reorder, 5 ps margin                                                                tree
+flow-13      final, margin 0       7.78        0            ..         ..                  0     38,377 um2, 69%              hold_repair.rst
+flow-14      final, gates moved up 10.18       0            ..         ..                  0     38,380 um2, 69%              hold_repair.rst
+flow-15      final, padding only   12.35       0            ..         ..                  0     38,116 um2, 68%              hold_repair.rst
+             where hold misses
+flow-16      final, ECO stage at 3 12.35       0            3.07       ..                  0     38,148 um2, 68%              hold_repair.rst
+             ps
+slack-1      sign-off slack,       18.2        ..           0.96       ..                  ..    ..                           hold_repair.rst
+             clocks and electrical
+             on flow-16, PASS
+flow-17      final, ECO at 4.5 ps, 10.31       0            4.55       ..                  0     38,217 um2, 68%              hold_repair.rst
+             stronger gates
+flow-18      final, tree bound 15  13.68       0            4.56       ..                  0     38,380 um2, 69%              hold_repair.rst
+             ps
+flow-19      final, tree bound 20  13.88       0            4.57       ..                  0     38,249 um2, 68%              hold_repair.rst
+             ps, gates within 14
+             ps
+flow-20      final, nearby tree    13.97       0            4.52       ..                  0     38,239 um2, 68%              hold_repair.rst
+             nets
+flow-21      clock tree, delay     ..          ..           ..         ..                  ..    ..                           hold_repair.rst
+             cells freed, stopped
+flow-22      final, GDS and views, 13.97       0            4.52       22 tracks on 21     0     38,239 um2, 68%              hold_repair.rst
+             commit dd95c3e                                            edges
+checks-6     project checks on     13.97       ..           4.52       ..                  0     ..                           hold_repair.rst
+             flow-22: equivalence
+             inconclusive, capture
+             test failed
+flow-23      final, GDS and views, 13.08       0            4.52       17 tracks on 17     0     38,217 um2, 68%              hold_repair.rst
+             commit 572de52                                            edges
+signoff-13   whole sign-off on     18.1        ..           2.3        ..                  0     die 58,009 um2, cells 18,466 hold_repair.rst
+             flow-23, commit                                                                     um2
+             572de52, PASS
+checks-7     project checks on     13.08       ..           4.52       ..                  0     ..                           hold_repair.rst
+             flow-23, all passing
+idle-2       idle power of flow-23 ..          ..           ..         ..                  ..    6.031 mW at TT               integration.rst (doc)
+             over the bench's idle
+             window
+records-2    pictures, path        ..          ..           ..         17 tracks on 17     ..    ..                           records.rst, ir_peak.rst
+             excerpts, drop                                            edges
+             excerpt and notes
+             regenerated on
+             flow-23 and
+             signoff-13
+ci-5         CI script on a clean  13.08       0            4.52       17 tracks on 17     0     ..                           (this table)
+             clone of 4444980,                                         edges
+             detailed route and
+             ECO, 12 of 12
+signoff-14   make signoff on a     18.1        ..           2.3        ..                  0     die 58,009 um2, cells 18,466 release_1.0.rst
+             clean clone of                                                                      um2
+             720965e, PASS
+ci-6         CI script on a clean  13.08       0            4.52       17 tracks on 17     0     ..                           release_1.0.rst
+             clone of 720965e, 13                                      edges
+             of 13
+release-1    sign-off --release on ..          ..           ..         ..                  ..    ..                           release_1.0.rst
+             the clone of
+             signoff-14, PASS
+power-1      sign-off's power      ..          ..           ..         ..                  ..    ..                           power_1_0.rst
+             check on flow-23b,
+             159.44 mW, equal to
+             signoff-13
+flow-23b     final, GDS and views: ..          ..           ..         ..                  ..    ..                           release_1.0.rst
+             720965e rebuilt on a
+             new machine,
+             checksums of the
+             release record
+power-cts-1  power step after the  ..          ..           ..         ..                  ..    ..                           power_step.rst
+             tree on flow-23b:
+             161.2 mW
+power-grt-1  power step after      ..          ..           ..         ..                  ..    ..                           power_step.rst
+             global route on
+             flow-23b: 161.5 mW
+traces-1     port traces of the 12 ..          ..           ..         ..                  ..    ..                           trace_compare.rst
+             bench runs, 720965e
+             against 12c7e51: 12
+             cycle-equal
+flow-24      final, GDS, a500ea5   ..          ..           ..         ..                  ..    ..                           power_1_1.rst
+             (delay buffers)
+power-2      sign-off's power      ..          ..           ..         ..                  ..    ..                           power_1_1.rst
+             check on flow-24:
+             140.7 mW
+function-1   sign-off's function   ..          ..           ..         ..                  ..    99.6% lines, 99.5% branches  tests/README.rst
+             groups on 68e43a5: 29
+             of 30 mutants, 19 of
+             20 in control
+flow-24b     final, GDS, 68e43a5   11.55       ..           4.57       9 tracks            ..    38,830 um2, 69%              power_1_1.rst
+             (slot 0 particle
+             copies)
+power-3      power, slack on       17.3        ..           2.7        ..                  ..    ..                           power_1_1.rst
+             flow-24b: 139.31 mW
+proofs-2     make proofs on        ..          ..           ..         ..                  ..    ..                           tests/proofs/README.rst
+             74426f8, all passing
+             in 499 s
+flow-25      final, GDS, e492f9c   ..          ..           ..         ..                  ..    ..                           power_1_1.rst
+             (pins of 1.0)
+slack-2      sign-off's slack and  14.6        ..           2.69       ..                  ..    ..                           power_1_1.rst
+             electrical checks on
+             flow-25, setup under
+             the 15 ps floor
+flow-26      final, GDS and views, 12.52       0            4.57       6 tracks on 6 edges 0     38,544 um2, 69%              power_1_1.rst
+             92cbcb4 (ECO setup
+             margin 12 ps)
+slack-3      sign-off's slack and  17.5        ..           2.68       ..                  ..    ..                           power_1_1.rst
+             electrical checks on
+             flow-26
+power-cts-2  power step after the  ..          ..           ..         ..                  ..    ..                           power_1_1.rst
+             tree on flow-26:
+             139.55 mW
+power-grt-2  power step after      ..          ..           ..         ..                  ..    ..                           power_1_1.rst
+             global route on
+             flow-26: 140.16 mW
+power-ss-1   power and drop at SS  ..          ..           ..         ..                  ..    ..                           power_corners.rst
+             on flow-23b: 143.05
+             mW, VDD 1.94%, VSS
+             2.23%
+power-ff-1   power and drop at FF  ..          ..           ..         ..                  ..    ..                           power_corners.rst
+             on flow-23b: 194.29
+             mW, VDD 1.95%, VSS
+             2.20%
+signoff-15   whole sign-off with   17.5        ..           2.7        ..                  0     die 58,009 um2, cells 18,792 power_1_1.rst
+             --record on flow-26,                                                                um2
+             commit 2b09eed, PASS,
+             29 checks, 138.45 mW
+flow-23c     final, GDS and views: 13.08       0            4.52       17 tracks on 17     0     38,217 um2, 68%              power_1_1.rst
+             720965e rebuilt                                           edges
+             again, checksums of
+             the release record
+flow-26b     final, GDS and views: 12.52       0            4.57       6 tracks on 6 edges 0     38,544 um2, 69%              power_1_1.rst
+             453e806, small views
+             equal to flow-26's
+power-cts-3  power step after the  ..          ..           ..         ..                  ..    ..                           power_1_1.rst
+             tree on flow-26b:
+             139.55 mW
+power-grt-3  power step after      ..          ..           ..         ..                  ..    ..                           power_1_1.rst
+             global route on
+             flow-26b: 140.16 mW
+power-4      sign-off's power      ..          ..           ..         ..                  ..    ..                           power_1_1.rst
+             check on flow-26b:
+             138.45 mW, equal to
+             signoff-15
+power-5      sign-off's power      ..          ..           ..         ..                  ..    ..                           power_1_1.rst
+             check on flow-23c:
+             159.44 mW, equal to
+             power-1
+checks-8     project checks on     12.52       ..           4.57       ..                  0     ..                           clock_skew_1_1.rst,
+             flow-26b: all pass                                                                                               equivalence.rst
+             but the final
+             netlist's equivalence
+             (no answer); skew at
+             SS 41.4 ps over its
+             30 ps target
+power-ss-2   power and drop at SS  ..          ..           ..         ..                  ..    ..                           power_corners.rst
+             on flow-26b: 126.43
+             mW, VDD 1.90%, VSS
+             2.47%, FAIL on VSS
+signoff-16   whole sign-off on     17.5        ..           2.7        ..                  0     die 58,009 um2, cells 18,792 power_1_1.rst
+             flow-26b, commit                                                                    um2
+             51aa41e, PASS, 30
+             checks, 138.45 mW
+equiv-1      equivalence of the    ..          ..           ..         ..                  ..    ..                           equivalence.rst
+             synthesized, routed
+             and final netlists of
+             flow-26b with x as
+             any value: all pass,
+             and an altered
+             netlist fails
+power-ff-2   power and drop at FF  ..          ..           ..         ..                  ..    ..                           power_corners.rst
+             on flow-26b: 166.77
+             mW, VDD 1.85%, VSS
+             2.45%, FAIL on VSS
+idle-3       idle power of         ..          ..           ..         ..                  ..    7.965 mW at TT               power_1_1.rst
+             flow-26b over the
+             bench's idle window
+flow-27a     clock tree, trial:    12.16       0            4.61       6 tracks on 6 edges ..    ..                           clock_skew_1_1.rst
+             late free leaves
+             moved too (limit 12
+             ps), to GDS
+flow-27b     clock tree, trial:    13.32       0            4.53       ..                  ..    ..                           clock_skew_1_1.rst
+             leaves over 15 ps
+             late, to GDS
+flow-27c     clock tree, trial: as 13.63       0            4.57       7 tracks on 7 edges ..    ..                           clock_skew_1_1.rst
+             flow-27b, moves 2 ps
+             nearer taken, to GDS
+records-3    pictures, path        ..          ..           ..         6 tracks on 6 edges ..    ..                           records.rst, ir_peak.rst
+             excerpts and drop
+             excerpt of flow-26
+             and signoff-15, notes
+             and scan definition
+             of flow-26b and
+             signoff-16
+============ ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
 design area and utilization. ``..`` marks a figure that the run does not
@@ -250,3 +383,21 @@ passing, and is not in the table.
 ``ci-5`` and ``ci-6`` are the CI script on clean clones with an empty HOME,
 ``signoff-14`` is ``make signoff`` on a clean clone of ``720965e`` and
 ``release-1`` the release run in that clone (``runs/release_1.0.rst``).
+
+``power-1`` to ``signoff-15`` belong to release 1.1's power work
+(``runs/power_1_0.rst``, ``runs/power_step.rst``, ``runs/trace_compare.rst``,
+``runs/power_1_1.rst``). ``flow-23b`` rebuilt ``720965e`` in a separate
+checkout, and ``flow-24`` to ``flow-26`` were built in the project's build
+folder; where a row gives no flow figures, they were not kept. ``function-1``
+and ``proofs-2`` ran on checkouts of ``68e43a5`` and ``74426f8``, whose RTL
+is that of 1.1.
+
+The machine was then replaced. ``flow-23c`` and ``flow-26b`` rebuilt both
+releases from their commits by ``make views``, and every later run used
+them: the single power checks ``power-4`` and ``power-5``, the power and drop
+at SS and FF (``runs/power_corners.rst``), the whole run ``signoff-16``, the
+project checks ``checks-8``, the equivalence runs ``equiv-1`` after the fix
+of the equivalence job, and the idle power ``idle-3``. ``flow-27a`` to
+``flow-27c`` are trials of the clock tree in a second checkout, none of them
+kept (``runs/clock_skew_1_1.rst``).
+
