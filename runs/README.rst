@@ -321,6 +321,13 @@ records-3    pictures, path        ..          ..           ..         6 tracks 
              and scan definition
              of flow-26b and
              signoff-16
+slot-hold-1  synthesis and         ..          ..           ..         ..                  ..    ..                           (README)
+             equivalence of the
+             1.1 RTL with control
+             mutant 103 applied:
+             differs at
+             u_pipe0.u_imem
+             address bit 2
 ============ ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
