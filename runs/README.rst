@@ -328,6 +328,15 @@ slot-hold-1  synthesis and         ..          ..           ..         ..       
              differs at
              u_pipe0.u_imem
              address bit 2
+ci-8         CI script on a clean  12.52       0            4.57       6 tracks on 6 edges 0     ..                           (this table)
+             clone of 57062d5, 13
+             of 13 in 52 min
+signoff-17   make signoff on a     17.5        ..           2.7        ..                  0     die 58,009 um2, cells 18,792 (README)
+             clean clone of                                                                      um2
+             d0a40e5: SIGNOFF
+             PASS, 29 checks,
+             every project check
+             passing, 90 min
 ============ ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
