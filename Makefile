@@ -32,7 +32,7 @@ include $(sort $(wildcard mk/*.mk))
 SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
 .PHONY: all synth floorplan place cts route final views equiv equiv-layout equiv-route bench signoff early macro-views \
-  check-floorplan check-route clock-report check-cells scan-shift xcheck project-checks picture clean FORCE
+  check-floorplan check-route clock-report check-cells scan-shift xcheck project-checks signoff-corners picture clean FORCE
 all: views
 
 # Content stamps. A stamp is rewritten only when the hash of its inputs changes, so the
@@ -310,7 +310,21 @@ bench:
 SIGNOFF_CORES := 8
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory signoff-corners
 	$(MAKE) --no-print-directory project-checks
+
+# Power and drop at SS and FF, with the limits of the TT run but not its power goal. A run
+# with --only ends SIGNOFF PARTIAL at best, and that is the pass here.
+SIGNOFF_CORNER_CONFIGS := signoff/ripple_fpe_ss.toml signoff/ripple_fpe_ff.toml
+signoff-corners: views
+	@mkdir -p $(BUILD)/signoff_corners
+	status=0; \
+	for config in $(SIGNOFF_CORNER_CONFIGS); do \
+	  out=$(BUILD)/signoff_corners/$$(basename $$config .toml); \
+	  signoff run $$config --only power,ir -j $(SIGNOFF_CORES) --out $$out 2>&1 | tee $$out.log; \
+	  tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL' || { echo "signoff-corners: $$config FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # The project's own checks of the final layout, which sign-off does not make
 project-checks: views
