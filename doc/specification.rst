@@ -654,6 +654,11 @@ the valid bits shift every cycle, a word written at one edge is read ``N - 1``
 edges later, in the cycle its entry is next written. Entries and output
 register have no reset, like the stage registers they replace.
 
+The pointer has as many bits as ``N - 2`` needs, so where ``N - 1`` is not a
+power of two it has values past the last entry. It takes them only before
+reset, and they read zero, so that every pointer value gives a defined word.
+The four buffers below have 12, 1, 6 and 1 such values.
+
 ================ ===== ====== ======= ============= ============ ===============================
 Instance         Width Stages Entries Write enable  Output clock Word
 ================ ===== ====== ======= ============= ============ ===============================

@@ -21,6 +21,7 @@ module fpe_delay_buffer #(
 
   localparam int M = N - 1;
   localparam int PW = $clog2(M);
+  localparam int POINTER_VALUES = 2 ** PW;
 
   // Pointer
   logic [PW-1:0] pointer;
@@ -33,7 +34,7 @@ module fpe_delay_buffer #(
   end
 
   // Entries
-  logic [W-1:0] entry [M];
+  logic [W-1:0] entry [POINTER_VALUES];
 
   for (genvar e = 0; e < M; e++) begin : g_entry
     logic         entry_clk;
@@ -51,6 +52,12 @@ module fpe_delay_buffer #(
     end
 
     assign entry[e] = held;
+  end
+
+  // Pointer values past the last entry, which the pointer takes only before
+  // reset, read zero, so that the read is defined for every pointer value.
+  for (genvar e = M; e < POINTER_VALUES; e++) begin : g_past_end
+    assign entry[e] = '0;
   end
 
   // Output register
