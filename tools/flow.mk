@@ -77,10 +77,6 @@ EQUIV_TOOL_FILES := tools/eqcheck_job.yaml tools/flow.mk
 # Equivalence. eqcheck refuses links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. Only exit 0 passes. A netlist with scan is compared
 # with scan_en held low and without the scan outputs, which the RTL ties low.
-# Where the reference's findings name a value that the RTL leaves open (an x, such as a read
-# past the last entry of an array), the job takes the reference's x as any value, as the
-# language does; otherwise the netlist must agree whatever the x holds.
-EQUIV_OPEN_VALUES := ^(x|undriven|full_case|parallel_case) 
 comma := ,
 EQUIV_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(call kit_libs,SS) $(addprefix in/,$(notdir $(MACRO_VIEWS)))))
 define EQUIV_RECIPE
@@ -92,9 +88,7 @@ $(SYNTH_EXE) ref --top $(TOP) $(if $(PIPES),-G PIPES=$(PIPES)) $(addprefix --lib
 $(if $(EQUIV_SCAN),awk -f tools/drop_scan_out.awk,cat) $(EQUIV_NETLIST) > $(@D)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 cp $(MACRO_VIEWS) $(@D)/in/
-golden_x=free; if grep -E '$(EQUIV_OPEN_VALUES)' $(@D)/in/findings.txt; then golden_x=dont_care; fi; \
-  sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck_job.yaml \
-  > $(@D)/job.yaml
+sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" tools/eqcheck_job.yaml > $(@D)/job.yaml
 $(if $(EQUIV_SCAN),echo 'constants: {scan_en: 0}' >> $(@D)/job.yaml)
 cd "$$(realpath $(@D))" && ( time $(EQUIV_EXE) --config job.yaml ) > eqcheck.log 2>&1; \
   status=$$?; tail -20 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
