@@ -232,6 +232,55 @@ if {$status} {
   finish
 }
 
+# power of each instance
+set instance_json [file join $report_dir instances.json]
+report_power -instances [get_cells *] -format json -digits 6 > $instance_json
+set handle [open $instance_json]
+set text [read $handle]
+close $handle
+set masters [dict create]
+foreach cell [get_cells *] {
+  dict set masters [string map {\\ {}} [get_full_name $cell]] [get_property $cell ref_name]
+}
+set instances [open [file join $report_dir instances.tsv] w]
+puts $instances [join {instance cell internal_w switching_w leakage_w total_w} \t]
+set counted 0
+set instance_sum 0.0
+foreach {- name internal_i switching_i leakage_i total_i} [regexp -all -inline \
+    {"name":\s*"([^"]+)",\s*"internal":\s*([-+.0-9eE]+),\s*"switching":\s*([-+.0-9eE]+),\s*"leakage":\s*([-+.0-9eE]+),\s*"total":\s*([-+.0-9eE]+)} $text] {
+  set name [string map {\\ {}} $name]
+  if {![dict exists $masters $name]} {
+    fail "instances: the power report names $name, which the netlist lacks"
+    continue
+  }
+  puts $instances [join [list $name [dict get $masters $name] $internal_i $switching_i $leakage_i $total_i] \t]
+  set instance_sum [expr {$instance_sum + $total_i}]
+  incr counted
+}
+close $instances
+unset text
+file delete $instance_json
+if {$counted != [dict size $masters]} {
+  fail "instances: the power report lists $counted of [dict size $masters] instances"
+}
+# The instance figures are rounded to six places, so their sum may stray from the total by
+# well under a microwatt a thousand instances.
+if {abs($instance_sum - $total) > 0.001 * $total} {
+  fail [format "instances: they add up to %.4f mW, the total is %.4f mW" [expr {$instance_sum * 1e3}] \
+    [expr {$total * 1e3}]]
+}
+
+# toggles of each net, for the clock gates' enables and outputs
+set activity [open [file join $report_dir activity.tsv] w]
+puts $activity [join {net t0 t1 tx tc} \t]
+foreach name [lsort [dict keys $nets]] {
+  puts $activity [join [list $name {*}[dict get $listed $name]] \t]
+}
+close $activity
+if {$status} {
+  finish
+}
+
 # figures for the documents
 set figures [open [file join $report_dir idle_power.txt] w]
 puts $figures "window_from_ns [dict get $window from_ns]"
