@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Power excerpt of a sign-off power run, by class, unit, clock level, delay line, logic block and hold class."""
+"""Power excerpt of a sign-off power run or an idle power run, by class, unit, clock level, clock gate, delay line,
+logic block and hold class."""
 
 import argparse
 import collections
@@ -24,6 +25,13 @@ BEGIN = ".. power_breakdown begin"
 END = ".. power_breakdown end"
 COMPARE_BEGIN = ".. power_compare begin"
 COMPARE_END = ".. power_compare end"
+IDLE_BEGIN = ".. idle_compare begin"
+IDLE_END = ".. idle_compare end"
+IDLE_FIGURES = {"power_mw": "power_mw", "internal_power_mw": "internal_mw", "switching_power_mw": "switching_mw",
+                "leakage_power_mw": "leakage_mw", "clock_power_mw": "clock_mw",
+                "sequential_power_mw": "sequential_mw", "combinational_power_mw": "combinational_mw",
+                "macro_power_mw": "macro_mw"}
+TOP_GATES = 12
 CHANGED_ROWS = ("u_fd_delay,u_skip_delay,u_mr1_delay,u_h2_delay,u_control_23,u_rsqrt.u_y0_delay,u_hit_delay,"
                 "head_x,head_y,head_z,u_j_delay,head_mass,head_index,mass_24,mass_29,g_table,eps2")
 
@@ -110,6 +118,35 @@ def read_figures(path):
         return {name: entry["value"] for name, entry in figures.items()}
     except (OSError, KeyError, TypeError, ValueError) as error:
         raise Failure(f"{path}: no power figures ({error})")
+
+
+def read_idle_figures(path):
+    figures = {}
+    try:
+        for line in Path(path).read_text().splitlines():
+            key, _, value = line.partition(" ")
+            figures[key] = value
+        result = {name: float(figures[key]) for name, key in IDLE_FIGURES.items()}
+        result["workload_ns"] = float(figures["window_to_ns"]) - float(figures["window_from_ns"])
+    except (OSError, KeyError, ValueError) as error:
+        raise Failure(f"{path}: no idle power figures ({error})")
+    return result
+
+
+def read_activity(path):
+    activity = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header != ["net", "t0", "t1", "tx", "tc"]:
+            raise Failure(f"{path}:1: header is {header}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.split("\t")
+            if len(fields) != 5 or not all(field.strip().isdigit() for field in fields[1:]):
+                raise Failure(f"{path}:{number}: cannot parse: {line.rstrip()}")
+            activity[plain(fields[0])] = tuple(int(field) for field in fields[1:])
+    if not activity:
+        raise Failure(f"{path}: no nets")
+    return activity
 
 
 # names
@@ -205,10 +242,14 @@ class Checks:
 def breakdown(args):
     power, cells = read_instances(args.instances)
     ports, nodes, sinks, drivers, loads = read_dump(args.netlist)
-    figures = read_figures(args.report)
+    idle = bool(getattr(args, "idle", False))
+    figures = read_idle_figures(args.report) if idle else read_figures(args.report)
     fixed = tomllib.loads(Path(args.limits).read_text()).get("power", {}).get("macro_mw", {})
     if not fixed:
         raise Failure(f"{args.limits}: no power.macro_mw")
+    # The specification gives SRAM power only for an enabled macro, so idle power has no fixed part.
+    if idle:
+        fixed = {cell: 0.0 for cell in fixed}
     checks = Checks()
     total_of = lambda names: sum(power[name][3] for name in names)
 
@@ -372,8 +413,8 @@ def breakdown(args):
     quiet_internal = statistics.median(clocked_still)
     pipes = sorted({unit_of(name) for name in registers if (unit_of(name) or "").startswith("u_pipe")})
     pipe_logic = [name for name in members["logic"] if home(name) in pipes]
-    out = [f"Total {grand:.2f} mW against the run's {figures['power_mw']:.2f} mW, over its workload window of "
-           f"{figures['workload_ns']:.0f} ns.", ""]
+    out = [f"Total {grand:.2f} mW against the run's {figures['power_mw']:.2f} mW, over its "
+           f"{'idle' if idle else 'workload'} window of {figures['workload_ns']:.0f} ns.", ""]
 
     # by unit
     units = collections.defaultdict(collections.Counter)
@@ -393,6 +434,7 @@ def breakdown(args):
     unit_total = sum(sum(entry[column] for column in columns) for entry in units.values())
     checks.close("by unit", unit_total, grand)
     summary["units"] = {unit: sum(entry[column] for column in columns) for unit, entry in units.items()}
+    summary["unit_parts"] = {unit: {column: entry[column] for column in columns} for unit, entry in units.items()}
     out += table("By unit", ["Unit", "Registers", "Logic", "Clock tree", "Macros", "Total (mW)", "%"], rows,
                  ["Total"] + [mw(sum(entry[column] for entry in units.values())) for column in columns] +
                  [mw(unit_total), "100.0"],
@@ -434,6 +476,8 @@ def breakdown(args):
     summary["cells"]["Clock gates"] = sum(1 for name in nodes if is_gate(name))
     for key, text in (("root", "Clock buffers, root"), ("trunk", "Clock buffers, trunk"), ("leaf", "Clock buffers, leaf")):
         summary["cells"][text] = sum(1 for name in nodes if level[name] == key)
+    summary["levels"] = {(names[list(names)[key[0]]], key[1]): (len(group), total_of(group))
+                         for key, group in levels.items()}
     rows = []
     for key in sorted(levels):
         group = levels[key]
@@ -695,6 +739,13 @@ def breakdown(args):
     out += table("Hold buffers by the pins they repair", ["Class", "Chains", "Buffers", "Total (mW)"], rows,
                  ["Total", sum(entry[0] for entry in hold_classes.values()), walked, mw(total_of(holds))])
 
+    if idle:
+        out += idle_gates(args, power, nodes, children, fed, registers, macros, drivers, inputs, outputs, label,
+                          summary)
+        if checks.failures:
+            raise Failure("totals do not add up:\n  " + "\n  ".join(checks.failures))
+        return out, summary
+
     # macros
     by_macro = collections.defaultdict(list)
     for name in macros:
@@ -749,6 +800,280 @@ def breakdown(args):
     if checks.failures:
         raise Failure("totals do not add up:\n  " + "\n  ".join(checks.failures))
     return out, summary
+
+
+# clock gates at idle
+
+def idle_gates(args, power, nodes, children, fed, registers, macros, drivers, inputs, outputs, label, summary):
+    activity = read_activity(args.activity)
+    is_gate = lambda name: name in nodes and nodes[name][0].startswith("ICG")
+    total_of = lambda names: sum(power[name][3] for name in names)
+    out = []
+
+    def toggles(net, what):
+        if net not in activity:
+            raise Failure(f"{args.activity}: no activity for {what} (net {net})")
+        return activity[net]
+
+    def pin_net(inst, wanted):
+        nets = [net for pin, net in inputs[inst] if pin == wanted]
+        if len(nets) != 1:
+            raise Failure(f"{args.netlist}: {inst} has {len(nets)} nets on pin {wanted}")
+        return nets[0]
+
+    # clock port and gate above each clock cell
+    port = {}
+    above = {}
+    for name in sorted(nodes, key=lambda name: nodes[name][1]):
+        driver = nodes[name][2]
+        if driver.startswith("port:"):
+            port[name], above[name] = driver[5:], None
+        else:
+            port[name] = port[driver]
+            above[name] = driver if is_gate(driver) else above[driver]
+    port_toggles = {}
+    for net, (inst, pin) in drivers.items():
+        if inst.startswith("port:") and inst[5:] in set(port.values()):
+            port_toggles[inst[5:]] = toggles(net, f"port {inst[5:]}")[3]
+    for name in set(port.values()):
+        if not port_toggles.get(name):
+            raise Failure(f"clock port {name} did not toggle in the window")
+
+    # The free clock's buffers are shared equally over the gates, registers and
+    # SRAMs that they reach before a gate.
+    free = [name for name in nodes if not is_gate(name) and above[name] is None]
+    ends = {}
+    for name in sorted(free, key=lambda name: -nodes[name][1]):
+        ends[name] = len(fed[name]) + sum(1 if is_gate(child) else ends[child] for child in children[name])
+        if ends[name] == 0:
+            raise Failure(f"clock buffer {name} feeds no gate, register or macro")
+    # An SRAM with two clock pins is an end twice.
+    free_share = collections.Counter()
+    stack = [("port:" + name, 0.0) for name in set(port.values())]
+    while stack:
+        current, carried = stack.pop()
+        for child in children[current]:
+            if is_gate(child):
+                free_share[child] += carried
+            else:
+                stack.append((child, carried + power[child][3] / ends[child]))
+        for sink in fed[current]:
+            free_share[sink] += carried
+    if abs(sum(free_share.values()) - total_of(free)) > TOLERANCE * max(total_of(free), 1e-9):
+        raise Failure(f"the free clock shared over its ends gives {sum(free_share.values()):.4f} mW, "
+                      f"its cells {total_of(free):.4f} mW")
+
+    # each gate's branch, down to the next gate
+    branches = {}
+    for gate in sorted(name for name in nodes if is_gate(name)):
+        buffers, sinks, nested = [], list(fed[gate]), 0
+        stack = list(children[gate])
+        while stack:
+            current = stack.pop()
+            if is_gate(current):
+                nested += 1
+                continue
+            buffers.append(current)
+            sinks.extend(fed[current])
+            stack.extend(children[current])
+        t0, t1, unknown, enable_toggles = toggles(pin_net(gate, "ENA"), f"the enable of {gate}")
+        passed = toggles(outputs[gate][0], f"the output of {gate}")[3] if outputs[gate] else 0
+        group = [sink for sink in sinks if sink in registers]
+        branches[gate] = {
+            "unit": unit_of(gate) or "(top)", "family": gate_family(gate), "nested": nested,
+            "sinks": len(sinks), "gate": power[gate][3], "buffers": total_of(buffers),
+            "registers": sum(power[sink][0] for sink in group),
+            "macros": total_of(sink for sink in sinks if sink in macros),
+            "free": free_share.get(gate, 0.0),
+            "enable": t1 / (t0 + t1) if t0 + t1 else 0.0, "enable_toggles": enable_toggles,
+            "passed": passed / port_toggles[port[gate]]}
+        entry = branches[gate]
+        entry["branch"] = entry["gate"] + entry["buffers"] + entry["registers"] + entry["macros"]
+        entry["total"] = entry["branch"] + entry["free"]
+
+    def row_of(label_text, group):
+        return [label_text, len(group), sum(1 for entry in group if entry["passed"] > 0),
+                sum(entry["sinks"] for entry in group)] + [
+            mw(sum(entry[part] for entry in group)) for part in ("gate", "buffers", "registers", "free", "total")]
+
+    by_unit = collections.defaultdict(list)
+    for entry in branches.values():
+        by_unit[entry["unit"]].append(entry)
+    rows = [row_of(unit, group) for unit, group in sorted(by_unit.items(), key=lambda item: -sum(
+        entry["total"] for entry in item[1]))]
+    out += table("Clock gates at idle by unit",
+                 ["Unit", "Gates", "Passing", "Sinks", "Gates (mW)", "Buffers", "Registers", "Free clock",
+                  "Total (mW)"], rows, row_of("Total", list(branches.values())),
+                 "A gate's branch is the gate, the clock buffers below it down to the next gate, and the internal "
+                 "power of the registers that they clock. Free clock is the gate's equal share of the free clock's "
+                 "buffers above it. A gate is passing where its output toggled in the window. " +
+                 nested_text([sum(entry["nested"] for entry in branches.values())]))
+
+    order = sorted(branches, key=lambda gate: (-branches[gate]["total"], gate))
+    top = order[:TOP_GATES]
+    rest = [branches[gate] for gate in order[TOP_GATES:]]
+
+    def gate_row(gate):
+        entry = branches[gate]
+        return [gate, f"{100 * entry['enable']:.1f}", f"{100 * entry['passed']:.1f}", entry["sinks"],
+                mw(entry["branch"]), mw(entry["free"]), mw(entry["total"])]
+
+    header = ["Gate", "Enable high %", "Passed %", "Sinks", "Branch", "Free clock", "Total (mW)"]
+    rows = [gate_row(gate) for gate in top]
+    rows.append([f"other ({len(rest)} gates)", "", "", sum(entry["sinks"] for entry in rest),
+                 mw(sum(entry["branch"] for entry in rest)), mw(sum(entry["free"] for entry in rest)),
+                 mw(sum(entry["total"] for entry in rest))])
+    everything = list(branches.values())
+    total_row = ["Total", "", "", sum(entry["sinks"] for entry in everything),
+                 mw(sum(entry["branch"] for entry in everything)), mw(sum(entry["free"] for entry in everything)),
+                 mw(sum(entry["total"] for entry in everything))]
+    summary["top_gates"] = (rows, total_row)
+    out += table("Top gated branches at idle", header, rows, total_row,
+                 "Enable high is the share of the window in which the gate's enable was 1, and passed the share of "
+                 "the clock's edges that its output repeated.")
+
+    # what the free clock feeds
+    feeds = collections.defaultdict(collections.Counter)
+    for name, value in free_share.items():
+        unit = unit_of(name) or "(top)"
+        kind = "gates" if is_gate(name) else "macros" if name in macros else "registers"
+        feeds[unit][kind] += value
+        feeds[unit][kind + " count"] += 1
+        if kind == "registers":
+            feeds[unit]["register power"] += power[name][0]
+    rows = []
+    for unit, entry in sorted(feeds.items(), key=lambda item: -(item[1]["gates"] + item[1]["registers"] +
+                                                                  item[1]["register power"] + item[1]["macros"])):
+        rows.append([unit, entry["gates count"], mw(entry["gates"]), entry["registers count"],
+                     mw(entry["register power"]), mw(entry["registers"]), mw(entry["macros"])])
+    out += table("Free clock at idle by what it feeds",
+                 ["Unit", "Gates", "To gates", "Free registers", "Registers (mW)", "To registers", "To SRAMs"], rows,
+                 ["Total", sum(entry["gates count"] for entry in feeds.values()),
+                  mw(sum(entry["gates"] for entry in feeds.values())),
+                  sum(entry["registers count"] for entry in feeds.values()),
+                  mw(sum(entry["register power"] for entry in feeds.values())),
+                  mw(sum(entry["registers"] for entry in feeds.values())),
+                  mw(sum(entry["macros"] for entry in feeds.values()))],
+                 "The free clock's buffers shared over the gates, registers and SRAMs that they clock directly. "
+                 "Registers (mW) is the internal power of the registers on the free clock.")
+
+    # write-once buffers by part, both pipelines summed
+    parts = collections.defaultdict(collections.Counter)
+    pipes = lambda name: (unit_of(name) or "").startswith("u_pipe")
+    for name in registers:
+        if pipes(name) and buffer_entry(name):
+            parts[block_of(name)]["entries"] += 1
+    for name in registers:
+        block = block_of(name)
+        if not pipes(name) or block not in parts or buffer_entry(name):
+            continue
+        kind = "pointer" if pointer_register(name, block) else "output"
+        parts[block][kind] += 1
+        parts[block][kind + " mW"] += power[name][3] + (free_share.get(name, 0.0) if kind == "pointer" else 0.0)
+        if kind == "output":
+            parts[block]["output toggles"] += toggles(pin_net(name, "D"), f"the D pin of {name}")[3]
+    for gate, entry in branches.items():
+        local = local_parts(gate)
+        marks = [index for index, part in enumerate(local) if part.startswith("g_entry[")]
+        if pipes(gate) and marks and ".".join(local[:marks[0]]) in parts:
+            counter = parts[".".join(local[:marks[0]])]
+            counter["gates"] += 1
+            counter["gates mW"] += entry["gate"] + entry["buffers"]
+            counter["entries mW"] += entry["registers"]
+            counter["free mW"] += entry["free"]
+    for name, tag in label.items():
+        if pipes(name) or tag[0].startswith("u_pipe"):
+            if tag[1] in parts:
+                parts[tag[1]]["logic mW"] += power[name][3]
+    for entry in parts.values():
+        entry["cycles"] = port_toggles["clk"] / 2
+    out += buffers_table(parts, "Write-once buffers at idle")
+    summary["buffers"] = parts
+
+    # free clock buffers by where their ends lie
+    reached = {}
+    for name in sorted(free, key=lambda name: -nodes[name][1]):
+        reached[name] = list(fed[name])
+        for child in children[name]:
+            reached[name] += [child] if is_gate(child) else reached[child]
+
+    def buffer_part(name):
+        block = block_of(name)
+        return pipes(name) and block in parts and (buffer_entry(name) or name not in registers or
+                                                   pointer_register(name, block))
+
+    spread = collections.defaultdict(lambda: [0, 0.0])
+    for name in free:
+        inside = [pipes(end) for end in reached[name]]
+        where = "pipelines alone" if all(inside) else "other units alone" if not any(inside) else "both"
+        spread[where][0] += 1
+        spread[where][1] += power[name][3]
+        if all(buffer_part(end) and (end in registers or is_gate(end)) for end in reached[name]):
+            spread["buffers' gates and pointers alone"][0] += 1
+            spread["buffers' gates and pointers alone"][1] += power[name][3]
+    kinds = ["pipelines alone", "both", "other units alone"]
+    out += table("Free clock buffers by the ends they reach", ["Ends", "Cells", "Total (mW)"],
+                 [[kind, spread[kind][0], mw(spread[kind][1])] for kind in kinds + ["buffers' gates and pointers alone"]
+                  if kind in kinds or spread[kind][0]],
+                 ["Total", sum(spread[kind][0] for kind in kinds), mw(sum(spread[kind][1] for kind in kinds))],
+                 "An end is a gate, register or SRAM on the free clock. The last row, where there is one, is part "
+                 "of the first and holds the buffers that reach only the write-once buffers' entry gates and "
+                 "pointers.")
+    summary["spread"] = {kind: tuple(entry) for kind, entry in spread.items()}
+
+    summary["gate_units"] = {unit: [len(group), sum(1 for entry in group if entry["passed"] > 0),
+                                    sum(entry["branch"] for entry in group), sum(entry["free"] for entry in group)]
+                             for unit, group in by_unit.items()}
+    families = collections.defaultdict(lambda: [0, 0, 0.0, 0.0])
+    for entry in branches.values():
+        family = families[entry["unit"], entry["family"]]
+        family[0] += 1
+        family[1] += entry["passed"] > 0
+        family[2] += entry["branch"]
+        family[3] += entry["free"]
+    summary["gate_families"] = dict(families)
+    summary["free"] = {unit: dict(entry) for unit, entry in feeds.items()}
+    summary["nested_gates"] = sum(entry["nested"] for entry in branches.values())
+    return out
+
+
+def pointer_register(name, block):
+    rest = local_parts(name)[len(block.split(".")):]
+    return bool(rest) and rest[0].startswith("pointer")
+
+
+def nested_text(counts):
+    if not any(counts):
+        return "No gate sits below another."
+    return f"{' and '.join(str(count) for count in counts)} gates sit below another, each a branch of its own."
+
+
+def buffers_table(parts, title):
+    if not parts:
+        return []
+    columns = ["gates mW", "entries mW", "free mW", "pointer mW", "output mW", "logic mW"]
+    rows = []
+    for block, entry in sorted(parts.items(), key=lambda item: -sum(item[1][column] for column in columns)):
+        rows.append([block, entry["entries"], entry["gates"], mw(entry["gates mW"]), mw(entry["entries mW"]),
+                     mw(entry["free mW"]), entry["pointer"], mw(entry["pointer mW"]), entry["output"],
+                     f"{entry['output toggles'] / entry['output'] / entry['cycles']:.2f}",
+                     mw(entry["output mW"]), mw(entry["logic mW"]), mw(sum(entry[column] for column in columns))])
+    sums = {column: sum(entry[column] for entry in parts.values()) for column in
+            columns + ["entries", "gates", "pointer", "output", "output toggles"]}
+    cycles = next(iter(parts.values()))["cycles"]
+    return table(title,
+                 ["Buffer", "Entries", "Gates", "Gates (mW)", "Entries (mW)", "Free clock", "Pointer",
+                  "Pointer (mW)", "Output", "D toggles", "Output (mW)", "Logic", "Total (mW)"], rows,
+                 ["Total", sums["entries"], sums["gates"], mw(sums["gates mW"]), mw(sums["entries mW"]),
+                  mw(sums["free mW"]), sums["pointer"], mw(sums["pointer mW"]), sums["output"],
+                  f"{sums['output toggles'] / sums['output'] / cycles:.2f}",
+                  mw(sums["output mW"]), mw(sums["logic mW"]), mw(sum(sums[column] for column in columns))],
+                 "Both pipelines summed. Gates is the entries' gates with the buffers below them, entries the "
+                 "entries' internal power, and free clock the gates' share of the free clock. The pointer's "
+                 "registers are on the free clock and carry their share of it. The output register is on the "
+                 "line's last stage clock, and its figure is its own. D toggles is the mean toggle count of its D "
+                 "pins in a core clock cycle. Logic is the cells in front of the buffer, the read multiplexer "
+                 "among them.")
 
 
 # before and after
@@ -823,6 +1148,168 @@ def compare(before, after, labels, row_names):
     return out
 
 
+def compare_idle(before, after, labels, row_names):
+    first, second = labels
+    out = []
+
+    rows = []
+    for part in ("Total", "Internal", "Switching", "Leakage"):
+        old, new = before["power"][part], after["power"][part]
+        rows.append([part, mw(old), mw(new), change(old, new), f"{100 * (new / old - 1):+.1f}" if old else ".."])
+    for part in ("Clock network", "Registers", "Combinational", "Macros"):
+        old, new = before["classes"][part], after["classes"][part]
+        rows.append([part, mw(old), mw(new), change(old, new), f"{100 * (new / old - 1):+.1f}" if old else ".."])
+    out += table("Idle power by part and class", ["mW", first, second, "Change", "%"], rows[1:], rows[0],
+                 "The SRAMs have no idle figure, so the macro class is the power of the nets that they drive.")
+
+    columns = ["registers", "logic", "clock", "macros"]
+    units = sorted(set(before["unit_parts"]) | set(after["unit_parts"]),
+                   key=lambda unit: -sum(after["unit_parts"].get(unit, {}).get(column, 0.0) for column in columns))
+    rows = []
+    sums = [[0.0] * 2 for column in columns]
+    for unit in units:
+        parts = [[run["unit_parts"].get(unit, {}).get(column, 0.0) for run in (before, after)] for column in columns]
+        for index, pair in enumerate(parts):
+            sums[index][0] += pair[0]
+            sums[index][1] += pair[1]
+        old, new = sum(pair[0] for pair in parts), sum(pair[1] for pair in parts)
+        if max(old, new) >= 0.005:
+            rows.append([unit] + [mw(value) for pair in parts[:3] for value in pair] + [mw(old), mw(new),
+                                                                                      change(old, new)])
+    old, new = sum(pair[0] for pair in sums), sum(pair[1] for pair in sums)
+    out += table("Idle power by unit", ["Unit", f"Registers {first}", second, f"Logic {first}", second,
+                                        f"Clock tree {first}", second, f"Total {first}", second, "Change"], rows,
+                 ["Total"] + [mw(value) for pair in sums[:3] for value in pair] + [mw(old), mw(new), change(old, new)],
+                 "The clock tree of a unit is its registers' and SRAMs' equal share of every clock cell above "
+                 "them, the gates included. Total also holds the power of the nets that the SRAMs drive.")
+
+    keys = sorted(set(before["levels"]) | set(after["levels"]), key=lambda key: (
+        ["Root buffers", "Trunk buffers", "Leaf buffers", "Clock gates"].index(key[0]), key[1]))
+    rows = []
+    for key in keys:
+        (cells_old, old), (cells_new, new) = (run["levels"].get(key, (0, 0.0)) for run in (before, after))
+        rows.append([key[0], key[1], cells_old, cells_new, mw(old), mw(new), change(old, new)])
+    totals = [sum(entry[1] for entry in run["levels"].values()) for run in (before, after)]
+    out += table("Clock network at idle by level",
+                 ["Level", "Clock", f"Cells {first}", second, f"mW {first}", second, "Change"], rows,
+                 ["Total", "", sum(entry[0] for entry in before["levels"].values()),
+                  sum(entry[0] for entry in after["levels"].values()), mw(totals[0]), mw(totals[1]),
+                  change(*totals)],
+                 "A leaf buffer drives register or SRAM clock pins, and a root buffer is driven by a port or a gate.")
+
+    units = sorted(set(before["gate_units"]) | set(after["gate_units"]),
+                   key=lambda unit: -sum(after["gate_units"].get(unit, [0, 0, 0.0, 0.0])[2:]))
+    empty = [0, 0, 0.0, 0.0]
+    rows = []
+    for unit in units:
+        old, new = before["gate_units"].get(unit, empty), after["gate_units"].get(unit, empty)
+        rows.append([unit, old[0], new[0], old[1], new[1], mw(old[2]), mw(new[2]), mw(old[3]), mw(new[3]),
+                     mw(old[2] + old[3]), mw(new[2] + new[3]), change(old[2] + old[3], new[2] + new[3])])
+    sums = [[sum(entry[index] for entry in run["gate_units"].values()) for index in range(4)]
+            for run in (before, after)]
+    out += table("Clock gates at idle by unit",
+                 ["Unit", f"Gates {first}", second, f"Passing {first}", second, f"Branches {first}", second,
+                  f"Free clock {first}", second, f"Total {first}", second, "Change"], rows,
+                 ["Total", sums[0][0], sums[1][0], sums[0][1], sums[1][1], mw(sums[0][2]), mw(sums[1][2]),
+                  mw(sums[0][3]), mw(sums[1][3]), mw(sums[0][2] + sums[0][3]), mw(sums[1][2] + sums[1][3]),
+                  change(sums[0][2] + sums[0][3], sums[1][2] + sums[1][3])],
+                 "A gate's branch is the gate, the clock buffers below it down to the next gate, and the internal "
+                 "power of the registers that they clock. Free clock is each gate's equal share of the free "
+                 "clock's buffers above it. A gate is passing where its output toggled in the window. " +
+                 nested_text([before["nested_gates"], after["nested_gates"]]))
+
+    keys = sorted(set(before["gate_families"]) | set(after["gate_families"]),
+                  key=lambda key: -sum(after["gate_families"].get(key, empty)[2:]))
+    rows = []
+    small = [[0, 0, 0.0], [0, 0, 0.0]]
+    count = 0
+    for key in keys:
+        old, new = before["gate_families"].get(key, empty), after["gate_families"].get(key, empty)
+        if max(old[2] + old[3], new[2] + new[3]) < SMALL_MW:
+            count += 1
+            for index, entry in enumerate((old, new)):
+                small[index][0] += entry[0]
+                small[index][1] += entry[1]
+                small[index][2] += entry[2] + entry[3]
+            continue
+        rows.append([key[0], key[1], old[0], new[0], old[1], new[1], mw(old[2] + old[3]), mw(new[2] + new[3]),
+                     change(old[2] + old[3], new[2] + new[3])])
+    if count:
+        rows.append([f"other ({count} groups)", "", small[0][0], small[1][0], small[0][1], small[1][1],
+                     mw(small[0][2]), mw(small[1][2]), change(small[0][2], small[1][2])])
+    out += table("Clock gates at idle by group",
+                 ["Unit", "Gates", f"Count {first}", second, f"Passing {first}", second, f"mW {first}", second,
+                  "Change"], rows,
+                 ["Total", "", sums[0][0], sums[1][0], sums[0][1], sums[1][1], mw(sums[0][2] + sums[0][3]),
+                  mw(sums[1][2] + sums[1][3]), change(sums[0][2] + sums[0][3], sums[1][2] + sums[1][3])],
+                 "Each group's branches with their share of the free clock.")
+
+    header = ["Gate", "Enable high %", "Passed %", "Sinks", "Branch", "Free clock", "Total (mW)"]
+    for label_text, run in ((first, before), (second, after)):
+        out += table(f"Top gated branches at idle, {label_text}", header, *run["top_gates"],
+                     "Enable high is the share of the window in which the gate's enable was 1, and passed the share "
+                     "of the clock's edges that its output repeated." if label_text == first else None)
+
+    units = sorted(set(before["free"]) | set(after["free"]),
+                   key=lambda unit: -sum(after["free"].get(unit, {}).get(part, 0.0)
+                                         for part in ("gates", "registers", "register power", "macros")))
+    rows = []
+    for unit in units:
+        old, new = before["free"].get(unit, {}), after["free"].get(unit, {})
+        rows.append([unit, old.get("gates count", 0), new.get("gates count", 0), mw(old.get("gates", 0.0)),
+                     mw(new.get("gates", 0.0)), old.get("registers count", 0), new.get("registers count", 0),
+                     mw(old.get("register power", 0.0) + old.get("registers", 0.0)),
+                     mw(new.get("register power", 0.0) + new.get("registers", 0.0)),
+                     mw(old.get("macros", 0.0)), mw(new.get("macros", 0.0))])
+    sums = [{part: sum(entry.get(part, 0.0) for entry in run["free"].values())
+             for part in ("gates count", "gates", "registers count", "register power", "registers", "macros")}
+            for run in (before, after)]
+    out += table("Free clock at idle by what it feeds",
+                 ["Unit", f"Gates {first}", second, f"To gates {first}", second, f"Free registers {first}", second,
+                  f"With clock {first}", second, f"To SRAMs {first}", second], rows,
+                 ["Total", int(sums[0]["gates count"]), int(sums[1]["gates count"]), mw(sums[0]["gates"]),
+                  mw(sums[1]["gates"]), int(sums[0]["registers count"]), int(sums[1]["registers count"]),
+                  mw(sums[0]["register power"] + sums[0]["registers"]),
+                  mw(sums[1]["register power"] + sums[1]["registers"]), mw(sums[0]["macros"]), mw(sums[1]["macros"])],
+                 "In mW. To gates is the free clock's buffers shared over the gates that they clock. With clock is "
+                 "the internal power of the registers on the free clock with their share of it.")
+
+    kinds = ["pipelines alone", "both", "other units alone", "buffers' gates and pointers alone"]
+    rows = []
+    for kind in kinds:
+        old, new = before["spread"].get(kind, (0, 0.0)), after["spread"].get(kind, (0, 0.0))
+        if kind in kinds[:3] or old[0] or new[0]:
+            rows.append([kind, old[0], new[0], mw(old[1]), mw(new[1]), change(old[1], new[1])])
+    sums = [[sum(run["spread"].get(kind, (0, 0.0))[index] for kind in kinds[:3]) for index in (0, 1)]
+            for run in (before, after)]
+    out += table("Free clock buffers by the ends they reach",
+                 ["Ends", f"Cells {first}", second, f"mW {first}", second, "Change"], rows,
+                 ["Total", sums[0][0], sums[1][0], mw(sums[0][1]), mw(sums[1][1]), change(sums[0][1], sums[1][1])],
+                 "An end is a gate, register or SRAM on the free clock, and the pipelines are u_pipe0 and u_pipe1. "
+                 "The last row is part of the first and holds the buffers that reach only the write-once "
+                 "buffers' entry gates and pointers.")
+    for label_text, run in ((first, before), (second, after)):
+        out += buffers_table(run["buffers"], f"Write-once buffers at idle, {label_text}")
+
+    rows = []
+    sums = [0.0, 0.0]
+    for name in row_names:
+        if name not in before["rows"] and name not in after["rows"]:
+            raise Failure(f"row {name} is in neither run's pipeline registers or logic")
+        old = before["rows"].get(name, [0, 0.0, 0.0])
+        new = after["rows"].get(name, [0, 0.0, 0.0])
+        sums[0] += old[1] + old[2]
+        sums[1] += new[1] + new[2]
+        rows.append([name, old[0], new[0], mw(old[1]), mw(new[1]), mw(old[2]), mw(new[2]),
+                     change(old[1] + old[2], new[1] + new[2])])
+    out += table("Delay lines and particle copies at idle",
+                 ["Row", f"Registers {first}", second, f"With clock {first}", second, f"Logic {first}", second,
+                  "Change"], rows, ["Total", "", "", "", "", "", "", change(*sums)],
+                 "Both pipelines summed, in mW. With clock is the row's registers with their share of every clock "
+                 "cell above them, the entries' gates included, and logic the pipeline cells that feed them.")
+    return out
+
+
 def replace_block(path, begin, end, text):
     old = path.read_text()
     if old.count(begin) != 1 or old.count(end) != 1:
@@ -844,9 +1331,17 @@ def main():
     parser.add_argument("--before-netlist", help="the earlier layout's dump")
     parser.add_argument("--labels", default="before,after", help="column names of the two runs")
     parser.add_argument("--rows", default=CHANGED_ROWS, help="pipeline rows to set side by side")
+    parser.add_argument("--idle", action="store_true",
+                        help="read an idle power run: instances.tsv, idle_power.txt and activity.tsv of make idle-power")
     args = parser.parse_args()
+    def report_of(instances):
+        if args.idle:
+            return str(Path(instances).resolve().parent / "idle_power.txt")
+        return str(Path(instances).resolve().parent.parent / "report.json")
+
     if not args.report:
-        args.report = str(Path(args.instances).resolve().parent.parent / "report.json")
+        args.report = report_of(args.instances)
+    args.activity = str(Path(args.instances).resolve().parent / "activity.tsv")
     if bool(args.before_instances) != bool(args.before_netlist):
         parser.error("--before-instances and --before-netlist go together")
     try:
@@ -855,13 +1350,19 @@ def main():
         comparison = None
         if args.before_instances:
             earlier = argparse.Namespace(instances=args.before_instances, netlist=args.before_netlist,
-                                         limits=args.limits, report=args.before_report or str(
-                                             Path(args.before_instances).resolve().parent.parent / "report.json"))
+                                         limits=args.limits, idle=args.idle,
+                                         report=args.before_report or report_of(args.before_instances),
+                                         activity=str(Path(args.before_instances).resolve().parent / "activity.tsv"))
             labels = args.labels.split(",")
             if len(labels) != 2:
                 raise Failure(f"--labels needs two names, got {args.labels}")
-            comparison = "\n".join(compare(breakdown(earlier)[1], summary, labels, args.rows.split(",")))
-        if args.into:
+            side_by_side = compare_idle if args.idle else compare
+            comparison = "\n".join(side_by_side(breakdown(earlier)[1], summary, labels, args.rows.split(",")))
+        if args.into and args.idle:
+            if not comparison:
+                raise Failure("--into with --idle writes the comparison alone, which needs --before-instances")
+            replace_block(Path(args.into), IDLE_BEGIN, IDLE_END, comparison)
+        elif args.into:
             path = Path(args.into)
             if comparison:
                 replace_block(path, COMPARE_BEGIN, COMPARE_END, comparison)
