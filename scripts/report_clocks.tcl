@@ -163,9 +163,14 @@ foreach clock {clk pclk} {
     lappend failures "no setup skew of $clock in report_clock_skew"
     set timer_skew NaN
   }
+  # The floorplan's clock section bounds register skew of the core clock at SS
   set note ""
   if {$corner eq "SS" && $clock eq "clk"} {
-    set note [expr {$skew > 30.0 ? ", above the 30 ps target" : ", within the 30 ps target"}]
+    set skew_limit 30.0
+    set note [expr {$skew > $skew_limit ? ", above the $skew_limit ps target" : ", within the $skew_limit ps target"}]
+    if {$skew > $skew_limit} {
+      lappend failures [format "register skew of clk %.1f ps, over the %.1f ps target" $skew $skew_limit]
+    }
   }
   lappend clock_lines [format "  %-4s %6d registers, insertion %.1f / %.1f / %.1f (min / mean / max), register skew %.1f (1st to 99th percentile %.1f)%s, report_clock_skew setup %s" \
     $clock [llength $arrivals] $low [mean $arrivals] $high $skew $inner $note $timer_skew]
