@@ -179,12 +179,16 @@ timing fan-in of the inputs that the pin checks. That is the 15 to 50 ps at FF t
 keeps the macros' 50 ps hold from costing a delay cell on every input. A
 pin first tries the twelve tree nets within 40 um whose drivers' arrival
 predicts the lead best, measuring each, and hangs there only if it gives
-30 ps and slows the net's other loads by 2 ps at most. A macro clock pin
+40 ps and slows the net's other loads by 2 ps at most. A macro clock pin
 loads a net like fifty registers, so otherwise it gets a clock buffer of the
-tree's kind beside it, fed from an earlier net within 80 um, where the
-candidates are ranked by the buffer's delay as measured with the macro's pin
-as its load. On run ``flow-23`` all 34 pins went through buffers of
-their own, and the clock report reads every lead at 23.0 to 47.3 ps at FF.
+tree's kind, fed from an earlier net within 80 um, where the candidates are
+ranked by the buffer's delay as measured with the macro's pin as its load.
+The buffer is tried beside the macro and halfway to each net's driver. A try
+costs the lead's distance from 60 ps, and ten times each picosecond by which
+it slows the net's loads over 2 ps or leaves the lead outside 40 to 100 ps.
+The cheapest try wins, with or without a buffer. On run ``flow-29c`` all 34
+pins went through buffers of their own, and the clock report reads every
+lead at 19.9 to 45.2 ps at FF.
 
 The tree builder hangs a clock gate on a leaf and builds the gated branch
 below it, so a gate whose branch needs two levels comes late. After the tree
@@ -193,7 +197,8 @@ clock pin to an earlier tree net, an ancestor or one of the twelve nearest,
 that keeps the branch within 14 ps of the mean and slows that net's other
 loads by 3 ps at most. Where no net serves, the gate may take a stronger size
 of its Vt. On ``flow-23`` six gates moved and three were resized, and
-register skew at SS is 27.8 ps.
+register skew at SS is 27.8 ps. On ``flow-29c``, the 1.1 design, three gates
+moved and register skew at SS is 25.0 ps.
 
 Hold is repaired to 0 ps on the estimates after the tree and at global
 route, padding only the ends that miss, because the estimates err by under

@@ -6,9 +6,10 @@ estimate_parasitics -placement
 
 # Each macro is clocked ahead of the registers that feed it, so that their paths into the
 # macro meet its 50 ps hold: 15 to 50 ps ahead at FF is about twice that at SS, and the
-# flow times the tree at SS.
+# flow times the tree at SS. The window starts at 40 ps, since a pin placed at 31 ps
+# came out 14.4 ps ahead at FF on the routed layout.
 set lead_target 60.0
-set lead_low 30.0
+set lead_low 40.0
 set lead_high 100.0
 
 proc tree_nets {net} {
@@ -114,11 +115,19 @@ proc ranked_nets {root iterm register_arrival delay reach} {
   return [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$::tries - 1}]] {lindex $item 1}]
 }
 
+# A try costs the lead's distance from the target, and ten times each ps by which it slows
+# the net's loads over max_slowdown or puts the lead outside the window
+proc try_cost {lead slowdown} {
+  set excess [expr {max(0.0, $slowdown - $::max_slowdown) + max(0.0, $::lead_low - $lead, $lead - $::lead_high)}]
+  return [expr {abs($lead - $::lead_target) + 10.0 * $excess}]
+}
+
 # Connects each candidate in turn to the pin that feeds the macro's clock pin, measures
 # the lead and how much later than the tree gave them the net's loads see the clock, and
-# leaves the best one connected: one that slows them by at most max_slowdown, then the
-# lead nearest the target. Returns the lead, the slowdown and that cost.
-proc connect_best {feed clock_pin inst candidates} {
+# leaves the cheapest try connected. A buffer given with its place beside the macro is
+# tried there and halfway to each candidate's driver. Returns the lead, the slowdown and
+# the cost.
+proc connect_best {feed clock_pin inst candidates {buffer ""} {home {}}} {
   estimate_parasitics -placement
   set loads {}
   foreach net $candidates {
@@ -134,21 +143,35 @@ proc connect_best {feed clock_pin inst candidates} {
   }
   set best ""
   foreach net $candidates {
-    $feed connect $net
-    estimate_parasitics -placement
-    set lead [expr {[median [feeding_arrivals $inst [[$clock_pin getMTerm] getName]]] - [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]}]
-    set slowdown 0.0
-    foreach load_pin [expr {[dict exists $loads $net] ? [dict get $loads $net] : {}}] {
-      set slowdown [expr {max($slowdown, [get_property $load_pin arrival_max_rise] - [dict get $::tree_arrival $load_pin])}]
+    set spots [list {}]
+    if {$buffer ne ""} {
+      lassign [[[net_driver $net] getInst] getLocation] x y
+      set spots [list $home [list [expr {([lindex $home 0] + $x) / 2}] [expr {([lindex $home 1] + $y) / 2}]]]
     }
-    set cost [expr {abs($lead - $::lead_target) + ($slowdown > $::max_slowdown ? 1000.0 + $slowdown : 0.0)}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_lead $lead
-      set best_slowdown $slowdown
-      set best_cost $cost
+    foreach spot $spots {
+      if {$spot ne ""} {
+        $buffer setLocation {*}$spot
+      }
+      $feed connect $net
+      estimate_parasitics -placement
+      set lead [expr {[median [feeding_arrivals $inst [[$clock_pin getMTerm] getName]]] - [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]}]
+      set slowdown 0.0
+      foreach load_pin [expr {[dict exists $loads $net] ? [dict get $loads $net] : {}}] {
+        set slowdown [expr {max($slowdown, [get_property $load_pin arrival_max_rise] - [dict get $::tree_arrival $load_pin])}]
+      }
+      set cost [try_cost $lead $slowdown]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_spot $spot
+        set best_lead $lead
+        set best_slowdown $slowdown
+        set best_cost $cost
+      }
+      $feed disconnect
     }
-    $feed disconnect
+  }
+  if {$best_spot ne ""} {
+    $buffer setLocation {*}$best_spot
   }
   $feed connect $best
   return [list $best_lead $best_slowdown $best_cost]
@@ -156,12 +179,20 @@ proc connect_best {feed clock_pin inst candidates} {
 
 # Each pin first tries the tree nets near it. A far net would add its wire to the macro's
 # arrival, and near a macro the leaves often come later than its registers; such a pin
-# gets a clock buffer of its own beside it, fed from an earlier net within twice the reach.
+# gets a clock buffer of its own, fed from an earlier net within twice the reach.
 # A macro's clock pin loads a net as much as some fifty registers, so hung on a tree net
 # it makes every gate and register below that net late. Each try measures how much later
 # the net's own loads see the clock than the tree gave them: a pin is hung directly only
-# within 2 ps of that, and otherwise the buffered try of least slowdown and lead error wins.
+# within 2 ps of that and at least the window's lead ahead, and otherwise the cheaper of
+# the direct and the buffered tries wins.
+# The buffer is tried beside the macro and halfway to the driver of each net, which halves
+# the wire that the net takes. Beside the macro, that wire slowed the tree nets near the
+# die's centre by 5 to 20 ps. Beside the driver, the buffer's long wire to the macro read
+# 2.6 ps slower in sign-off than in the ECO stage, which left hold into that macro at
+# 1.7 ps.
 set ::lead_target $lead_target
+set ::lead_low $lead_low
+set ::lead_high $lead_high
 set ::max_slowdown 2.0
 set ::tree_arrival {}
 set ::tries 12
@@ -205,23 +236,24 @@ foreach inst [$block getInsts] {
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_[$inst getId]_${pin}_buffer]
     lassign [$iterm getAvgXY] - x y
     set inward [expr {abs($x - [[$inst getBBox] xMin]) < abs($x - [[$inst getBBox] xMax]) ? -2500 : 2500}]
-    $buffer setLocation [expr {$x + $inward}] $y
+    set home [list [expr {$x + $inward}] $y]
+    $buffer setLocation {*}$home
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block sram_clock_[$inst getId]_${pin}_net]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $iterm connect $output
     set input [$buffer findITerm A]
-    set candidates [ranked_nets $root $input $register_arrival $buffer_delay [expr {2 * $reach}]]
-    connect_best $input $iterm $inst $candidates
+    set first [ranked_nets $root $iterm $register_arrival $buffer_delay [expr {2 * $reach}]]
+    connect_best $input $iterm $inst $first $buffer $home
 
     # The macro's clock pin is a heavy load, so the candidates are ranked again by the
-    # buffer's delay as measured with it
+    # buffer's delay as measured with it, and tried with the first ones
     set delay [expr {[get_property [sta::db_to_sta_pin [$buffer findITerm Y]] arrival_max_rise] - \
       [get_property [sta::db_to_sta_pin $input] arrival_max_rise]}]
     $input disconnect
-    set candidates [ranked_nets $root $input $register_arrival $delay [expr {2 * $reach}]]
-    lassign [connect_best $input $iterm $inst $candidates] buffered_lead buffered_slowdown buffered_cost
+    set candidates [lsort -unique [concat $first [ranked_nets $root $iterm $register_arrival $delay [expr {2 * $reach}]]]]
+    lassign [connect_best $input $iterm $inst $candidates $buffer $home] buffered_lead buffered_slowdown buffered_cost
     if {$buffered_cost < $cost} {
       dict set slowdowns [$inst getName]/$pin $buffered_slowdown
       incr buffered
