@@ -200,6 +200,16 @@ of its Vt. On ``flow-23`` six gates moved and three were resized, and
 register skew at SS is 27.8 ps. On ``flow-29c``, the 1.1 design, three gates
 moved and register skew at SS is 25.0 ps.
 
+The ECO stage balances the routed tree again when register skew of ``clk``
+at SS is over 26 ps on its own extraction. A branch is the set of registers
+below one clock gate or free buffer whose input lies on the free tree. Each
+branch with a register over 13 ps from the mean moves that input to another
+net of the free tree whose driver lies within 25 um, or to one of the three
+nets above it, or takes another size. The placement estimate gives only the
+change that a try makes, added to the extracted arrivals. The touched nets
+are routed again and extracted, the balance runs at most twice, and the
+stage fails if skew at SS is then over 30 ps.
+
 Hold is repaired to 0 ps on the estimates after the tree and at global
 route, padding only the ends that miss, because the estimates err by under
 5 ps at the 99th percentile in either direction. The ECO stage after routing

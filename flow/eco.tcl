@@ -52,6 +52,7 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
 
 proc worst_slack {delay corner} {
   set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1]
@@ -93,6 +94,7 @@ proc measure {tag} {
       dict set figures $kind.$corner [list $worst $count $total]
     }
   }
+  dict set figures spread [balance_spread]
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
   dict set figures fanout [sta::max_fanout_violation_count]
@@ -130,10 +132,15 @@ proc router_state {tag} {
   return [dict create drc $violations unrouted $unrouted report $report]
 }
 
-# What is left to repair, as "setup slow", "hold fast", "limits" or "routing". Setup and hold
-# count as open under the ECO's margins, and as failed only below 0.
-proc open_items {figures state {hold_target 0} {setup_target 0}} {
+# What is left to repair, as "setup slow", "hold fast", "skew", "limits" or "routing". Setup
+# and hold count as open under the ECO's margins, and as failed only below 0. Skew counts as
+# open over the balance's target, and as failed over the floorplan's limit.
+proc open_items {figures state {hold_target 0} {setup_target 0} {skew_target 30.0}} {
   set items {}
+  lassign [dict get $figures spread] early - late
+  if {$late - $early > $skew_target} {
+    lappend items skew
+  }
   foreach kind {setup hold} {
     set target [expr {$kind eq "hold" ? $hold_target : $setup_target}]
     foreach corner {slow fast} {
@@ -201,6 +208,21 @@ proc eco_round {round items} {
   set old_cells [dict get $original cells]
 
   global_route -start_incremental
+
+  # A round that balances the clock repairs nothing else, since the balance leaves the
+  # estimates loaded and the repairs' margins hold on the extraction. The clock is balanced
+  # in two rounds at most, and in none after a balance that changed nothing.
+  set balance {}
+  if {"skew" in $items && $::balances_left > 0} {
+    set balance [balance_clock $::balance_limit $::balance_reach]
+    incr ::balances_left -1
+    if {$::balance_changes == 0} {
+      set ::balances_left 0
+    }
+    set items [lsearch -all -inline -not -regexp $items {^(setup|hold|limits)}]
+  } else {
+    set items [lsearch -all -inline -not -exact $items skew]
+  }
   if {"limits" in $items} {
     set margins {}
     if {[flow_value SLEW_MARGIN ""] ne ""} {
@@ -225,7 +247,7 @@ proc eco_round {round items} {
       repair_timing -setup -setup_margin $setup_margin -verbose {*}$::eco_setup_options
     }
   }
-  if {[lsearch -glob $items "hold *"] >= 0 || min([worst_slack min slow], [worst_slack min fast]) < $::hold_margin} {
+  if {[lsearch -glob $items "hold *"] >= 0 || ("skew" ni $items && min([worst_slack min slow], [worst_slack min fast]) < $::hold_margin)} {
     repair_timing -hold -hold_margin $::hold_margin -verbose {*}$::eco_hold_options
   }
 
@@ -270,8 +292,9 @@ proc eco_round {round items} {
   check_placement -verbose
 
   lassign [cell_changes $old_cells [dict get $changed cells]] added resized removed
-  return [format "round %d on %s: %d cells added, %d resized, %d removed; %d nets changed, %d of them with wires taken off" \
+  set line [format "round %d on %s: %d cells added, %d resized, %d removed; %d nets changed, %d of them with wires taken off" \
     $round [join $items {, }] $added $resized $removed $touched $rewired]
+  return [concat [lmap text $balance { string cat "clock: " $text }] [list $line]]
 }
 
 proc figure_lines {figures {other {}}} {
@@ -286,6 +309,14 @@ proc figure_lines {figures {other {}}} {
       lappend lines $text
     }
   }
+  set layout "%6.1f ps, %6.1f to %6.1f ps"
+  lassign [dict get $figures spread] early mean late
+  set text [format "skew   slow $layout" [expr {$late - $early}] $early $late]
+  if {$other ne ""} {
+    lassign [dict get $other spread] early mean late
+    append text "   ->   [format $layout [expr {$late - $early}] $early $late]"
+  }
+  lappend lines $text
   foreach kind {slew capacitance fanout} {
     set text [format "%-11s %d violations" $kind [dict get $figures $kind]]
     if {$other ne ""} {
@@ -316,10 +347,19 @@ set ::hold_margin [flow_value ECO_HOLD_MARGIN [flow_value HOLD_SLACK_MARGIN 0]]
 # Its setup margin likewise covers how much worse this session reads setup at SS than sign-off.
 set ::setup_margin [flow_value ECO_SETUP_MARGIN [flow_value SETUP_SLACK_MARGIN 0]]
 
+# The floorplan's clock section allows 30 ps of register skew at SS. The balance starts over
+# 26 ps, to leave room for the repairs and routing after it, and moves branches that come
+# over half of that from the mean, or 13 ps, to nets whose drivers lie within 25 um.
+set ::skew_limit 30.0
+set ::skew_target 26.0
+set ::balance_limit [expr {$::skew_target / 2.0}]
+set ::balance_reach 25.0
+set ::balances_left 2
+
 # before
 set before [measure before]
 set router_before [router_state before]
-set items [open_items $before $router_before $::hold_margin $::setup_margin]
+set items [open_items $before $router_before $::hold_margin $::setup_margin $::skew_target]
 set report [list "input $::env(ECO_INPUT)" "output $output"]
 
 # nothing to repair: the database goes on as it is
@@ -352,12 +392,12 @@ set router_after $router_before
 for {set round 1} {$round <= $rounds && [llength $items]} {incr round} {
   puts "eco: round $round repairs [join $items {, }]"
   set round_start [clock seconds]
-  set line [eco_round $round $items]
+  set lines [eco_round $round $items]
   set router_after [router_state round$round]
   write_db $output
   set after [measure round$round]
-  set items [open_items $after $router_after $::hold_margin $::setup_margin]
-  lappend report "$line, [expr {[clock seconds] - $round_start}] s"
+  set items [open_items $after $router_after $::hold_margin $::setup_margin $::skew_target]
+  lappend report {*}[lrange $lines 0 end-1] "[lindex $lines end], [expr {[clock seconds] - $round_start}] s"
 }
 write_sdc $root.sdc
 file copy -force [dict get $router_after report] ${root}_drc.rpt
@@ -367,7 +407,7 @@ lappend report {*}[figure_lines $before $after]
 lappend report "router: [state_line $router_before $before]   ->   [state_line $router_after $after]"
 lappend report "cells: $added added, $resized resized, $removed removed in [expr {$round - 1}] rounds"
 set seconds [expr {[clock seconds] - $started}]
-set items [open_items $after $router_after]
+set items [open_items $after $router_after 0 0 $::skew_limit]
 if {[llength $items]} {
   file rename -force $output ${root}_failed.odb
   lappend report "FAILED, left after the ECO: [join $items {, }]; database kept as [file tail ${root}_failed.odb], $seconds s"
