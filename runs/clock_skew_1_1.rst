@@ -189,7 +189,14 @@ The estimate's change was off by up to 5.4 ps: leaf 211 was to come 7.6 ps
 over the mean and came 13.0, leaf 212 10.1 and came 14.6. The second round
 mended both. The latest branch is then the one of ``u_ctrl.clockgate$_18``,
 for which no net served, 15.2 ps over the mean. On ``flow-29c`` the stage
-measured 25.0 ps and did not balance.
+measured 25.0 ps and did not balance. In run ``eco-2``, a private copy of
+the script that never balances, on the same database as ``flow-29d``, the
+stage repaired hold and setup in three rounds and then ended::
+
+  skew   slow   41.4 ps,  275.3 to  316.7 ps   ->     41.4 ps,  275.3 to  316.7 ps
+  FAILED, left after the ECO: skew; database kept as 5_4_eco_failed.odb, 47 s
+
+and ``make eco`` exited 2.
 
 Results
 -------
