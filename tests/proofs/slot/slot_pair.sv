@@ -1,0 +1,75 @@
+// The engine and its mutant on the same inputs, in functional mode
+module slot_pair (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pclk,
+  input  logic         presetn,
+  input  logic         ld_valid,
+  input  logic         ld_last,
+  input  logic [127:0] ld_data,
+  input  logic         res_ready,
+  input  logic         apb_sel,
+  input  logic         apb_enable,
+  input  logic         apb_write,
+  input  logic [11:0]  apb_addr,
+  input  logic [31:0]  apb_wdata,
+  input  logic [15:0]  scan_in,
+  output logic [117:0] outputs_original,
+  output logic [117:0] outputs_mutant
+);
+
+  ripple_fpe u_original (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .ld_valid   (ld_valid),
+    .ld_last    (ld_last),
+    .ld_data    (ld_data),
+    .ld_ready   (outputs_original[0]),
+    .res_valid  (outputs_original[1]),
+    .res_last   (outputs_original[2]),
+    .res_data   (outputs_original[66:3]),
+    .res_ready  (res_ready),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (outputs_original[98:67]),
+    .apb_ready  (outputs_original[99]),
+    .apb_slverr (outputs_original[100]),
+    .apb_irq    (outputs_original[101]),
+    .scan_en    (1'b0),
+    .scan_in    (scan_in),
+    .scan_out   (outputs_original[117:102])
+  );
+
+  ripple_fpe_mutant u_mutant (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .ld_valid   (ld_valid),
+    .ld_last    (ld_last),
+    .ld_data    (ld_data),
+    .ld_ready   (outputs_mutant[0]),
+    .res_valid  (outputs_mutant[1]),
+    .res_last   (outputs_mutant[2]),
+    .res_data   (outputs_mutant[66:3]),
+    .res_ready  (res_ready),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (outputs_mutant[98:67]),
+    .apb_ready  (outputs_mutant[99]),
+    .apb_slverr (outputs_mutant[100]),
+    .apb_irq    (outputs_mutant[101]),
+    .scan_en    (1'b0),
+    .scan_in    (scan_in),
+    .scan_out   (outputs_mutant[117:102])
+  );
+
+endmodule
