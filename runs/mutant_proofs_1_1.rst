@@ -1,5 +1,5 @@
-mutants-1 and proofs-4: control mutant 103 of the 1.1 draw proved at the ports
-================================================================================
+mutants-1 to proofs-5: control mutant 103 of the 1.1 draw proved at the ports
+===============================================================================
 
 In the whole run ``signoff-16`` of the 1.1 RTL (the design of ``2b09eed``),
 the control draw caught 18 of 20 mutants. Besides the strobe reset (104),
@@ -119,7 +119,64 @@ Mutant                              Before                         After
 103 (control, 1.1 draw),            survivor in ``signoff-16``,    proved at the engine's ports and
 ``pair_slot`` bit 2 held inverted   set aside in ``mutants-1``,    macro pins (``proofs-4``, 14 s for
                                     no test or proof               the induction, 575 s for the target)
+14 (all), rsqrt count bit 0         survivor, swept in             swept again, 0 of 2^31 words
+                                    ``proofs-2``                   differ (``proofs-4``)
+104 (control, 1.1 draw), strobe     survivor, proved in            proved again (``proofs-4``)
+reset                               ``proofs-2``
 =================================== ============================== ====================================
+
+The draw on the RTL of dc3f04a
+------------------------------
+
+The delay buffers of commit ``dc3f04a`` read zero at pointer values past
+their last entry. With that RTL merged (commit ``32a219c``), the same check
+ran again into ``build/signoff_mut2`` (run ``mutants-2``, 230 s of wall
+time)::
+
+  PASS  mutants      2 of 2 items passed, 228 s
+          note: survivor 14 (all): rtl/fpe_fadd.sv:75: u_pipe0.u_rsqrt.u_correction.total[0] inverted in 'zeros = 5'(26 - i);', in the logic of u_pipe0.u_rsqrt.u_correction.zeros
+          note: control: set aside by rule, without proof, and redrawn: 103. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+          note: survivor 104 (control): rtl/fpe_pred.sv:107: g_pipe1.u_pipe1.u_control_23.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_pred.strobe
+
+The draw is that of ``mutants-1``, mutant for mutant. Only the line numbers
+of the three mutants in fpe_delay_buffer moved by one, and mutant 109 was
+caught by another run (``passes`` with seed 11 in place of seed 2). Both
+draws caught 29 of 30 over all modules, with mutant 6 proved equivalent by
+sign-off and replaced, and 19 of 20 in the control logic, with 103 set aside
+and replaced. Each survivor and the set-aside mutant has a proof:
+
+====== ======= ============================================================ =======================
+Mutant Draw    Change                                                       Covered by
+====== ======= ============================================================ =======================
+14     all     ``u_pipe0.u_rsqrt.u_correction.total[0]`` inverted in the    ``make proof-rsqrt``,
+               leading-zero count of fpe_fadd                               every r2 word
+103    control ``u_pred.pair_slot[2]`` inverted at the multiplexer input    ``make proof-slot``
+               that holds it while ``pair_valid`` is low (set aside)
+104    control the reset of ``u_pred.strobe`` and ``capture`` lost          ``make proof-strobe``,
+                                                                            under the reset rule
+====== ======= ============================================================ =======================
+
+``make proofs`` on commit ``32a219c`` (run ``proofs-5``) passed in 1,408 s of
+wall time, every case ending as in ``proofs-4`` at the same steps::
+
+  proof-rsqrt, bit 0: 2147483648 words, 0 differ, built in 0 s, swept in 47 s
+  proof-rsqrt, bit 25: 2147483648 words, 1055403846 differ, built in 0 s, swept in 60 s
+  proof-strobe: PASS in 349 s
+  proof-broadcast: PASS in 312 s
+  merged: 1211 of 1224 ties have one net on both sides; the others: u_mutant.g_pipe1.u_pipe1.head_slot, u_mutant.g_pipe1.u_pipe1.head_tag, u_mutant.g_pipe1.u_pipe1.head_x, u_mutant.g_pipe1.u_pipe1.head_y, u_mutant.g_pipe1.u_pipe1.head_z, u_mutant.u_pipe0.head_slot, u_mutant.u_pipe0.head_tag, u_mutant.u_pipe0.head_x, u_mutant.u_pipe0.head_y, u_mutant.u_pipe0.head_z, u_mutant.u_pred.pair_first, u_mutant.u_pred.pair_last, u_mutant.u_pred.pair_valid
+  mutant prove: PASS in 14 s, as expected
+  mutant reset: PASS in 278 s (covers reached at steps 67), as expected
+  mutant address: FAIL in 16 s (slot_proof.sv:235.5-235.26 step 0); ties broken in the last step: none, as expected
+  count ports: FAIL in 17 s (slot_proof.sv:195.7-195.28 step 1); ties broken in the last step: u_mutant.g_pipe1.u_pipe1.head_slot, u_mutant.u_pipe0.head_slot, as expected
+  contract spoiled_fakeram7_64x256_enabled0: FAIL in 26 s (contract_proof.sv:33.5-33.24 step 0); ties broken in the last step: u_mutant.rd_out, as expected
+  proof-slot: PASS in 638 s
+
+The bench on the two mutant copies, built the same way from the merged RTL
+(run ``tb-slot-2``), again passed all 12 runs with mutant 103 and failed all
+12 with ``count_bit2``, the workload run first at the same result word::
+
+  12 passed, 0 failed
+  0 passed, 12 failed
 
 What failed on the way
 ----------------------
@@ -131,9 +188,10 @@ took longer than 5 minutes. PDR in ABC proved the register file in 97 s.
 On copies of the register file model with 8, 16 and 32 words it took 3, 14
 and 55 s, about four times as long for each doubling. We take it that the
 solver has to find the two copies' read multiplexers equal under equal
-selects, which it does not see from their structure. Splitting the check on the enables, with the same pins given to
-both copies where the enable is set, lets Yosys merge those multiplexers,
-and every case then ends in seconds.
+selects, which it does not see from their structure. Splitting the check on
+the enables, with the same pins given to both copies where the enable is
+set, lets Yosys merge those multiplexers, and every case then ends within a
+minute, most of it in reading the model.
 
 A cover from the power-up reset that reaches a pair after the addresses have
 come apart was tried. It needs a command through the APB side and a sweep
@@ -150,3 +208,10 @@ the process translation are free in every cycle, but shared by the logic
 that both copies share. The covers from any related state start in states
 that a reset need not reach. The bench's runs on the two mutants were made
 in Verilator only.
+
+Two weaknesses stand. No run of the bench can see mutant 103, since it
+changes only pins that the memory ignores, so the proof is its only cover.
+Sign-off's own rule set 103 aside in ``function-1``, ``mutants-1`` and
+``mutants-2`` but counted it a survivor in ``signoff-16``, on the same
+mutant, so whether a whole run counts it depends on whether that analysis
+finishes. The control bar of 14 of 20 holds either way.
