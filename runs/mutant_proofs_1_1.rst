@@ -138,6 +138,15 @@ time)::
           note: control: set aside by rule, without proof, and redrawn: 103. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
           note: survivor 104 (control): rtl/fpe_pred.sv:107: g_pipe1.u_pipe1.u_control_23.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_pred.strobe
 
+The groups design, bench and coverage passed on the same commit (run
+``function-2``), with 99.6% of lines and 99.5% of branches covered. Its
+``coverage/uncovered.txt`` lists two items, the exponent overflow branch of
+fpe_fsum and one branch of fpe_readback's count phase::
+
+  PASS  design       14 of 14 items passed, 5 s
+  PASS  bench        16 of 16 items passed, 29 s
+  PASS  coverage     3 of 3 items passed, 31 s
+
 The draw is that of ``mutants-1``, mutant for mutant. Only the line numbers
 of the three mutants in fpe_delay_buffer moved by one, and mutant 109 was
 caught by another run (``passes`` with seed 11 in place of seed 2). Both
@@ -208,6 +217,10 @@ the process translation are free in every cycle, but shared by the logic
 that both copies share. The covers from any related state start in states
 that a reset need not reach. The bench's runs on the two mutants were made
 in Verilator only.
+
+The zero that the delay buffers now read past their last entry is never
+read in any bench run, since the pointer takes those values only before
+reset, and coverage does not count it, being a continuous assignment.
 
 Two weaknesses stand. No run of the bench can see mutant 103, since it
 changes only pins that the memory ignores, so the proof is its only cover.
