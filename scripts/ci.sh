@@ -27,7 +27,7 @@ step function signoff run signoff/ripple_fpe.toml --only lock,design,bench,cover
 # model self-test
 step model python3 model/selftest.py
 
-# proofs on the two mutants that the bench cannot catch
+# proofs on the three mutants that the bench cannot catch
 step proofs make proofs
 
 # four-state reset check
