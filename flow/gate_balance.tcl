@@ -97,6 +97,41 @@ proc distance {net inst} {
   return [expr {(abs($dx - $gx) + abs($dy - $gy)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# A gate that feeds an SRAM's registers moves them against the macro's clock pin: on flow-30a
+# one lane gate went 23 ps earlier and took its write clock's lead from 58.5 to 31 ps at SS
+# and 14.5 ps at FF once routed. A try may take no lead of the hook further out of its
+# window, and no gate joins a net that clocks a macro.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    foreach pin {clk rclk wclk} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend sram_clock_pins $inst $pin
+      }
+    }
+  }
+}
+set ::sram_clock_pins $sram_clock_pins
+
+proc sram_lead_excess {} {
+  set excess 0.0
+  foreach {inst pin} $::sram_clock_pins {
+    set lead [expr {[median [feeding_arrivals $inst $pin]] - [pin_arrival [$inst findITerm $pin]]}]
+    set excess [expr {$excess + max(0.0, $::lead_low - $lead, $lead - $::lead_high)}]
+  }
+  return $excess
+}
+
+proc clocks_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # mean arrival at the core clock's registers
 set clock_root [[$block findBTerm clk] getNet]
 set registers [branch_sinks $clock_root]
@@ -132,7 +167,7 @@ foreach inst $gates {
   set nearby {}
   foreach net [tree_nets $clock_root] {
     set reach [distance $net $inst]
-    if {$net ne $home && $reach <= 25.0} {
+    if {$net ne $home && $reach <= 25.0 && ![clocks_macro $net]} {
       lappend nearby [list $reach $net]
     }
   }
@@ -147,7 +182,7 @@ foreach inst $gates {
     if {$net eq "NULL"} {
       break
     }
-    if {$net ni $candidates} {
+    if {$net ni $candidates && ![clocks_macro $net]} {
       lappend candidates $net
     }
   }
@@ -155,6 +190,7 @@ foreach inst $gates {
   set before [branch_max $sinks]
   set best $home
   set best_error [expr {abs([branch_mean $sinks] - $clock_mean)}]
+  set leads_before [sram_lead_excess]
   foreach net $candidates {
     set others [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set others_before [lmap iterm $others {pin_arrival $iterm}]
@@ -168,7 +204,8 @@ foreach inst $gates {
     set error [expr {abs([branch_mean $sinks] - $clock_mean)}]
     set early [expr {$clock_mean - [tcl::mathfunc::min {*}[lmap sink $sinks {pin_arrival $sink}]]}]
     set late [expr {[branch_max $sinks] - $clock_mean}]
-    if {$slowdown <= $slowdown_limit && $late <= $accept_limit && $early <= $accept_limit && $error < $best_error} {
+    if {$slowdown <= $slowdown_limit && $late <= $accept_limit && $early <= $accept_limit && $error < $best_error && \
+        [sram_lead_excess] <= $leads_before} {
       set best $net
       set best_error $error
     }
@@ -192,7 +229,7 @@ foreach inst $gates {
       set error [expr {abs([branch_mean $sinks] - $clock_mean)}]
       set early [expr {$clock_mean - [tcl::mathfunc::min {*}[lmap sink $sinks {pin_arrival $sink}]]}]
       set late [expr {[branch_max $sinks] - $clock_mean}]
-      if {$late <= $accept_limit && $early <= $accept_limit && $error < $best_error} {
+      if {$late <= $accept_limit && $early <= $accept_limit && $error < $best_error && [sram_lead_excess] <= $leads_before} {
         set best_master $master
         set best_error $error
       }
