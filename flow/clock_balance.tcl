@@ -241,15 +241,16 @@ proc balance_spread {} {
 }
 
 # Moves and resizes the heads of branches whose registers lie over the limit from the
-# mean at SS. Each try must bring its branch nearer the mean and keep the registers below
-# the net it joins within the limit, or no further out than they were. Returns report lines
-# and leaves the count of changes in ::balance_changes.
-proc balance_clock {limit reach} {
+# mean at SS. Each try must bring its branch nearer the mean, keep the registers below the
+# net it joins within the limit, or no further out than they were, and take no SRAM clock
+# lead further out of its window. Runs after balance_base, returns report lines and leaves
+# the count of changes in ::balance_changes.
+# Arrivals as extracted, then as estimated, at the registers and at the SRAM clock leads'
+# pins. The estimate stays loaded for the tries that follow.
+proc balance_base {} {
   set block [ord::get_db_block]
   set root [[$block findBTerm clk] getNet]
   set ::balance_free [balance_free_nets $root]
-
-  # arrivals as extracted, then as estimated
   set ::balance_registers [dict create]
   foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -259,12 +260,19 @@ proc balance_clock {limit reach} {
   }
   set arrivals [dict values $::balance_registers]
   set ::balance_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  lead_feeders
   estimate_parasitics -placement
   set ::balance_estimated [dict create]
   dict for {iterm arrival} $::balance_registers {
     dict set ::balance_estimated $iterm [balance_arrival $iterm]
   }
+  set ::lead_estimated [dict create]
+  foreach clock_iterm [dict keys $::lead_feeders] {
+    dict set ::lead_estimated $clock_iterm [lead_session $clock_iterm]
+  }
+}
 
+proc balance_clock {limit reach} {
   # branches, the furthest from the mean first
   set branches [dict create]
   dict for {iterm arrival} $::balance_registers {
@@ -294,6 +302,7 @@ proc balance_clock {limit reach} {
     set home [$head getNet]
     set best ""
     set best_score $before
+    set leads_before [lead_excess_total]
 
     # other nets
     foreach net [balance_candidates $head $::balance_free $reach] {
@@ -304,9 +313,10 @@ proc balance_clock {limit reach} {
       estimate_parasitics -placement
       set after [balance_deviation $sinks]
       set others_after [balance_deviation $others]
+      set leads_after [lead_excess_total]
       $head disconnect
       $head connect $home
-      if {$after < $before && $others_after <= max($limit, $others_before)} {
+      if {$after < $before && $others_after <= max($limit, $others_before) && $leads_after <= $leads_before} {
         set score [expr {max($after, $others_after)}]
         if {$score < $best_score} {
           set best [list net $net]
@@ -326,7 +336,8 @@ proc balance_clock {limit reach} {
         estimate_parasitics -placement
         set after [balance_deviation $sinks]
         set others_after [balance_deviation $others]
-        if {$after < $before && $others_after <= max($limit, [balance_deviation $others])} {
+        if {$after < $before && $others_after <= max($limit, [balance_deviation $others]) && \
+            [lead_excess_total] <= $leads_before} {
           set score [expr {max($after, $others_after)}]
           if {$score < $best_score} {
             set best [list size $master]
@@ -365,5 +376,204 @@ proc balance_clock {limit reach} {
   set ::balance_changes [expr {$moved + $resized}]
   lappend lines [format "%d branches over %.1f ps from the mean of %.1f ps, %d moved, %d resized" \
     [llength $order] $limit $::balance_mean $moved $resized]
+  return $lines
+}
+
+# SRAM clock leads
+
+# Each macro clock pin comes ahead of the median arrival of the registers that feed the
+# inputs it checks, by 30 to 100 ps at SS and 15 to 50 ps at FF (the floorplan's clock
+# section). The balance keeps each lead 5 ps inside its window. The leads are measured as
+# the clock report measures them, one corner a session, and kept in ::lead_measured by pin
+# name. This session loads both corners, so a try's change is read from the late arrivals
+# for SS and from the early ones for FF, scaled by 1.05 / 0.95 for the SDC's late and early
+# derates. Read so in full, one read clock's lead on flow-31a came out 4.1 ps under the
+# report's 49.3 ps at FF.
+set ::lead_windows {slow {30.0 100.0} fast {15.0 50.0}}
+set ::lead_margin 5.0
+set ::lead_fast_scale [expr {1.05 / 0.95}]
+
+# Macro clock pins and the register clock pins that feed each one, in ::lead_feeders
+proc lead_feeders {} {
+  set ::lead_feeders [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach clock_iterm [$inst getITerms] {
+      if {[[$clock_iterm getMTerm] getName] ni {clk rclk wclk} || [$clock_iterm getNet] eq "NULL"} {
+        continue
+      }
+      set clock_pin [sta::db_to_sta_pin $clock_iterm]
+      set checked {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+          continue
+        }
+        set data_pin [sta::db_to_sta_pin $iterm]
+        if {[llength [get_timing_edges -from $clock_pin -to $data_pin]]} {
+          lappend checked $data_pin
+        }
+      }
+      set starts {}
+      if {[llength $checked]} {
+        foreach start [get_fanin -to $checked -startpoints_only -flat] {
+          if {[string match SDFH* [get_property [get_property $start instance] ref_name]]} {
+            lappend starts [sta::sta_to_db_pin $start]
+          }
+        }
+      }
+      if {[llength $starts] == 0} {
+        error "clock_balance: no register feeds the inputs of [lead_name $clock_iterm]"
+      }
+      dict set ::lead_feeders $clock_iterm $starts
+    }
+  }
+}
+
+proc lead_median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# Leads at SS and FF as this session reads them
+proc lead_session {clock_iterm} {
+  set starts [lmap iterm [dict get $::lead_feeders $clock_iterm] {sta::db_to_sta_pin $iterm}]
+  set pin [sta::db_to_sta_pin $clock_iterm]
+  set slow [expr {[lead_median [lmap start $starts {get_property $start arrival_max_rise}]] - [get_property $pin arrival_max_rise]}]
+  set fast [expr {[lead_median [lmap start $starts {get_property $start arrival_min_rise}]] - [get_property $pin arrival_min_rise]}]
+  return [list $slow [expr {$::lead_fast_scale * $fast}]]
+}
+
+# Leads as measured, moved by the estimate's change since balance_base
+proc lead_values {clock_iterm} {
+  lassign [dict get $::lead_measured [lead_name $clock_iterm]] slow fast
+  lassign [lead_session $clock_iterm] now_slow now_fast
+  lassign [dict get $::lead_estimated $clock_iterm] base_slow base_fast
+  return [list [expr {$slow + $now_slow - $base_slow}] [expr {$fast + $now_fast - $base_fast}]]
+}
+
+# Picoseconds by which a pin's leads lie outside their windows, narrowed by the margin
+proc lead_excess {leads margin} {
+  set excess 0.0
+  foreach corner {slow fast} lead $leads {
+    lassign [dict get $::lead_windows $corner] low high
+    set excess [expr {$excess + max(0.0, $low + $margin - $lead, $lead - $high + $margin)}]
+  }
+  return $excess
+}
+
+proc lead_excess_total {} {
+  set total 0.0
+  foreach clock_iterm [dict keys $::lead_feeders] {
+    set total [expr {$total + [lead_excess [lead_values $clock_iterm] $::lead_margin]}]
+  }
+  return $total
+}
+
+proc lead_name {clock_iterm} {
+  return [get_full_name [sta::db_to_sta_pin $clock_iterm]]
+}
+
+# Register skew at SS as routed, moved by the estimate's change
+proc balance_predicted_spread {} {
+  set arrivals [lmap iterm [dict keys $::balance_registers] {balance_predicted $iterm}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# Moves or resizes the clock buffer of each SRAM clock pin whose lead lies outside its
+# narrowed window. A try must bring the leads of all pins nearer their windows and keep
+# register skew within the given bound, or no wider than it was. A buffer on a trunk slows
+# thousands of registers a little, so the branches' own rule would refuse every net above.
+# Runs after balance_base and adds to ::balance_changes.
+proc balance_leads {skew reach} {
+  set order {}
+  foreach clock_iterm [dict keys $::lead_feeders] {
+    set excess [lead_excess [lead_values $clock_iterm] $::lead_margin]
+    if {$excess > 0} {
+      lappend order [list $excess $clock_iterm]
+    }
+  }
+  set lines {}
+  set changes 0
+  foreach item [lsort -real -decreasing -index 0 $order] {
+    set clock_iterm [lindex $item 1]
+    set before [lead_values $clock_iterm]
+    set total_before [lead_excess_total]
+    if {[lead_excess $before $::lead_margin] == 0} {
+      continue
+    }
+    set driver [balance_driver [$clock_iterm getNet]]
+    if {$driver eq "" || ![balance_tree_cell [$driver getInst]]} {
+      lappend lines [format "%s has no clock buffer, lead %.1f ps at SS and %.1f at FF" [lead_name $clock_iterm] {*}$before]
+      continue
+    }
+    set inst [$driver getInst]
+    set head [$inst findITerm A]
+    set home [$head getNet]
+    set best ""
+    set best_score [list $total_before 1e9]
+    set spread_before [balance_predicted_spread]
+
+    # A try scores by the total excess, and then by the FF lead's distance from its window's middle
+    set middle [expr {[tcl::mathop::+ {*}[dict get $::lead_windows fast]] / 2.0}]
+    set tries {}
+    foreach net [balance_candidates $head $::balance_free $reach] {
+      lappend tries [list net $net]
+    }
+    foreach master [balance_sizes $inst] {
+      lappend tries [list size $master]
+    }
+    set original [$inst getMaster]
+    foreach try $tries {
+      lassign $try kind value
+      if {$kind eq "net"} {
+        $head disconnect
+        $head connect $value
+      } else {
+        $inst swapMaster $value
+      }
+      estimate_parasitics -placement
+      set total [lead_excess_total]
+      set spread [balance_predicted_spread]
+      set fast [lindex [lead_values $clock_iterm] 1]
+      if {$kind eq "net"} {
+        $head disconnect
+        $head connect $home
+      } else {
+        $inst swapMaster $original
+      }
+      set score [list $total [expr {abs($fast - $middle)}]]
+      if {$total < $total_before && $spread <= max($skew, $spread_before) && \
+          ([lindex $score 0] < [lindex $best_score 0] || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1]))} {
+        set best $try
+        set best_score $score
+      }
+    }
+    estimate_parasitics -placement
+
+    if {$best eq ""} {
+      lappend lines [format "%s stays, lead %.1f ps at SS and %.1f at FF" [lead_name $clock_iterm] {*}$before]
+      continue
+    }
+    lassign $best kind value
+    if {$kind eq "net"} {
+      set home_name [$home getName]
+      $head disconnect
+      $head connect $value
+      set pruned [balance_prune $home]
+      set action [format "moved from %s to %s, %d tree cells removed" $home_name [$value getName] $pruned]
+    } else {
+      set action [format "resized from %s to %s" [$original getName] [$value getName]]
+      $inst swapMaster $value
+    }
+    estimate_parasitics -placement
+    incr changes
+    lappend lines [format "%s buffer %s %s, lead %.1f ps at SS and %.1f at FF before, %.1f and %.1f after" \
+      [lead_name $clock_iterm] [$inst getName] $action {*}$before {*}[lead_values $clock_iterm]]
+  }
+  incr ::balance_changes $changes
+  lappend lines [format "%d SRAM clock pins with a lead within %.1f ps of a window's edge or outside, %d changed" \
+    [llength $order] $::lead_margin $changes]
   return $lines
 }

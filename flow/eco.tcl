@@ -66,7 +66,50 @@ proc worst_slack {delay corner} {
 # SPEF, since a load set after read_spef is timed wrongly until the SPEF is read again. An
 # extraction that stops on an open or a short is done again to time the layout, and the
 # fault counts as a router violation.
-proc measure {tag} {
+# SRAM clock leads of a database and its SPEF, from the clock report's sessions, one a corner,
+# as a list of pin name, lead at SS and lead at FF; also kept in ::lead_measured
+proc lead_report {database spef tag} {
+  set ::lead_measured [dict create]
+  foreach corner {SS FF} libraries {SLOW_LIBS FAST_LIBS} {
+    set folder ${::root}_${tag}_clocks
+    file mkdir $folder
+    set section [file join $folder clocks_$corner.txt]
+    file delete $section
+    set ::env(LIBS_$corner) $::env($libraries)
+    set ::env(CLOCK_CORNER) $corner
+    set ::env(CLOCK_DB) $database
+    set ::env(CLOCK_SPEF) $spef
+    set ::env(REPORT_DIR) $folder
+    # The session exits 1 when a lead lies outside its window, which the balance repairs
+    catch {exec [info nameofexecutable] -exit -no_init $::clock_report >& [file join $folder clocks_$corner.log]}
+    if {![file exists $section]} {
+      error "eco: the clock report at $corner wrote no $section"
+    }
+    set handle [open $section]
+    set count 0
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s+(\S+)\s+(-?[0-9.]+) ahead of\s+[0-9]+ registers} $line -> name lead]} {
+        dict lappend ::lead_measured $name $lead
+        incr count
+      }
+    }
+    close $handle
+    if {$count == 0} {
+      error "eco: no SRAM clock lead in $section"
+    }
+  }
+  set leads {}
+  dict for {name values} $::lead_measured {
+    if {[llength $values] != 2} {
+      error "eco: SRAM clock pin $name has leads [llength $values] times in the clock report"
+    }
+    lappend leads [list $name {*}$values]
+  }
+  return $leads
+}
+set ::clock_report [file join [file dirname [file dirname [file normalize [info script]]]] scripts report_clocks.tcl]
+
+proc measure {tag database} {
   set spef $::root.spef
   set faults 0
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
@@ -95,6 +138,7 @@ proc measure {tag} {
     }
   }
   dict set figures spread [balance_spread]
+  dict set figures leads [lead_report $database $spef $tag]
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
   dict set figures fanout [sta::max_fanout_violation_count]
@@ -132,14 +176,22 @@ proc router_state {tag} {
   return [dict create drc $violations unrouted $unrouted report $report]
 }
 
-# What is left to repair, as "setup slow", "hold fast", "skew", "limits" or "routing". Setup
-# and hold count as open under the ECO's margins, and as failed only below 0. Skew counts as
-# open over the balance's target, and as failed over the floorplan's limit.
-proc open_items {figures state {hold_target 0} {setup_target 0} {skew_target 30.0}} {
+# What is left to repair, as "setup slow", "hold fast", "skew", "leads", "limits" or
+# "routing". Setup and hold count as open under the ECO's margins, and as failed only below
+# 0. Skew counts as open over the balance's target, and as failed over the floorplan's limit.
+# An SRAM clock lead counts as open within the balance's margin of its window's edge, and as
+# failed outside the window.
+proc open_items {figures state {hold_target 0} {setup_target 0} {skew_target 30.0} {lead_margin 0.0}} {
   set items {}
   lassign [dict get $figures spread] early - late
   if {$late - $early > $skew_target} {
     lappend items skew
+  }
+  foreach lead [dict get $figures leads] {
+    if {[lead_excess [lrange $lead 1 2] $lead_margin] > 0} {
+      lappend items leads
+      break
+    }
   }
   foreach kind {setup hold} {
     set target [expr {$kind eq "hold" ? $hold_target : $setup_target}]
@@ -213,15 +265,24 @@ proc eco_round {round items} {
   # estimates loaded and the repairs' margins hold on the extraction. The clock is balanced
   # in two rounds at most, and in none after a balance that changed nothing.
   set balance {}
-  if {"skew" in $items && $::balances_left > 0} {
-    set balance [balance_clock $::balance_limit $::balance_reach]
+  if {("skew" in $items || "leads" in $items) && $::balances_left > 0} {
+    balance_base
+    set ::balance_changes 0
+    # Leads go first: a buffer moved earlier leaves room for the gates of its registers to
+    # move earlier too, which the skew balance's lead rule would otherwise refuse
+    if {"leads" in $items} {
+      set balance [balance_leads $::lead_skew $::balance_reach]
+    }
+    if {"skew" in $items} {
+      lappend balance {*}[balance_clock $::balance_limit $::balance_reach]
+    }
     incr ::balances_left -1
     if {$::balance_changes == 0} {
       set ::balances_left 0
     }
     set items [lsearch -all -inline -not -regexp $items {^(setup|hold|limits)}]
   } else {
-    set items [lsearch -all -inline -not -exact $items skew]
+    set items [lsearch -all -inline -not -regexp $items {^(skew|leads)$}]
   }
   if {"limits" in $items} {
     set margins {}
@@ -317,6 +378,13 @@ proc figure_lines {figures {other {}}} {
     append text "   ->   [format $layout [expr {$late - $early}] $early $late]"
   }
   lappend lines $text
+  foreach corner {slow fast} index {1 2} {
+    set text "leads  $corner [lead_line [dict get $figures leads] $corner $index]"
+    if {$other ne ""} {
+      append text "   ->   [lead_line [dict get $other leads] $corner $index]"
+    }
+    lappend lines $text
+  }
   foreach kind {slew capacitance fanout} {
     set text [format "%-11s %d violations" $kind [dict get $figures $kind]]
     if {$other ne ""} {
@@ -325,6 +393,13 @@ proc figure_lines {figures {other {}}} {
     lappend lines $text
   }
   return $lines
+}
+
+proc lead_line {leads corner index} {
+  set values [lmap lead $leads {lindex $lead $index}]
+  lassign [dict get $::lead_windows $corner] low high
+  set outside [llength [lmap value $values {expr {$value < $low || $value > $high ? $value : [continue]}}]]
+  return [format "%6.1f to %6.1f ps, %d outside %.0f to %.0f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $outside $low $high]
 }
 
 proc state_line {state figures} {
@@ -356,10 +431,16 @@ set ::balance_limit [expr {$::skew_target / 2.0}]
 set ::balance_reach 25.0
 set ::balances_left 2
 
+# A lead outside its window costs hold into the macro, so the buffer of an SRAM clock pin may
+# take register skew past the balance's target, to 2 ps under the limit. On flow-30a the
+# write clock's buffer at 14.1 ps at FF could reach 33.7 ps only through a trunk net that
+# took skew from 24.9 to 26.6 ps on the estimate.
+set ::lead_skew [expr {$::skew_limit - 2.0}]
+
 # before
-set before [measure before]
+set before [measure before $::env(ECO_INPUT)]
 set router_before [router_state before]
-set items [open_items $before $router_before $::hold_margin $::setup_margin $::skew_target]
+set items [open_items $before $router_before $::hold_margin $::setup_margin $::skew_target $::lead_margin]
 set report [list "input $::env(ECO_INPUT)" "output $output"]
 
 # nothing to repair: the database goes on as it is
@@ -395,8 +476,8 @@ for {set round 1} {$round <= $rounds && [llength $items]} {incr round} {
   set lines [eco_round $round $items]
   set router_after [router_state round$round]
   write_db $output
-  set after [measure round$round]
-  set items [open_items $after $router_after $::hold_margin $::setup_margin $::skew_target]
+  set after [measure round$round $output]
+  set items [open_items $after $router_after $::hold_margin $::setup_margin $::skew_target $::lead_margin]
   lappend report {*}[lrange $lines 0 end-1] "[lindex $lines end], [expr {[clock seconds] - $round_start}] s"
 }
 write_sdc $root.sdc

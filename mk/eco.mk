@@ -27,7 +27,7 @@ eco: $(ECO_OUTPUT)
 # a change of their content and not of their dates.
 ECO_STAMP := $(ECO_DIR)/5_4_eco_inputs.sha
 $(ECO_STAMP): FORCE
-	$(call write_stamp,$(ECO_SCRIPT) flow/parasitics.tcl flow/clock_balance.tcl tools/eco_options.tcl tools/layout_messages.tcl $(ECO_SDC) $(COMMON_SDC) $(FLOW_CONFIG),$(ECO_ROUNDS) $(ECO_THREADS))
+	$(call write_stamp,$(ECO_SCRIPT) flow/parasitics.tcl flow/clock_balance.tcl scripts/report_clocks.tcl tools/eco_options.tcl tools/layout_messages.tcl $(ECO_SDC) $(COMMON_SDC) $(FLOW_CONFIG),$(ECO_ROUNDS) $(ECO_THREADS))
 
 $(ECO_OUTPUT): $(ECO_INPUT) $(ECO_STAMP) $(MACRO_VIEWS)
 	@mkdir -p $(@D)
