@@ -195,8 +195,9 @@ below it, so a gate whose branch needs two levels comes late. After the tree
 each gate whose branch arrives over 12 ps after the registers' mean moves its
 clock pin to an earlier tree net, an ancestor or one of the twelve nearest,
 that keeps the branch within 14 ps of the mean and slows that net's other
-loads by 3 ps at most. Where no net serves, the gate may take a stronger size
-of its Vt. On ``flow-23`` six gates moved and three were resized, and
+loads by 3 ps at most, and takes no SRAM clock lead further outside 40 to 100
+ps at SS. No gate joins a net that clocks a macro. Where no net serves, the
+gate may take a stronger size of its Vt. On ``flow-23`` six gates moved and three were resized, and
 register skew at SS is 27.8 ps. On ``flow-29c``, the 1.1 design, three gates
 moved and register skew at SS is 25.0 ps.
 
@@ -209,6 +210,15 @@ nets above it, or takes another size. The placement estimate gives only the
 change that a try makes, added to the extracted arrivals. The touched nets
 are routed again and extracted, the balance runs at most twice, and the
 stage fails if skew at SS is then over 30 ps.
+
+The same stage measures every SRAM clock lead on its extraction as the clock
+report does, in one session for SS and one for FF. A pin within 5 ps of its
+window's edge has its clock buffer moved to another free net or resized,
+judged in the same way, as long as register skew at SS stays within 28 ps or
+no wider than it was. This repair runs before the skew balance in each round,
+the skew balance may take no lead further out, and the stage fails on a lead
+outside its window at either corner. On run ``flow-31c`` the leads are 42.3
+to 84.6 ps at SS and 19.9 to 44.2 ps at FF.
 
 Hold is repaired to 0 ps on the estimates after the tree and at global
 route, padding only the ends that miss, because the estimates err by under

@@ -1,5 +1,5 @@
-Register skew of release 1.1 at SS (checks-8 to checks-10, flow-27a to flow-29e)
-================================================================================
+Register skew and SRAM clock leads of release 1.1 (checks-8 to checks-10, flow-27a to flow-31c)
+===============================================================================================
 
 The floorplan asks for at most 30 ps of register skew on ``clk`` at SS, and
 release 1.0 had 27.8 ps (``checks-7``). On the 1.1 layout ``flow-26b`` the
@@ -263,6 +263,145 @@ INVx1 with 16.8 fF on the port's net and a 77 ps slew at the port. On
 176 ps of setup slack, and on the new tree the repairs left that cell at
 the smaller size. Equivalence of the final netlist, scan shift
 and capture, the route gate, the hold report and the trace comparison pass.
+
+SRAM clock leads after the balances (flow-31a to flow-31c, eco-3)
+-----------------------------------------------------------------
+
+On the layout ``flow-30a`` register skew at SS is 26.7 ps, but ``make
+clock-report`` fails. At FF the write clock of lane 0's potential file,
+``u_acc.g_pipe[0].u_pot.u_rf.u_macro/wclk``, comes 14.5 ps ahead of its
+registers, outside the 15 to 50 ps window. The tree hook had logged it at
+58.5 ps at SS::
+
+  cts_post: u_acc.g_pipe\[0\].u_pot.u_rf.u_macro     wclk on sram_clock_36371_wclk_net      58.5 ps ahead of its registers, tree  2.7 ps later
+
+Neither the buffer's wire nor the routed trunk explains the loss. We read
+the pin's clock path and the branches of its 71 feeding registers on the
+database after the tree (placement estimate) and on the final layout.
+Its buffer, a BUFx16f 27.8 um from the macro pin on ``clknet_5_15__f_clk``,
+took 48.1 ps from the trunk's driver to the macro pin at SS on the
+estimate and 46.8 ps routed. Seventy of the registers sit below one clock gate,
+``u_acc.g_pipe[0].u_pot.u_lane_gate.u_icg``. Just after the hook, the gate
+balance of the tree stage moved that gate::
+
+  gate_balance: u_acc.g_pipe\[0\].u_pot.u_lane_gate.u_icg moved from clknet_leaf_69_clk to clknet_5_15__f_clk, branch 15.5 ps over the mean before, -7.5 after
+
+The registers came 23 ps earlier, and the lead fell to 30.9 ps at SS on the
+estimate of the database that the tree stage wrote, then to 33.5 ps at SS
+and 14.5 ps at FF once routed. The gate balance looked at register skew
+alone. It also hung three ``u_nbr`` gather gates on the same trunk net, and
+three ``u_acc`` read-back gates and two gather gates on SRAM clock buffers'
+own nets. The ECO
+balance of ``flow-30a`` touched none of the gates that feed this pin. The
+lead shrinks from SS to FF by a factor of 0.36 to 0.55, not by the ratio
+of the insertion delays, so a lead of 40 ps at SS can come out at 16 ps at
+FF.
+
+Fix
+~~~
+
+The gate balance now refuses a try that takes any of the hook's leads
+further outside 40 to 100 ps at SS, and hangs no gate on a net that clocks a
+macro. On ``flow-31a`` the lane gate was resized instead of moved.
+
+The ECO stage now measures every lead on its extraction with the clock
+report's own script, one session for SS and one for FF. A pin within 5 ps of
+its window's edge has its clock buffer moved to another free net of the same
+polarity within 25 um, or to one of three nets above it, or resized. A try
+is judged on the measured leads plus the change that the estimate gives,
+read from the late arrivals for SS and from the early arrivals, scaled for
+the derates, for FF. It must lower the leads' total distance beyond the
+narrowed windows and keep register skew at SS within 28 ps, or no wider
+than it was. The skew balance may take no lead further out. In each round
+the lead repair runs first, so that a buffer moved earlier leaves room for
+its registers' gate to move earlier too. The stage fails on a lead outside
+its window at either corner.
+
+An earlier version read the FF leads from the early arrivals of the
+two-corner session alone. On ``flow-31a`` it saw
+``u_acc.g_pipe[0].u_fx.u_rf.u_macro/rclk`` at 45.2 ps at FF, where the clock
+report reads 49.3 ps, 0.7 ps inside the window. With its 13 feeding
+registers the median moves by whole registers. Hence the measurement by
+the report's sessions. ``flow-31b`` ran the skew balance before the lead
+repair. There the lane gate could not move past ``clknet_leaf_71_clk``
+without taking the write clock's lead out, and skew at SS came to 30.0 ps.
+
+Runs
+~~~~
+
+* ``eco-3``: the ECO stage with the first version of the lead repair (leads
+  from the two-corner session), on ``flow-30a``'s routed database in a
+  private folder (``make eco ECO_INPUT=... ECO_DIR=build/eco_lead``), run
+  once with the branches' rule for the registers below the new net and once
+  with a skew bound of 26 ps. Both moved two write clock buffers, but no net
+  served the potential file's write clock, and the stage failed as it
+  should. A trunk net one level up would have given it 33.7 ps at FF, for
+  26.6 ps of skew on the estimate. The second run ended::
+
+    leads  fast   12.8 to   40.2 ps, 1 outside 15 to 50   ->     14.1 to   44.5 ps, 1 outside 15 to 50
+    FAILED, left after the ECO: leads; database kept as 5_4_eco_failed.odb, 133 s
+
+* ``flow-31a``: ``make final`` from the floorplan in the private build, with
+  the gate balance's rule and that first lead repair, with the skew bound of
+  28 ps.
+* ``flow-31b``: the ECO and final stages again on ``flow-31a``'s routed
+  database, with the leads measured one corner a session.
+* ``flow-31c``: as ``flow-31b``, with the lead repair first in each round
+  (the committed flow). Its ECO log reads::
+
+    clock: u_nbr.g_pipe[0].u_count.u_macro/wclk buffer sram_clock_41876_wclk_buffer moved from clknet_leaf_4_clk to clknet_4_11__f_clk, 0 tree cells removed, lead 44.5 ps at SS and 16.1 at FF before, 87.3 and 45.2 after
+    clock: u_nbr.g_pipe[0].u_count.u_macro/wclk buffer sram_clock_41876_wclk_buffer resized from BUFx16f_ASAP7_75t_SL to BUFx4f_ASAP7_75t_SL, lead 86.8 ps at SS and 49.0 at FF before, 67.8 and 43.3 after
+    skew   slow   32.0 ps,  276.0 to  308.0 ps   ->     25.2 ps,  276.0 to  301.2 ps
+    leads  slow   42.4 to   81.6 ps, 0 outside 30 to 100   ->     42.3 to   84.6 ps, 0 outside 30 to 100
+    leads  fast   16.1 to   43.1 ps, 0 outside 15 to 50   ->     19.9 to   44.2 ps, 0 outside 15 to 50
+
+* ``slack-7``: sign-off's ``--only slack`` on ``flow-31c`` (36 of 36 items
+  passed, 678 s).
+
+Results
+~~~~~~~
+
+Skew and leads are those of ``make clock-report`` on each final layout, but
+for ``flow-31b``, whose figures are the ECO stage's own. Sign-off's slack
+ran on ``flow-31c`` only.
+
+============================== ============ ============ ============ ============
+Figure                         ``flow-30a`` ``flow-31a`` ``flow-31b`` ``flow-31c``
+============================== ============ ============ ============ ============
+skew SS (ps)                   26.7         28.1         30.0         25.2
+skew TT (ps)                   22.3         23.7         ..           21.5
+skew FF (ps)                   21.9         22.7         ..           21.5
+SRAM leads SS (ps)             33.5 to 81.8 43.4 to 82.7 37.8 to 74.5 42.3 to 84.6
+SRAM leads FF (ps)             14.5 to 43.8 24.8 to 49.3 22.0 to 45.3 19.9 to 44.2
+``u_pot`` write clock SS, FF   33.5, 14.5   70.1, 35.1   ..           46.2, 19.9
+``u_fy`` write clock SS, FF    48.3, 19.3   76.0, 36.4   ..           51.8, 21.3
+``u_count`` write clock SS, FF 44.6, 16.2   74.2, 34.4   ..           67.1, 43.0
+``u_fx`` read clock SS, FF     81.8, 43.8   82.7, 49.3   ..           84.6, 44.2
+hold buffers                   944          902          ..           867
+ECO setup SS, hold FF (ps)     12.14, 4.53  12.37, 4.54  12.37, 4.59  12.37, 4.59
+sign-off setup SS (ps)         ..           ..           ..           +17.7
+sign-off hold FF (ps)          ..           ..           ..           +2.3
+clock report                   FAIL         PASS         ..           PASS
+============================== ============ ============ ============ ============
+
+The pins named are lane 0's, ``u_count`` that of ``u_nbr.g_pipe[0]``. In
+``slack-7`` setup at SS is +17.7 ps in ``func`` and +282.4 ps in ``shift``,
+and hold at FF +2.3 ps in both modes. The ten worst hold paths at FF end on
+registers, none on a macro pin.
+
+Open
+~~~~
+
+* The lowest lead at FF is 19.9 ps, 4.9 ps inside the window and just short
+  of the 5 ps margin. The lead repair had no budget left for it after its
+  two rounds. Hold at FF is 0.3 ps over its +2 ps goal.
+* The gate balance judges the leads at SS on the estimate alone, and the FF
+  lead is not a fixed share of it.
+* A resize in the skew balance still compares the registers below its net
+  with their own state after the resize, so that rule never refuses one.
+* Power, drop, sign-off's clocks check and the project checks were not run
+  on ``flow-31c``. The moved buffers hang on level-4 trunk nets, and their
+  supply current there was not measured.
 
 What is open
 ------------
