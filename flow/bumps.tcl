@@ -30,6 +30,7 @@ foreach rail {VDD VSS} {
   set points($rail) {}
   set bumps($rail) 0
 }
+set column_feeds [dict create]
 
 # VDD and VSS alternate in a checkerboard; each pad is clipped at the outline and
 # feeds every strap of its rail that runs under it
@@ -44,12 +45,14 @@ for {set row 0} {$row < $rows} {incr row} {
     set y1 [expr {min($die_height, $cy + $pad_size / 2)}]
     incr bumps($rail)
     set fed 0
+    set landed 0
     foreach strap $straps($rail) {
       lassign $strap sx0 sy0 sx1 sy1
       set x [expr {($sx0 + $sx1) / 2.0 / $dbu}]
       if {$x < $x0 || $x > $x1} {
         continue
       }
+      incr landed
       for {set y [expr {$y0 + $point_step / 2}]} {$y < $y1} {set y [expr {$y + $point_step}]} {
         if {$y * $dbu >= $sy0 && $y * $dbu <= $sy1} {
           lappend points($rail) [format {["M9", %.3f, %.3f]} $x $y]
@@ -60,6 +63,17 @@ for {set row 0} {$row < $rows} {incr row} {
     if {$fed == 0} {
       error "bumps: the $rail bump at ($cx, $cy) lands on no $rail strap"
     }
+    dict lappend column_feeds $column [format "%s%d %s %d straps %d points" \
+      [format %c [expr {65 + $row}]] [expr {$column + 1}] $rail $landed $fed]
+  }
+}
+
+# Pads of one column are clipped alike, so each must land on as many straps as the others.
+# A pad with fewer straps than its neighbours of the other rail leaves that rail weaker
+# over the whole column.
+dict for {column feeds} $column_feeds {
+  if {[llength [lsort -unique [lmap feed $feeds {lrange $feed 2 end}]]] > 1} {
+    error "bumps: the pads of column [expr {$column + 1}] land on unequal feeds: [join $feeds {, }]"
   }
 }
 

@@ -6,6 +6,24 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+# M9 straps on the bump sites
+# The M9 pitch divides the bump pitch, and the offset centres each pad midway between a VSS
+# and a VDD strap, so that every pad lands on as many straps as a pad of the other rail; at
+# 5.4 um the pads of the second and fourth columns landed on three straps of one rail and four
+# of the other. The array follows the bump script's rule. pdngen centres the first strap,
+# VSS, at the offset from the core's west edge.
+set bump_pitch 50.0
+set bump_reach 25.0
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set bump_columns [expr {int(ceil(($die_width - 2 * $bump_reach) / $bump_pitch)) + 1}]
+set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set m9_pitch 5.0
+set m9_offset [expr {fmod($bump_x0 + $m9_pitch / 4 - $core_x0 + $bump_pitch, $m9_pitch)}]
+
 # Standard-cell grid
 # The cell rails on M1 and M2 are stitched by narrow M3 straps, which drop through via
 # stacks to the M8 and M9 mesh; M4 to M7 keep only the landings, so their tracks stay
@@ -15,7 +33,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+# M9 wider than 1 um needs 1 um of space beside it, so the straps narrow to 1.5 um
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $m9_pitch -offset [format %.3f $m9_offset]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 # A stack's landings on M4 and M6, which run across these layers, are as tall as its cut
@@ -29,9 +48,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Narrow M5 straps cross the macros' M4 rails and climb to M8. Each macro's straps sit
 # midway between the cell grid's M3 straps, whose via stacks land on M5 beside a macro's
 # edge and would otherwise come too close to a macro strap there.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set m3_first [expr {$core_x0 + 1.35}]
 set strap_step 2.7
 foreach inst [$block getInsts] {
