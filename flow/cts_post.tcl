@@ -283,5 +283,6 @@ if {[info exists ::env(REPAIR_OPTIONS_TCL)]} {
   source $::env(REPAIR_OPTIONS_TCL)
 }
 repair_timing_helper
+source [file join [file dirname [info script]] clock_padding.tcl]
 detailed_placement
 check_placement -verbose
