@@ -32,6 +32,84 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 1.35
+
+# M3 straps at the ends of the pin channels' rows
+# The rows of a channel between facing macros stop 1.08 um from each macro, and where the
+# nearest M3 strap of a rail falls outside them, that rail is fed from one side at the row
+# end, over up to 5.2 um. The macros' clock taps sit there, and the worst pins of both rails
+# lay on such ends (VSS at x = 20.0 um, y = 198.72 um in a j-set channel, VDD at x = 183.5 um
+# in a tail channel). Where a rail's nearest strap lies more than half the pitch inside a row
+# end, the rail gets a strap of its own 0.25 um inside the end, or just past another strap
+# there. Each runs the core's height, as the grid's straps do.
+set m3_pitch 5.4
+set m3_first [expr {$core_x0 + 1.35}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$v / double($dbu)}}]
+  }
+}
+set channel_ends {}
+foreach west $macro_boxes {
+  lassign $west - wy0 wx1 wy1
+  foreach east $macro_boxes {
+    lassign $east ex0 ey0 - ey1
+    if {$ex0 - $wx1 < 4.0 || $ex0 - $wx1 > 16.0 || $ey0 >= $wy1 || $ey1 <= $wy0} {
+      continue
+    }
+    set row_x0 $ex0
+    set row_x1 $wx1
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set rx0 [expr {[$box xMin] / double($dbu)}]
+      set rx1 [expr {[$box xMax] / double($dbu)}]
+      set ry [expr {[$box yMin] / double($dbu)}]
+      if {$rx0 >= $wx1 && $rx1 <= $ex0 && $ry >= max($wy0, $ey0) && $ry < min($wy1, $ey1)} {
+        set row_x0 [expr {min($row_x0, $rx0)}]
+        set row_x1 [expr {max($row_x1, $rx1)}]
+      }
+    }
+    if {$row_x1 > $row_x0} {
+      lappend channel_ends [list $row_x0 1] [list $row_x1 -1]
+    }
+  }
+}
+set extra_straps {}
+foreach end [lsort -unique $channel_ends] {
+  lassign $end edge inward
+  foreach rail {VSS VDD} phase {0.0 2.7} {
+    set first [expr {$m3_first + $phase}]
+    set place [expr {($edge - $first) / $m3_pitch}]
+    set step [expr {$inward > 0 ? ceil($place - 1e-6) : floor($place + 1e-6)}]
+    set nearest [expr {$first + $step * $m3_pitch}]
+    if {abs($nearest - $edge) <= $m3_pitch / 2 + 0.01} {
+      continue
+    }
+    set x [expr {$edge + 0.25 * $inward}]
+    set taken [lmap item $extra_straps {lindex $item 1}]
+    for {set k -2} {$k <= 2} {incr k} {
+      lappend taken [expr {$nearest + $k * $m3_pitch / 2}]
+    }
+    set clear 0
+    while {!$clear} {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $x) < 0.27} {
+          set x [expr {$x + 0.27 * $inward}]
+          set clear 0
+        }
+      }
+    }
+    lappend extra_straps [list $rail [format %.3f $x]]
+  }
+}
+foreach strap [lsort -unique $extra_straps] {
+  lassign $strap rail x
+  add_pdn_stripe -grid core -layer M3 -width 0.09 -nets $rail -pitch $m3_pitch -number_of_straps 1 \
+    -offset [format %.3f [expr {$x - $core_x0}]]
+  puts "pdn: $rail M3 strap at x = $x um for a channel row end"
+}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 # M9 wider than 1 um needs 1 um of space beside it, so the straps narrow to 1.5 um
 add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $m9_pitch -offset [format %.3f $m9_offset]
