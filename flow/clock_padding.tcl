@@ -1,18 +1,17 @@
 # Placement padding of the clock cells in the pin channels between facing macros
 
-# A channel's rows end 1.08 um from each macro, and at each end the M3 strap of one rail
-# nearest the macro lies outside the rows, so that rail is fed from one side there. The tree
-# builder and the SRAM clock taps put their buffers near the macros' pin edges, and three of
-# them on one such row end set the worst VSS drop. Each clock cell in a channel keeps ten
-# sites free on either side, so that two of them stand at least 1.08 um apart in a row.
+# The tree builder and the SRAM clock taps put their buffers near the macros' pin edges, at
+# the row ends of the channels between facing macros, and three of them on one rail there set
+# the worst VSS drop. Each clock cell in a channel keeps ten sites free on either side, so
+# that two of them stand at least 1.08 um apart in a row.
 set channel_min 4.0
-set channel_max 12.0
+set channel_max 16.0
 set clock_padding 10
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Channels: the gap between two macros that face each other across 4 to 12 um; the 2 um
+# Channels: the gap between two macros that face each other across 4 to 16 um; the 2 um
 # gaps between macros' backs hold no rows
 set macros {}
 foreach inst [$block getInsts] {
@@ -59,9 +58,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $channels] == 0} {
-  error "clock_padding: no pin channel between facing macros"
+  error "clock_padding: no macros face each other across $channel_min to $channel_max um"
 }
 if {[llength $padded]} {
   set_placement_padding -instances $padded -left $clock_padding -right $clock_padding
 }
-puts "clock_padding: [llength $padded] clock cells in [llength $channels] channels padded by $clock_padding sites"
+puts "clock_padding: [llength $padded] clock cells padded by $clock_padding sites between [llength $channels] pairs of facing macros"
