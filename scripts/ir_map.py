@@ -4,10 +4,10 @@ import csv
 import sys
 from collections import defaultdict
 
-SUPPLY_V = 0.7
-
 folder = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/ripple_fpe/ir"
 tile = float(sys.argv[2]) if len(sys.argv) > 2 else 20.0
+# The supply of the run's corner: 0.7 V at TT, 0.63 V at SS, 0.77 V at FF
+SUPPLY_V = float(sys.argv[3]) if len(sys.argv) > 3 else 0.7
 
 for net in ("VDD", "VSS"):
     worst = defaultdict(float)
