@@ -13,6 +13,7 @@ import sys
 import tomllib
 
 GENERATOR = 'scripts/integration_figures.py'
+PARTS = ('pins', 'bumps', 'clocks', 'budgets', 'power', 'scan')
 
 
 class Missing(Exception):
@@ -491,7 +492,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--layout', required=True, help='name of the layout run, as in the runs table')
     parser.add_argument('--commit', required=True, help='commit the layout was built from')
-    parser.add_argument('--signoff', required=True, help='name of the sign-off run of that layout')
+    parser.add_argument('--signoff', help='name of the sign-off run of that layout')
     parser.add_argument('--results', default='build/flow/results/asap7/ripple_fpe/base')
     parser.add_argument('--lef', default='build/views/ripple_fpe.lef')
     parser.add_argument('--report', default='build/signoff/ripple_fpe/report.json')
@@ -505,41 +506,49 @@ def main(argv):
     parser.add_argument('--constraints', default='constraints')
     parser.add_argument('--out', default='doc/generated')
     parser.add_argument('--pin-map', default='views/ripple_fpe_pins.csv')
+    parser.add_argument('--parts', nargs='+', choices=PARTS, default=list(PARTS),
+                        help='parts to write; pins and bumps read no sign-off report')
     names = parser.parse_args(argv)
 
     try:
-        report = json.loads(read(names.report))
-        need('figures' in report and 'checks' in report and 'inputs' in report, f'{names.report} is not a sign-off report')
-        need(report.get('verdict'), f'{names.report} has no verdict')
         definition = os.path.join(names.results, '6_final.def')
-        recorded = [digest for path, digest in report['inputs'].items() if path.endswith('/6_final.def')]
-        need(recorded, f'{names.report} does not record the DEF it read')
-        need(recorded[0] == sha256(definition), f'{names.report} was made on another DEF than {definition}')
+        report = None
+        if set(names.parts) - {'pins', 'bumps'}:
+            need(names.signoff, 'the parts from a sign-off run need --signoff')
+            report = json.loads(read(names.report))
+            need('figures' in report and 'checks' in report and 'inputs' in report,
+                 f'{names.report} is not a sign-off report')
+            need(report.get('verdict'), f'{names.report} has no verdict')
+            recorded = [digest for path, digest in report['inputs'].items() if path.endswith('/6_final.def')]
+            need(recorded, f'{names.report} does not record the DEF it read')
+            need(recorded[0] == sha256(definition), f'{names.report} was made on another DEF than {definition}')
         newer(names.lef, definition)
 
         pins, listing, width, height, lef_pins = pin_figures(names.lef, names)
-        parts = {
-            'pins.rst': pins,
-            'bumps.rst': bump_figures(names.sources, names.bump_map, width, height, names),
-            'clocks.rst': clock_figures(names.clocks, names.results, report, names),
-            'budgets.rst': budget_figures(names.limits, names.constraints, report, names),
-            'power.rst': power_figures(report, names.idle, names.results, names),
-            'scan.rst': scan_figures(names.scan_log, names.scan_chains, names.results, lef_pins, names),
+        makers = {
+            'pins': lambda: pins,
+            'bumps': lambda: bump_figures(names.sources, names.bump_map, width, height, names),
+            'clocks': lambda: clock_figures(names.clocks, names.results, report, names),
+            'budgets': lambda: budget_figures(names.limits, names.constraints, report, names),
+            'power': lambda: power_figures(report, names.idle, names.results, names),
+            'scan': lambda: scan_figures(names.scan_log, names.scan_chains, names.results, lef_pins, names),
         }
+        parts = {f'{part}.rst': makers[part]() for part in PARTS if part in names.parts}
     except (Missing, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as problem:
         print(f'integration_figures: FAIL, {problem}')
         return 1
 
     os.makedirs(names.out, exist_ok=True)
     paths = {os.path.join(names.out, name): text for name, text in parts.items()}
-    paths[names.pin_map] = listing
+    if 'pins' in names.parts:
+        paths[names.pin_map] = listing
     for path, text in paths.items():
         with open(path + '.new', 'w') as stream:
             stream.write(text)
         os.replace(path + '.new', path)
         print(f'integration_figures: wrote {path}')
-    print(f'integration_figures: PASS, layout {names.layout} of {names.commit}, sign-off run {names.signoff} '
-          f'({report["verdict"]})')
+    run = f', sign-off run {names.signoff} ({report["verdict"]})' if report else ''
+    print(f'integration_figures: PASS, layout {names.layout} of {names.commit}{run}')
     return 0
 
 
