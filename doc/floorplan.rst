@@ -131,14 +131,26 @@ south edges. Each bump's 20 um pad, clipped at the outline, lands on the M9
 straps of its rail that run under it, and the sign-off drop analysis feeds
 the grid at points on those straps, 4 um apart along each strap.
 
+The M9 pitch of 5.0 um a rail divides the bump pitch, and the straps are
+offset from the bump sites so that each pad's centre lies midway between a
+VSS and a VDD strap. Every inner pad then lands on four straps of its rail
+with 20 feed points, and every edge pad on two with 10, so that both rails
+are fed alike across the block: 240 points a rail. At 5.4 um the straps drifted
+against the bumps, and the pads of the second column landed on three VSS
+straps against four VDD straps, the fourth column the other way round, so
+that VSS was fed through fewer points in the west and VDD in the east. The
+grid script stops if the pads of one column land on unequal feeds.
+
 =========== ================ =========== ============ ====================================
 Layer       Use              Width (um)  Pitch (um)   Notes
 =========== ================ =========== ============ ====================================
-M9 (vert.)  VDD, VSS straps  1.6         5.4 a rail   59% of the layer, block pins
+M9 (vert.)  VDD, VSS straps  1.5         5.0 a rail   60% of the layer, block pins, offset
+                                                      from the bump sites
 M8 (horiz.) VDD, VSS straps  1.6         5.4 a rail   59% of the layer
 M5 to M7    none over cells              via landings of the M3 to M8 stacks only
 M5          over macros      0.12        5.4 a rail   cross the macros' M4 rails, stack to M8
-M3 (vert.)  rail stitches    0.09        5.4 a rail   2.7 um between VDD and VSS
+M3 (vert.)  rail stitches    0.09        5.4 a rail   2.7 um between VDD and VSS, and
+                                                      five straps at channel row ends
 M1, M2      cell rails       0.018       0.54         follow the rows
 =========== ================ =========== ============ ====================================
 
@@ -147,7 +159,18 @@ they cross an M8 strap of their rail. The core grid stops 0.54 um from every
 macro. At the rows' halo of 1.08 um it lost the strap nearest one edge of each
 10 um j-set pin channel, the cells along that edge lay 4 to 6 um from their
 rail's strap, and the drop peaked there (run ``signoff-6``, 2.52% on VSS).
-With 0.54 um each channel keeps two straps of each rail. M4 to M7 keep only those stacks'
+With 0.54 um each channel keeps two straps of each rail, but where the strap
+of a rail nearest a macro lies between the macro and the rows' end, it takes
+no rail, and that rail was fed from one side over up to 5.2 um at the row
+end. The macros' clock taps sit at those ends, and the worst pins of both
+rails lay there (layout ``flow-28g``: VSS at the west end of a j-set channel,
+VDD at the east end of a tail channel). The grid script therefore finds each
+channel between macros 4 to 16 um apart, and where the nearest strap of a
+rail lies more than half the pitch inside a row end, it adds a strap of that
+rail 0.25 um inside the end. These five straps (VSS at x = 20.23, 65.968,
+73.028 and 172.618 um, VDD at 183.998 um from the die's west edge) run the
+core's height with their stacks, and took 0.4 to 1.3 points more of M4 to M7
+in the channels at global route. M4 to M7 keep only the stacks'
 landings, so their tracks stay free for the pipelines, the j-record fanout
 and the accumulator buses. Each macro's M5 straps are offset to lie midway
 between the M3 straps, because a stack's M5 landing beside a macro's edge
@@ -162,7 +185,10 @@ SRAM. Shared by 15 bumps a rail, that is about 14 mA a bump at 0.7 V.
 Sign-off's IR check reads the feed points from the sign-off sources file,
 which the grid script writes. On run ``signoff-13`` (layout ``flow-23``) it
 measured 159.4 mW and a drop of 1.83% on VDD and 2.07% on VSS against 2.4%
-(estimates, since the SRAM power is the specification's).
+(estimates, since the SRAM power is the specification's). On the 1.1 design
+with the grid above (layout ``flow-28i``), the same check at SS reads 1.60%
+on VDD and 1.50% on VSS (run ``power-ss-3``), and at FF 1.54% and 1.40% (run
+``power-ff-3``).
 
 Clock
 -----
@@ -194,6 +220,14 @@ that keeps the branch within 14 ps of the mean and slows that net's other
 loads by 3 ps at most. Where no net serves, the gate may take a stronger size
 of its Vt. On ``flow-23`` six gates moved and three were resized, and
 register skew at SS is 27.8 ps.
+
+When the tree is legalized, each cell that drives a clock net in a channel
+between facing macros keeps ten sites free on either side, so that two clock
+cells there stand at least 1.08 um apart in a row. The tree builder and the
+SRAM clock taps put their buffers near the macros' pin edges, at the channels'
+row ends, and three of them on one rail there set the worst VSS drop of
+layout ``flow-26``. On ``flow-28i`` 190 cells are padded. The padding keeps
+them apart along a row only, not across the rail between two rows.
 
 Hold is repaired to 0 ps on the estimates after the tree and at global
 route, padding only the ends that miss, because the estimates err by under

@@ -57,15 +57,25 @@ short:
 =========== ============================ ===========================================
 Layer       Straps                       Role
 =========== ============================ ===========================================
-M9          vertical, 1.6 um, 5.4 um a   block pins, fed by the bumps
-            rail
+M9          vertical, 1.5 um, 5.0 um a   block pins, fed by the bumps
+            rail, offset from the bumps
 M8          horizontal, 1.6 um, 5.4 um   mesh under M9
             a rail
 M5 to M7    via landings only            signal tracks stay free
 M5          over macros only             ties the macros' M4 rails to M8
-M3          vertical, 0.09 um            stitches the cell rails to M8
+M3          vertical, 0.09 um, and five  stitches the cell rails to M8
+            at channel row ends
 M1, M2      cell rails                   follow the rows
 =========== ============================ ===========================================
+
+From layout ``flow-28i`` on, the M9 straps are 1.5 um wide at 5.0 um a rail
+and offset from the bump sites, where earlier layouts had 1.6 um at 5.4 um.
+The bump sites, pads and rails are unchanged. The supply pins of the LEF
+change with the straps: under every inner pad the pin has four rectangles of
+its rail and under every edge pad two, each 1.5 um wide and as tall as the
+pad, where the pads of the second and fourth columns had three or four. The
+die's bumps must land on the same sites as before, and the die reads the new
+rectangles from the LEF and the bump map.
 
 .. include:: generated/bumps.rst
 
