@@ -6,7 +6,8 @@ requirements in three ways: ordinary operation, limits and errors, and the
 budgets. A second reading of the plan added cases C1 to C5, and writing the
 specification added S1 to S3. The plan of release 1.1, which lowers the
 peak-workload power, was read once for faults in the same way, and gave J1
-to J5. Each row gives the failing case, its severity, the change that
+to J5. The plan that completes release 1.1 (drop at SS and FF, register
+skew, the power job's open items and the release) gave K1 to K5. Each row gives the failing case, its severity, the change that
 answers it, and the test or run that covers it. No requirement was eased.
 
 .. list-table::
@@ -221,3 +222,68 @@ answers it, and the test or run that covers it. No requirement was eased.
      - bench run ``core_reset`` and the four-state reset check
        (``make xcheck``) on the 1.1 RTL; port traces equal to 1.0's in
        every bench run (``traces-1``)
+   * - K1
+     - The drop fix looked only at the pin channels, while the rails are
+       unequal from the pads on: with M9 straps at 5.4 um a rail under
+       bumps at 50 um, the VSS pads of the column at x = 52 um land on
+       three straps and its VDD pads on four, the column at x = 152 um the
+       other way round. More straps in the j-set channels would take M4 to
+       M7 tracks in routing hot spots and leave that imbalance.
+     - high
+     - M9 straps at 5.0 um a rail, offset from the bump sites, so that each
+       pad of either rail lands on as many straps and feed points as a pad
+       of the other. An M3 strap of its own at a channel's row end only
+       where a rail's nearest strap lies outside the rows, and clock cells
+       padded in the j-set and tail channels.
+     - drop at SS and FF on ``flow-32`` (``power-ss-4``, ``power-ff-4``) and
+       at TT (``signoff-18``); channel use at global route in
+       ``runs/grid_feed_1_1.rst``
+   * - K2
+     - The SS and FF runs could never end SIGNOFF PASS: a run with --only
+       ends PARTIAL at best, and as whole runs the FF configuration would
+       inherit the 143.5 mW goal, which 166.8 mW at FF misses on any
+       layout.
+     - high
+     - ``make signoff`` runs each corner with ``--only power,ir`` in a
+       folder of its own and fails unless each ends SIGNOFF PARTIAL. Their
+       power is not held to the TT goal.
+     - ``make signoff-corners`` within ``make signoff`` on a clean clone of
+       the release commit
+   * - K3
+     - Drop and skew cannot be judged before routing: the power step is at
+       TT and gives no drop, and the estimate after the tree put a leaf
+       12.1 ps late that came out 15 ps early once routed (``flow-27a``).
+     - medium
+     - Grid and tree candidates are judged on their routed layout with
+       sign-off's power and drop checks at SS and the routed clock report.
+       Routability and timing are still judged at global route first.
+     - per-candidate drop in ``runs/grid_feed_1_1.rst`` and skew in
+       ``runs/clock_skew_1_1.rst``
+   * - K4
+     - A defined read past the delay buffers' last entry changes
+       ``fpe_delay_buffer`` in both pipelines, so synthesis renames every
+       instance that the drop and skew causes name. Returning CI to 1.0's
+       equivalence setting before it is seen to end quickly risks checks
+       with no answer, as the 17 minutes on ``flow-26b``.
+     - medium
+     - The RTL change lands first with its verification, and the layout
+       work is measured on that netlist, fixing causes, not instances. CI
+       takes 1.0's setting because the three netlists pass under it in
+       about 30 s each.
+     - ``traces-2``, ``equiv-2`` and ``equiv-3`` (``runs/equivalence.rst``),
+       ``mutants-2`` and ``proofs-5`` (``runs/mutant_proofs_1_1.rst``). The
+       new synthesis also left the tree builder to pick RVT buffers
+       (``flow-28``), and the tree is now built from SLVT buffers alone
+       (``flow-28b``).
+   * - K5
+     - A floor of 1.0's 2.79% drop at SS is stricter than the locked 2.4%
+       (3% at 1.25 times), and a miss put nothing in the pending list
+       while the release stopped, against the rule that the release goes
+       on from the best routed database.
+     - medium
+     - The pass line is the locked limit at every corner, and 2.79% is
+       reported beside it. After three attempts a miss stands in the
+       pending list with its figure and cause, the release goes on, and the
+       README says where 1.1 is not signed off.
+     - SS and FF runs on ``flow-32``; the README's status and
+       ``signoff/pending``

@@ -12,12 +12,12 @@ protocol below. A capture test holds both to the routed netlist, and a
 random-pattern analysis estimates where stuck-at faults are hard to reach.
 The figures are from the signed-off layout ``flow-23`` of commit
 ``572de52`` (sign-off run ``signoff-13``), and the make targets below
-regenerate them. The 1.1 design (layout ``flow-26b``) has 24,927 scan flops
+regenerate them. The 1.1 design (layout ``flow-32``) has 24,927 scan flops
 and 412 clock gates, its chains hold 1,625 or 1,626 ``clk`` flops (0.06%
 apart) and 544 ``pclk`` flops, and its chain definition in
-``views/ripple_fpe_scan.stil`` comes from run ``scan-def-3``. Shift through
-every chain of its routed netlist and the capture test (8 patterns on each
-clock) passed in run ``checks-8``. The testability figures were not
+``views/ripple_fpe_scan.stil`` comes from run ``scan-def-4``. Shift through
+every chain of its routed netlist passed in run ``scan-4``. The testability
+figures were not
 recomputed for it. The figures of the earlier layout ``flow-11`` (runs
 ``capture-1`` and ``cop-1``) are kept in ``runs/test_handoff.rst``.
 

@@ -104,9 +104,9 @@ views-commit: $(addprefix $(VIEWS_COMMIT_SOURCE)/,$(SMALL_VIEWS))
 	cp $^ views/
 
 # IR excerpt from the last whole sign-off run; name that run, its layout and commit
-IR_RUN ?= signoff-15
-IR_LAYOUT ?= flow-26
-IR_COMMIT ?= 2b09eed
+IR_RUN ?= signoff-18
+IR_LAYOUT ?= flow-32
+IR_COMMIT ?= f1634f5
 IR_EXCERPT := runs/ir_peak.rst
 ir-excerpt: scripts/ir_excerpt.py scripts/ir_map.py
 	python3 scripts/ir_excerpt.py $(BUILD)/signoff/$(TOP)/ir --report $(BUILD)/signoff/$(TOP)/report.json \
