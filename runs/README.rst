@@ -337,6 +337,209 @@ signoff-17   make signoff on a     17.5        ..           2.7        ..       
              PASS, 29 checks,
              every project check
              passing, 90 min
+synth-5      synthesis of dc3f04a, -23         ..           ..         ..                  ..    35,097 um2, 104,957 cells    equivalence.rst
+             buffer reads past the
+             last entry zero
+equiv-2      equivalence of        ..          ..           ..         ..                  ..    ..                           equivalence.rst
+             synth-5 with x free:
+             pass in 30 s; one
+             AND2 made an OR2
+             fails
+flow-28      final, GDS: dc3f04a,  13.02       0            4.57       15 tracks on 15     0     38,839 um2, 69%              equivalence.rst, README
+             tree of RVT buffers                                       edges
+             picked by the builder
+equiv-3      routed and final      ..          ..           ..         ..                  ..    ..                           equivalence.rst
+             netlists of flow-28
+             with x free: pass in
+             30 and 26 s
+traces-2     port traces of the 12 ..          ..           ..         ..                  ..    ..                           equivalence.rst
+             bench runs, 52db7b6
+             against 720965e: all
+             cycle-equal
+fourstate-1  12 bench runs in the  ..          ..           ..         ..                  ..    ..                           equivalence.rst
+             four-state simulator
+             and the reset check
+             on 52db7b6
+proofs-3     make proofs on        ..          ..           ..         ..                  ..    ..                           equivalence.rst
+             52db7b6: all pass in
+             572 s
+xref-1       x constants of the    ..          ..           ..         ..                  ..    ..                           equivalence.rst
+             dc3f04a reference cut
+             open: none read in
+             any state; fails on
+             the old reference
+flow-23d     final: 720965e        ..          ..           ..         ..                  ..    ..                           idle_power_1_1.rst
+             rebuilt, checksums of
+             the release record
+idle-4       idle power of         ..          ..           ..         ..                  ..    ..                           idle_power_1_1.rst
+             flow-23d: 6.031 mW
+idle-4b      idle breakdown of 1.0 ..          ..           ..         ..                  ..    ..                           idle_power_1_1.rst
+             on idle-4's activity
+idle-5       idle power of         ..          ..           ..         ..                  ..    ..                           idle_power_1_1.rst
+             flow-26b with
+             breakdown: 7.965 mW
+checks-9     clock report on       ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             flow-26b rebuilt:
+             FAIL at 41.4 ps skew
+flow-29a     tree hook SRAM clock  ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             placement, first
+             version: skew 23.3
+             ps, an FF lead at
+             14.4 ps
+flow-29b     second version: skew  ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             25.4 ps, hold at FF
+             +1.7 ps
+flow-29c     committed tree hook   ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             fix on flow-26b's
+             netlist: skew 25.0 ps
+flow-29d     ECO balance alone on  ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             flow-26b: skew 27.3
+             ps
+flow-29e     rebuild of flow-29c   ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             from the committed
+             flow
+slack-4      sign-off slack on     ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             flow-29b
+slack-5      sign-off slack on     18.1        ..           2.6        ..                  ..    ..                           clock_skew_1_1.rst
+             flow-29c: setup
+             +18.1, hold +2.6 ps
+slack-6      sign-off slack on     17.5        ..           2.7        ..                  ..    ..                           clock_skew_1_1.rst
+             flow-29d
+eco-2        ECO stage with the    ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             balance off on
+             flow-26b: fails at
+             41.4 ps skew
+checks-10    project checks on     ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             flow-29e: all pass
+             but check-model (0.8
+             ps over)
+mutants-1    sign-off mutants on   ..          ..           ..         ..                  ..    ..                           mutant_proofs_1_1.rst
+             2b09eed's RTL: 103
+             set aside, 14 and 104
+             survive
+tb-slot-1    bench with mutant 103 ..          ..           ..         ..                  ..    ..                           mutant_proofs_1_1.rst
+             (passes) and with bit
+             2 inverted while
+             counting (fails)
+proofs-4     make proofs on        ..          ..           ..         ..                  ..    ..                           mutant_proofs_1_1.rst
+             6abde4f, proof-slot
+             among them: all pass
+             in 1,186 s
+mutants-2    sign-off mutants on   ..          ..           ..         ..                  ..    ..                           mutant_proofs_1_1.rst
+             the merged RTL of
+             dc3f04a: the draw of
+             mutants-1
+function-2   design, bench and     ..          ..           ..         ..                  ..    ..                           mutant_proofs_1_1.rst
+             coverage on 32a219c:
+             99.6% lines, 99.5%
+             branches
+proofs-5     make proofs on        ..          ..           ..         ..                  ..    ..                           mutant_proofs_1_1.rst
+             32a219c: all pass in
+             1,408 s
+tb-slot-2    tb-slot-1 on 32a219c, ..          ..           ..         ..                  ..    ..                           mutant_proofs_1_1.rst
+             same results
+flow-28b     final, GDS: flow-28   12.22       0            4.59       14 tracks on 14     0     38,485 um2, 69%              README
+             with the tree built                                       edges
+             from SLVT buffers:
+             skew at SS 36.6 ps,
+             835 hold buffers
+power-ss-5   power and drop at SS  ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             on flow-28b: 127.18
+             mW, VDD 2.06%, VSS
+             2.05%
+flow-30a     final, GDS: flow-28b  12.14       0            4.53       ..                  0     ..                           clock_skew_1_1.rst
+             with the tree hook
+             and ECO balance: skew
+             26.7 ps, an FF lead
+             at 14.5 ps
+flow-31a     lead repair, first    ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             version, from
+             flow-30a: leads pass,
+             skew 28.1 ps
+flow-31b     ECO stage, balance    ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             before the lead
+             repair: skew 30.0 ps
+flow-31c     ECO stage with the    ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             lead repair first:
+             skew 25.2 ps, leads
+             at FF 19.9 to 44.2 ps
+slack-7      sign-off slack on     17.7        ..           2.3        ..                  ..    ..                           clock_skew_1_1.rst
+             flow-31c: setup
+             +17.7, hold +2.3 ps
+eco-3        lead repair on        ..          ..           ..         ..                  ..    ..                           clock_skew_1_1.rst
+             flow-30a's routed
+             database, early
+             version: fails on a
+             lead left outside
+flow-32      final, GDS and views: 12.16       0            4.58       18 tracks on 18     0     38,505 um2, 69%              README
+             f1634f5, all fixes of                                     edges
+             1.1 merged
+signoff-18   whole sign-off with   16.6        ..           3.4        ..                  0     die 58,009 um2, cells 18,754 README
+             --record on flow-32,                                                                um2
+             commit f1634f5: FAIL
+             on rebuilt alone, 28
+             checks pass, 138.35
+             mW
+power-ss-4   power and drop at SS  ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             on flow-32: 126.66
+             mW, VDD 1.77%, VSS
+             1.69%
+power-ff-4   power and drop at FF  ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             on flow-32: 166.63
+             mW, VDD 1.74%, VSS
+             1.67%
+checks-11    project checks on     ..          ..           ..         ..                  0     ..                           README
+             flow-32: all pass,
+             skew at SS 24.4 ps,
+             895 hold buffers
+idle-6       idle power of         ..          ..           ..         ..                  ..    7.338 mW at TT               README
+             flow-32: 7.34 mW
+scan-4       scan shift through    ..          ..           ..         ..                  ..    ..                           README
+             every chain of
+             flow-32's routed
+             netlist, and its
+             chain definition
+             (scan-def-4)
+flow-26c     final: flow-26's flow 12.52       0            4.57       6 tracks on 6 edges 0     ..                           grid_feed_1_1.rst
+             on 6fc696c rebuilt,
+             figures of flow-26
+power-ss-2c  power and drop at SS  ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             on flow-26c: equal to
+             power-ss-2
+power-ss-3a  drop at SS with M9    ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             and its vias alone
+             rebuilt on flow-26c:
+             VSS 2.37%
+flow-28g     final: M9 at 5.0 um   11.97       0            4.57       5 tracks on 5 edges 0     ..                           grid_feed_1_1.rst
+             from the bump sites
+             and j-set padding, on
+             flow-26's netlist
+power-ss-3b  power and drop at SS  ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             on flow-28g: VDD
+             1.83%, VSS 2.27%
+power-ff-3b  power and drop at FF  ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             on flow-28g: VDD
+             1.80%, VSS 2.26%
+flow-28h     final: also the j-set 12.30       0            4.56       4 tracks on 4 edges 0     ..                           grid_feed_1_1.rst
+             row-end straps,
+             scratch folder
+power-ss-3c  power and drop at SS  ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             on flow-28h: VDD
+             1.76%, VSS 2.03%
+flow-28i     final: also the tail  12.30       0            4.59       4 tracks on 4 edges 0     ..                           grid_feed_1_1.rst
+             row-end straps and
+             padding, 73d4234
+power-ss-3   power and drop at SS  ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             on flow-28i: 126.39
+             mW, VDD 1.60%, VSS
+             1.50%
+power-ff-3   power and drop at FF  ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             on flow-28i: 166.60
+             mW, VDD 1.54%, VSS
+             1.40%
+slack-8      sign-off slack,       ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
+             clocks and electrical
+             on flow-28i: all pass
 ============ ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -417,3 +620,12 @@ of the equivalence job, and the idle power ``idle-3``. ``flow-27a`` to
 ``flow-27c`` are trials of the clock tree in a second checkout, none of them
 kept (``runs/clock_skew_1_1.rst``).
 
+
+The runs from ``synth-5`` on complete release 1.1. The RTL change and its
+checks (``synth-5`` to ``xref-1``) ran in a second checkout, as did the idle
+power of both releases (``flow-23d`` to ``idle-5``), the clock work
+(``checks-9`` to ``checks-10``, ``flow-31a`` to ``eco-3``), the mutant proofs
+(``mutants-1`` to ``tb-slot-2``), the grid work (``flow-26c`` to ``slack-8``)
+and ``flow-28b``. ``flow-28``, ``flow-30a`` and ``flow-32`` were built in
+the project's build folder, and every run on ``flow-32`` used it. Those
+checkouts held commits of the same history, and each record names them.

@@ -170,7 +170,7 @@ router DRC markers      0          0          0          0
 
 None of ``flow-28i``'s four overflowing GCells lies in a channel, where
 ``flow-26c`` had one in a west j-set channel. Sign-off's slack, clocks and
-electrical checks on ``flow-28i`` (``slack-4``) all pass, with setup
+electrical checks on ``flow-28i`` (``slack-8``) all pass, with setup
 +17.05 ps at SS and hold +3.03 ps (``signoff-16``: +17.5 and +2.7 ps). The
 floorplan check and the route gate (``make check-floorplan``,
 ``make check-route``) pass, and ``make check-model`` and ``make check-views``
@@ -243,3 +243,31 @@ What is open and what was not checked
   differently. The rules (M9 pitch and offset from the bump array, straps at
   row ends found from the macros and rows, padding by channel) follow the
   floorplan, not instance names, but their figures hold for this netlist.
+
+On the merged design
+--------------------
+
+The grid, the row-end straps and the padding then went into ``flow-32``, the
+netlist of ``dc3f04a`` with the SLVT tree and the clock fixes of
+``runs/clock_skew_1_1.rst``. Its drop at each corner, with ``flow-28b`` (the
+same netlist and tree on the old grid) beside it:
+
+=========== ========== ===================== ===================== =====================
+Layout      Corner     Power (mW)            VDD, at 1.25 times    VSS, at 1.25 times
+=========== ========== ===================== ===================== =====================
+flow-28b    SS         127.18                2.06%, 2.57%          2.05%, 2.56%
+flow-32     SS         126.66                1.77%, 2.21%          1.69%, 2.11%
+flow-32     TT         138.35                1.66%, 2.08%          1.55%, 1.94%
+flow-32     FF         166.63                1.74%, 2.18%          1.67%, 2.08%
+=========== ========== ===================== ===================== =====================
+
+The runs are ``power-ss-5`` (``flow-28b``), ``power-ss-4`` and ``power-ff-4``
+(``make signoff-corners`` on ``flow-32``) and the whole run ``signoff-18``
+for TT, in which sign-off's DRC deck and the grid check passed on the new
+grid. On ``flow-28b`` the old grid passed at SS as well, with its worst pins at
+two SRAM clock buffers in the east, not at the west row end, so the new
+netlist's placement alone moved the worst spot. The worst pins of
+``flow-32`` lie at an SRAM clock buffer of the accumulators (VDD) and a leaf
+buffer of the north band (VSS), not at a channel's row end. The project's
+clock report passes on ``flow-32`` (``checks-11``), with every SRAM clock
+lead inside its window.
