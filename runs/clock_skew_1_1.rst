@@ -419,3 +419,29 @@ What is open
   16.9 to 16.6 ps).
 * The SRAM leads at FF reach down to 19.9 ps on ``flow-29c``, against 23.2
   ps before. Hold into the macros passes, but with less room.
+
+On the merged design
+--------------------
+
+``flow-32`` carries both fixes, the lead repair, the SLVT tree and the new
+grid with its channel padding, on the netlist of ``dc3f04a``. Its clock
+report (``checks-11``) and whole run (``signoff-18``):
+
+========== ======== ======= ======= ======= ====================
+Corner     Min (ps) Mean    Max     Skew    SRAM leads (ps)
+========== ======== ======= ======= ======= ====================
+SS         251.7    263.2   276.1   24.4    41.7 to 74.3
+TT         193.1    203.6   217.4   24.2    27.7 to 54.1
+FF         161.9    172.4   187.3   25.3    18.4 to 42.7
+========== ======== ======= ======= ======= ====================
+
+The ECO stage's lead repair moved the one lead that came out at 14.0 ps at
+FF to 18.4 ps, and its balance left skew at SS at 24.4 ps
+(``eco: skew slow 22.6 ps ... -> 24.4 ps``). Setup at SS is +16.6 ps and
+hold at FF +3.4 ps in both modes, with 895 hold buffers. The three worst
+setup paths at SS end on ``u_pipe0.u_force_y`` (two of them) and
+``u_pipe0.u_y1_square``, with capture clocks 38.1, 35.8 and 39.0 ps early
+(``runs/signoff_paths.rst``), against 37 to 39 ps on ``flow-26b``. On
+``flow-29c`` about 27 ps of it was the 5% derates on the tree and the rest
+the capture gates. That split was not measured again on ``flow-32``. The check-model miss of ``flow-29e`` does not recur: the
+timing model is within 2.8 ps of flat timing on ``flow-32``.
