@@ -540,6 +540,11 @@ power-ff-3   power and drop at FF  ..          ..           ..         ..       
 slack-8      sign-off slack,       ..          ..           ..         ..                  ..    ..                           grid_feed_1_1.rst
              clocks and electrical
              on flow-28i: all pass
+records-4    pictures, path        ..          ..           ..         14 tracks on 14     ..    ..                           records.rst, ir_peak.rst
+             excerpts, drop                                            edges
+             excerpt, notes and
+             views of flow-32 and
+             signoff-18
 ============ ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's

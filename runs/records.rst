@@ -2,8 +2,8 @@ records-1: unit picture, congestion map and sign-off paths
 ==========================================================
 
 The pictures and the path excerpt in ``runs/`` are now those of layout
-``flow-26`` (commit ``2b09eed``) and its whole run ``signoff-15``, made by
-the same targets (run ``records-3``). The figures in the text below are
+``flow-32`` (commit ``f1634f5``) and its whole run ``signoff-18``, made by
+the same targets (run ``records-4``). The figures in the text below are
 still those of ``flow-11``, where the record was first made.
 
 Three records let the layout and the sign-off results be read without the
