@@ -108,6 +108,13 @@ IR_RUN ?= signoff-18
 IR_LAYOUT ?= flow-32
 IR_COMMIT ?= f1634f5
 IR_EXCERPT := runs/ir_peak.rst
+# Power and drop runs at SS and FF of the same layout (make signoff-corners), and release 1.0's
+# worst drop at each corner, from its whole run and its corner runs
+IR_CORNER_RUNS ?= SS:power-ss-4:$(BUILD)/signoff_corners/$(TOP)_ss/report.json \
+  FF:power-ff-4:$(BUILD)/signoff_corners/$(TOP)_ff/report.json
+IR_REFERENCE ?= SS:power-ss-1:1.94:2.23 TT:signoff-13:1.83:2.07 FF:power-ff-1:1.95:2.20
 ir-excerpt: scripts/ir_excerpt.py scripts/ir_map.py
 	python3 scripts/ir_excerpt.py $(BUILD)/signoff/$(TOP)/ir --report $(BUILD)/signoff/$(TOP)/report.json \
-	  --run $(IR_RUN) --layout $(IR_LAYOUT) --commit $(IR_COMMIT) -o $(IR_EXCERPT)
+	  --run $(IR_RUN) --layout $(IR_LAYOUT) --commit $(IR_COMMIT) -o $(IR_EXCERPT) \
+	  $(addprefix --corner ,$(IR_CORNER_RUNS)) \
+	  $(addprefix --reference ,$(IR_REFERENCE))

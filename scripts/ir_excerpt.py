@@ -33,6 +33,11 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--tile", type=float, default=20.0)
+    parser.add_argument("--corner", action="append", default=[], metavar="CORNER:RUN:REPORT",
+                        help="report.json of a power and drop run of the same layout at another corner")
+    parser.add_argument("--reference", action="append", default=[], metavar="CORNER:RUN:VDD:VSS",
+                        help="worst drop in percent of each rail of the earlier release at a corner")
+    parser.add_argument("--reference-release", default="1.0")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -73,6 +78,48 @@ def main():
                      f"{drop_mv:.1f}", f"{drop_pct:.2f}", f"{scaled_mv:.1f}", f"{scaled_pct:.2f}",
                      "yes" if scaled_pct <= LIMIT_PCT else "no"))
 
+    # Worst drop of each rail at every corner, from sign-off's drop items
+    def corner_drops(report):
+        items = json.loads(Path(report).read_text())["checks"]["ir"]["items"]
+        drops = {}
+        for item in items:
+            match = re.match(r"drop/(VDD|VSS)$", item["name"])
+            value = re.match(r"([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV", item["text"])
+            if match and value:
+                drops[match.group(1)] = float(value.group(1))
+        if sorted(drops) != ["VDD", "VSS"]:
+            sys.exit(f"ir_excerpt: {report} gives no drop item for both rails")
+        return drops, json.loads(Path(report).read_text())["figures"]["power_mw"]
+
+    corners = [("TT", args.run, {"VDD": worst["VDD"][1], "VSS": worst["VSS"][1]}, figures["power_mw"])]
+    for entry in args.corner:
+        name, run, report = entry.split(":", 2)
+        drops, power = corner_drops(report)
+        corners.append((name, run, drops, power))
+    order = {"SS": 0, "TT": 1, "FF": 2}
+    corners.sort(key=lambda corner: order.get(corner[0], 3))
+    references = {}
+    for entry in args.reference:
+        name, run, vdd, vss = entry.split(":")
+        references[name] = (run, float(vdd), float(vss))
+    corner_rows = []
+    for name, run, drops, power in corners:
+        earlier = references.get(name)
+        corner_rows.append((name, run, f"{power:.2f}", f"{drops['VDD']:.2f}, {SCALE * drops['VDD']:.2f}",
+                            f"{drops['VSS']:.2f}, {SCALE * drops['VSS']:.2f}",
+                            f"{earlier[1]:.2f}, {SCALE * earlier[1]:.2f}" if earlier else "..",
+                            f"{earlier[2]:.2f}, {SCALE * earlier[2]:.2f}" if earlier else "..",
+                            earlier[0] if earlier else ".."))
+    earlier = args.reference_release
+    corner_headings = ("Corner", "Run", "Power (mW)", "VDD (%), at 1.25 x", "VSS (%), at 1.25 x",
+                       f"{earlier} VDD", f"{earlier} VSS", f"{earlier} run")
+    corner_widths = [max(len(corner_headings[k]), *(len(row[k]) for row in corner_rows))
+                     for k in range(len(corner_headings))]
+    corner_rule = " ".join("=" * width for width in corner_widths)
+
+    def corner_line(cells):
+        return " ".join(cell.ljust(width) for cell, width in zip(cells, corner_widths)).rstrip()
+
     headings = ("Rail", "Mean drop (mV)", "Worst drop (mV)", "Worst (%)",
                 f"At {SCALE:g} x (mV)", f"At {SCALE:g} x (%)", f"Within {LIMIT_PCT:g}%")
     widths = [max(len(headings[k]), *(len(row[k]) for row in rows)) for k in range(len(headings))]
@@ -109,6 +156,24 @@ def main():
         f"The drops are those of the {worst['VDD'][3]:,} cell supply pins on each rail that the analysis "
         f"reports (fill, tap and decap cells among them), against {worst['VDD'][2]:g} V.",
         "",
+    ]
+    if len(corner_rows) > 1 or references:
+        text += [
+            "By corner",
+            "---------",
+            "",
+            "The worst drop of each rail at each corner, measured and at 1.25 times, from the power and "
+            f"drop runs of the same layout, with release {args.reference_release}'s figures beside them. Each corner's "
+            "supply is the kit's (0.63 V at SS, 0.7 V at TT, 0.77 V at FF).",
+            "",
+            corner_rule,
+            corner_line(corner_headings),
+            corner_rule,
+            *[corner_line(row) for row in corner_rows],
+            corner_rule,
+            "",
+        ]
+    text += [
         "Worst drop by tile",
         "------------------",
         "",
@@ -121,7 +186,7 @@ def main():
         text += [f"{rail}::", ""] + [f"  {row}" for row in maps[rail]] + [""]
     wrapped = []
     for paragraph in text:
-        is_prose = paragraph and paragraph[0].isupper() and not paragraph.startswith(("VDD", "VSS", "====", "Rail"))
+        is_prose = paragraph and paragraph[0].isupper() and not paragraph.startswith(("VDD", "VSS", "=", "Rail", "Corner", "SS ", "TT ", "FF "))
         wrapped.append(textwrap.fill(paragraph, 100) if is_prose and len(paragraph) > 100 else paragraph)
     Path(args.output).write_text("\n".join(wrapped))
     print(f"ir_excerpt: VDD {rows[0][5]}%, VSS {rows[1][5]}% at {SCALE:g} x, written to {args.output}")
