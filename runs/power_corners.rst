@@ -63,8 +63,19 @@ buffers, against seven in 1.0. The tree of 1.1 has 124 more clock gates than
 1.0's, each with its own leaves, and the tree builder put more of them in
 that channel.
 
-What is open
-------------
+The fix
+-------
+
+The feed of the M9 straps from the bump sites, straps of their own at the
+channels' row ends and the padding of clock cells in the channels took the
+drop of the merged layout ``flow-32`` to VSS 1.69% at SS (``power-ss-4``) and
+1.67% at FF (``power-ff-4``), 2.11% and 2.08% at 1.25 times power, and VDD to
+1.77% and 1.74% (``runs/grid_feed_1_1.rst``). The drop excerpt
+(``runs/ir_peak.rst``) gives every corner beside 1.0's figures. ``make
+signoff`` now runs both corners.
+
+What was open before the fix
+----------------------------
 
 1.1 meets the 2.4% limit at TT, as sign-off judges it, but not the
 requirements' 3% at 1.25 times power at SS and FF, which 1.0 meets. Spreading
