@@ -235,6 +235,8 @@ What is open and what was not checked
   ``flow-26c``, as on ``flow-26b``.
 * Sign-off's DRC deck ran on ``flow-28i`` (``drc-1``, ``--only drc``) in 122
   of the die's 609 windows, the default draw, and passed with 0 violations.
+  Its item gds/wires, which fails when the M8 to M9 vias lack their cut
+  pitch, passes with no wire or via of the database missing from the GDS.
   Every window crosses M9 straps and M8 to M9 vias, and no marker is of a
   V8 or M9 rule. Of the 63,828 markers in the rules that stock blocks break
   too, 4,844 are V7.M8.AUX.2 on the cuts of stacks, the new straps' stacks
