@@ -545,6 +545,29 @@ records-4    pictures, path        ..          ..           ..         14 tracks
              excerpt, notes and
              views of flow-32 and
              signoff-18
+power-6      sign-off power on     ..          ..           ..         ..                  ..    ..                           (this table)
+             flow-23d: 159.44 mW,
+             equal to power-1
+drc-1        sign-off DRC on       ..          ..           ..         ..                  0     ..                           grid_feed_1_1.rst
+             flow-28i: 0
+             violations in 122
+             windows
+ci-9         CI script on a clean  ..          ..           ..         ..                  ..    ..                           release_1.1.rst
+             clone of d491d6a, 13
+             of 13 in 35 min
+signoff-19   make signoff on a     16.6        ..           3.4        ..                  0     die 58,009 um2, cells 18,754 release_1.1.rst
+             clean clone of                                                                      um2
+             d491d6a: SIGNOFF
+             PASS, 30 checks, SS
+             and FF PARTIAL with
+             no failed item, every
+             project check
+             passing, 79 min
+release-2    signoff run --release 16.6        ..           3.4        ..                  0     ..                           release_1.1.rst
+             in the clone of
+             signoff-19: SIGNOFF
+             PASS, 30 checks, 34
+             min
 ============ ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -634,3 +657,7 @@ power of both releases (``flow-23d`` to ``idle-5``), the clock work
 and ``flow-28b``. ``flow-28``, ``flow-30a`` and ``flow-32`` were built in
 the project's build folder, and every run on ``flow-32`` used it. Those
 checkouts held commits of the same history, and each record names them.
+
+``ci-9``, ``signoff-19`` and ``release-2`` are the release runs of 1.1 on
+clean clones of ``d491d6a`` (``runs/release_1.1.rst``), and ``power-6`` is
+sign-off's power check on ``flow-23d`` in the checkout of ``720965e``.
