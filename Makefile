@@ -118,7 +118,7 @@ foreach line [split $$printed \n] {
 # files of the project that a value or such a file names
 proc project_files {text base} {
   set found {}
-  foreach word [regexp -all -inline {[A-Za-z0-9_./-]+\.(?:tcl|sdc|mk|def|cfg|txt|lef|lib|json|v|sv)} $$text] {
+  foreach word [regexp -all -inline {[A-Za-z0-9_./-]+\.(?:tcl|sdc|mk|def|cfg|txt|lef|lib|json|v|sv|py)} $$text] {
     foreach candidate [list $$word [file join $$base $$word] [file join $$::root $$word]] {
       set path [file normalize $$candidate]
       if {[file isfile $$path] && [string first $$::root/ $$path] == 0 && [string first $$::root/build/ $$path] != 0} {
@@ -329,7 +329,7 @@ signoff-corners: views
 # The project's own checks of the final layout, which sign-off does not make
 project-checks: views
 	status=0; \
-	for target in check-floorplan check-route equiv-layout clock-report check-cells scan-shift xcheck \
+	for target in check-floorplan check-spares-bad check-route equiv-layout clock-report check-cells scan-shift xcheck \
 	  hold-report check-views check-model scan-capture trace-compare; do \
 	  $(MAKE) --no-print-directory $$target || { echo "project-checks: $$target FAILED"; status=1; }; \
 	done; \

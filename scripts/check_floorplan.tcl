@@ -647,10 +647,33 @@ proc first_stage {inst} {
   return 0
 }
 
+# A spare flop stays out of the chains: D, SI and SE on its own cluster's tie cell.
+proc spare_flop {inst} {
+  if {![regexp {^(spare_c[0-9]+)_flop[0-9]+$} [$inst getName] -> cluster]} {
+    return 0
+  }
+  foreach pin {D SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getInst] getName] ne "${cluster}_tie"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set chain_problems {}
@@ -714,7 +737,7 @@ set spread [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 1
 result [expr {[llength $chain_problems] == 0}] scan_chains \
   "16 chains traced, lengths [join $lengths { }][expr {[llength $chain_problems] ? "; [join [lrange $chain_problems 0 9] {; }]" : ""}]"
 result [expr {$spread <= 5.0}] scan_balance [format "chains 0 to 14 from %d to %d flops, %.2f%% apart (at most 5%%)" $shortest $longest $spread]
-result [expr {$stitched == $scan_flops}] scan_coverage "$stitched of $scan_flops scan flops in chains"
+result [expr {$stitched == $scan_flops}] scan_coverage "$stitched of $scan_flops scan flops in chains, $spare_flops tied spare flops outside them"
 
 # Scan enables: a flop or clock gate whose SE is not scan_en breaks shift even on a whole chain
 proc enable_source {net} {
@@ -756,7 +779,7 @@ set enable_problems {}
 set enables 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {![string match SDFH* $master] && ![string match ICG* $master]} {
+  if {![string match SDFH* $master] && ![string match ICG* $master] || [spare_flop $inst]} {
     continue
   }
   incr enables

@@ -51,6 +51,9 @@ step scan-capture make scan-capture SCAN_NETLIST=build/equiv_route/5_route.v
 # floorplan and scan targets on the placed and routed databases
 step floorplan make check-floorplan
 
+# spare clusters on the placed design, and the same check failing without one of them
+step spares make check-spares-bad
+
 # constraints and taps on the placed design
 step early make early
 
