@@ -435,11 +435,11 @@ def signatures(keys, words, seed):
 class Design:
     """A flat netlist with cell models, its nets indexed, ready to simulate."""
 
-    def __init__(self, netlist, cells, label):
+    def __init__(self, netlist, cells, label, tied):
         self.netlist = netlist
         self.cells = cells
         self.label = label
-        self.leaf_names = {}
+        self.tied = tied
         self.index()
 
     def index(self):
@@ -500,7 +500,7 @@ class Design:
             return self.nets[bits[bit]] if 0 <= bit < len(bits) else None
         return None
 
-    def simulate(self, words, seed, tied=("scan_en",), leaf_alias=None):
+    def simulate(self, words, seed, leaf_alias=None):
         """Signature of every net. Leaves: input ports, registers' stored values, macro outputs."""
         leaf_alias = leaf_alias or {}
         count = len(self.names)
@@ -509,12 +509,11 @@ class Design:
         leaf_nets = []
         leaf_keys = []
         for number, (kind, name, pin) in self.drivers.items():
-            if kind == "port" and name not in tied:
+            if kind == "port" and name not in self.tied:
                 leaf_nets.append(number)
                 leaf_keys.append(f"port:{name}")
         states = {}
         evaluations = []
-        waiting = {}
         order = []
         for instance in self.netlist.instances.values():
             cell = self.cells[instance.cell]
@@ -635,7 +634,7 @@ class Design:
         return values
 
 
-def trace_clock(design, number, seen=None):
+def trace_clock(design, number):
     """Root port, inversion and the clock gates on the way from a clock pin's net."""
     cache = design.__dict__.setdefault("clock_cache", {})
     if number in cache:
@@ -897,7 +896,7 @@ class Mapper:
         if (number, polarity) in memo:
             return memo[(number, polarity)]
         node = self.graph.nodes[number]
-        choice = self.choice[number][polarity] if node[0] != "const" else self.choice[number][polarity]
+        choice = self.choice[number][polarity]
         if choice[0] == "tie":
             source = ("tie",)
         elif choice[0] == "leaf":
@@ -1278,17 +1277,15 @@ class Derivation:
     def try_site(self, instance_name, net, function, readers, targets, limit=4000):
         """Points reached from the site, or None if any of them ends up wrong."""
         base = self.base
-        instance = base.netlist.instances[instance_name]
         overlay = {}
-        order = [(base.levels.get(instance_name, 0), instance_name)]
         queued = {instance_name}
-        heap_index = 0
+        visited = 0
         fixed = set()
-        heap = list(order)
+        heap = [(base.levels.get(instance_name, 0), instance_name)]
         while heap:
             _, name = heapq.heappop(heap)
-            heap_index += 1
-            if heap_index > limit:
+            visited += 1
+            if visited > limit:
                 return None
             current = base.netlist.instances[name]
             cell = base.cells[current.cell]
@@ -1617,7 +1614,7 @@ def self_check(derivation, applied_netlist, cells, flops, seed):
     patched = derivation.patched
     patched.clock_cache = {}
     patched.simulate(words, seed)
-    applied = Design(applied_netlist, cells, "changed base")
+    applied = Design(applied_netlist, cells, "changed base", patched.tied)
     applied.simulate(words, seed, leaf_alias={spare: name for name, spare in flops.items()})
     applied_points = compare_points(applied)
     wrong = []
@@ -1654,6 +1651,8 @@ def main():
     parser.add_argument("--tag", default="eco", help="prefix of new net names")
     parser.add_argument("--scan-port", action="append", default=None,
                         help="output ports left out of the comparison (regex, default scan_out.*)")
+    parser.add_argument("--scan-enable", action="append", default=None,
+                        help="input ports held low in function (default scan_en)")
     parser.add_argument("--tcl", help="change list to write")
     parser.add_argument("--report", help="report to write")
     parser.add_argument("--check", help="change list to apply and check, in place of a derivation")
@@ -1665,6 +1664,7 @@ def main():
     lef = arguments.lef or [f"{flow}/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef",
                             f"{flow}/platforms/asap7/lef/fakeram*.lef", "build/macros/*.lef"]
     scan_ports = arguments.scan_port or [r"scan_out.*"]
+    arguments.scan_enable = tuple(arguments.scan_enable or ["scan_en"])
     start = time.time()
 
     def log(message):
@@ -1676,8 +1676,8 @@ def main():
     wanted = {instance.cell for netlist in (base_netlist, patched_netlist) for instance in netlist.instances.values()}
     wanted |= {KINDS[kind][0] for kind in KINDS} | {FLOP[0]}
     cells = read_liberty(liberty, wanted)
-    base = Design(base_netlist, cells, "base")
-    patched = Design(patched_netlist, cells, "patched")
+    base = Design(base_netlist, cells, "base", arguments.scan_enable)
+    patched = Design(patched_netlist, cells, "patched", arguments.scan_enable)
     base.simulate(arguments.words, arguments.seed)
     patched.simulate(arguments.words, arguments.seed)
     log(f"simulated {arguments.words * 64} patterns")
