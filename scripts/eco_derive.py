@@ -1396,14 +1396,16 @@ class Picker:
         while pending:
             def rank(index):
                 terms = items[index]["terms"]
-                existing = sum(1 for term in terms if term[0] != "item")
-                placed = sum(1 for term in terms if term[0] == "item" and term[1] in chosen)
+                home = items[index].get("home", range(len(terms)))
+                existing = sum(1 for position in home if terms[position][0] != "item")
+                placed = sum(1 for position in home if terms[position][0] == "item" and terms[position][1] in chosen)
                 return (existing > 0 or placed > 0, existing, placed, -index)
             pending.sort(key=rank, reverse=True)
             index = pending[0]
             item = items[index]
             if not rank(index)[0]:
                 fail(f"new {item['kind']} cell {index} joins no existing or placed cell")
+            home = set(item.get("home", range(len(item["terms"]))))
             best = None
             for spare in self.free[item["kind"]]:
                 if spare in self.used or (item["kind"] == "flop" and not check_flop(spare)):
@@ -1413,25 +1415,24 @@ class Picker:
                 anchors = []
                 placed = []
                 joins = []
-                for term in item["terms"]:
+                for position, term in enumerate(item["terms"]):
+                    weight = 1.0 if position in home else 0.25
                     if term[0] == "net":
                         found = self.nearest_on(term[1], point)
                         if found is None:
                             fail(f"net {self.base.names[term[1][0]]} joins no placed cell")
-                        anchors.append(found[0])
-                        joins.append((found[2], found[0], found[1]))
-                        total += found[0]
+                        gap, net, name = found
                     elif term[0] == "cell":
-                        gap = distance(point, self.position(term[1]))
-                        anchors.append(gap)
-                        joins.append((term[1], gap, None))
-                        total += gap
+                        gap, net, name = distance(point, self.position(term[1])), None, term[1]
                     elif term[1] in chosen:
-                        other = chosen[term[1]]
-                        gap = distance(point, self.spares[other]["place"])
-                        placed.append(gap)
-                        joins.append((other, gap, None))
-                        total += gap
+                        name = chosen[term[1]]
+                        gap, net = distance(point, self.spares[name]["place"]), None
+                    else:
+                        continue
+                    joins.append((name, gap, net))
+                    total += weight * gap
+                    if position in home:
+                        (placed if term[0] == "item" else anchors).append(gap)
                 reach = min(anchors) if anchors else min(placed)
                 if reach > self.reach:
                     continue
@@ -1489,6 +1490,8 @@ def build_items(derivation, gates, sources):
             sinks.append((sink[1], sink[2], source))
     for index, item in enumerate(items):
         for pin, source in item["pins"].items():
+            if item["kind"] == "flop" and pin == "D" and source[0] != "tie":
+                item["home"] = [len(item["terms"])]
             if source[0] == "net":
                 item["terms"].append(("net", source[1][:64]))
             elif source[0] == "item":
