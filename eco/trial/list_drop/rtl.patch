@@ -43,7 +43,7 @@
  
      assign count_next[HITS_BITS-1:0] = (hit && !saturated) ? hits_up : hits;
 -    assign count_next[20] = count_state[20] | (hit & stored_full);
-+    assign drop_now[pipe] = hit & stored_full;
++    assign drop_now[pipe] = hit & stored_full & ~count_state[20];
 +    assign count_next[20] = count_state[20] | drop_now[pipe];
      assign count_next[24:21] = count_state[24:21] | (out_sat[4 * pipe +: 4] & {4{valid}});
      assign count_next[25] = count_state[25];
@@ -52,7 +52,7 @@
  
    end
  
-+  // a hit dropped from a full list, in any pipeline
++  // a list's first dropped hit, in any pipeline
 +  always_ff @(posedge clk) begin
 +    if (rst)
 +      list_drop <= 1'b0;

@@ -6,7 +6,7 @@
  5     ``load_overrun``   a burst ran past the last record of its set
 -6     ``predict_sat``    a predicted displacement saturated
 +6     ``predict_sat``    a predicted displacement saturated, or a
-+                         neighbor list dropped a hit because it was full
++                         neighbor list's overflow flag was set
  ===== ================== ================================================
  
  A refused sweep does not count in SWEEPS and sends no readback. A sweep
@@ -17,9 +17,9 @@
  index while the particle has fewer than 128 entries. Later hits are counted
  but not stored, and the count word's list-overflow flag is set once the hit
 -count passes 128. The entries of a slot appear in j order. Unused entries of
-+count passes 128. Each dropped hit also raises the ``predict_sat`` error
-+event, one cycle later, so that the host sees a full list in ERROR bit 6
-+without reading the count words. The entries of a slot appear in j order. Unused entries of
++count passes 128. The hit that sets the flag also raises the ``predict_sat``
++error event, one cycle later, so that the host sees a full list in ERROR
++bit 6 without reading the count words. The entries of a slot appear in j order. Unused entries of
  the slot's last word read as ``0xFFFF``.
  
  The lists hold one i-set at a time: the i-set of the last sweep that cleared.
@@ -27,7 +27,7 @@
  ``jset_busy``      1     u_pred to u_ctrl             high from the start until the sweep's last
                                                        j-record has been read
  ``predict_sat``    1     u_pred to u_ctrl             event: a predicted displacement saturated
-+``list_drop``      1     u_nbr to u_ctrl              event: a hit was dropped from a full list
++``list_drop``      1     u_nbr to u_ctrl              event: a list's overflow flag was set
  ``sweep_end``      1     u_acc to u_ctrl              the last pair's sums have been written
  ``readback_end``   1     u_acc to u_ctrl              the list packet's last word has moved
  ================== ===== ============================ ==========================================
