@@ -7,8 +7,10 @@ budgets. A second reading of the plan added cases C1 to C5, and writing the
 specification added S1 to S3. The plan of release 1.1, which lowers the
 peak-workload power, was read once for faults in the same way, and gave J1
 to J5. The plan that completes release 1.1 (drop at SS and FF, register
-skew, the power job's open items and the release) gave K1 to K5. Each row gives the failing case, its severity, the change that
-answers it, and the test or run that covers it. No requirement was eased.
+skew, the power job's open items and the release) gave K1 to K5, and the
+plan of release 1.2 (spare cells and the metal-only ECO flow) gave L1 to L5.
+Each row gives the failing case, its severity, the change that answers it,
+and the test or run that covers it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +289,53 @@ answers it, and the test or run that covers it. No requirement was eased.
        README says where 1.1 is not signed off.
      - SS and FF runs on ``flow-32``; the README's status and
        ``signoff/pending``
+   * - L1
+     - A spare flop with a tied clock is an unclocked register, which the
+       constrained check rejects, and a dont_touch flop stops the tree
+       builder.
+     - high
+     - Spare flops tie only D, SI and SE, and their clock pins are ordinary
+       sinks of the free clock tree, without dont_touch. A spare clock gate
+       is not in the mix.
+     - early run on the synthesized netlist with spares (``spares-1``,
+       ``runs/spares_1_2.rst``); the whole run of the 1.2 base, not yet made
+   * - L2
+     - On a routed database the router also moves neighbouring wires and
+       clock trunks, and can stop on nets that were not touched, while hold
+       at FF has 1.4 ps over its floor.
+     - high
+     - The untouched wiring is held as special wiring while the changed
+       nets are routed and spliced back, every net whose wiring changes
+       beyond the patch's own is counted with its reason, and skew, leads
+       and hold at FF are judged in the ECO's sign-off run.
+     - the trial ECO's sign-off run and nets-rerouted count, not yet made
+   * - L3
+     - The SRAM inputs' hold buffers take the rows beside the macros' pins
+       in the j-set channels, so cells there can be over 20 um from any
+       row where a cluster may stand.
+     - medium
+     - Clusters keep 2.5 um clear of every macro and stand mid-channel,
+       small, where a channel is under 12 um wide. A project script checks
+       the reach on the placed layout and fails without a cluster.
+     - ``make check-spares`` and ``make check-spares-bad`` on every layout
+       (in CI)
+   * - L4
+     - A made-up change kept beside the product's ECOs and run by ``make
+       signoff`` could block the product's sign-off, and a gate-level patch
+       written by instance name breaks on the next layout.
+     - medium
+     - The trial stays out of ``make signoff`` and CI, in
+       ``eco/trial/``, and its gate-level change is derived by script from
+       the RTL patch and the routed database.
+     - the trial's run record, not yet made
+   * - L5
+     - Planting faults to see sign-off's frozen check fail would test a
+       check of the sign-off command, and a start that equals the result
+       compares the start with itself.
+     - medium
+     - The frozen check is not tested by the project. The project's own
+       checks of the job (the reach check, the spare picker's stop out of
+       reach and the stage's guard against a changed cell) are each seen to
+       fail once on a bad input.
+     - ``make check-spares-bad``; the picker's and the stage's failing runs,
+       not yet made

@@ -282,6 +282,54 @@ launches no earlier than it captures, except where it crosses to the next
 leaf, and the scan links needed 350 hold buffers on ``flow-23`` where they
 had needed 5,831.
 
+Spare cells
+-----------
+
+From release 1.2 the layout holds clusters of spare cells, so that a late fix
+to the function can be made in the signal metals alone. A full cluster holds
+two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one XOR2x1, one AO21x1, one
+OA21x2 and one SDFHx1, all LVT, and one TIELOx1. NAND and NOR build any
+function, and AO21, OA21 and XOR2 are the netlist's most used complex gates
+(5,139, 2,228 and 3,141 of them on ``flow-32``), so a small fix seldom
+needs more than a cluster. SDFHx1 is the design's only flop. The gates take
+the smallest drive that the dont-use list allows, and x2 for the inverter,
+buffer and OA21, which may have to carry about 20 um of wire and a few
+loads. We chose LVT because a fix may land on a pipeline path with 16 ps of
+slack, where RVT is slower, and because LVT adds nothing to the SLVT share,
+which is capped at 35%.
+
+The clusters are placed after global placement and fixed before detailed
+placement (``flow/spares.tcl`` with ``scripts/spare_plan.py``). The core is
+cut into 16 um tiles, and each tile with cells gets a cluster at the centroid
+of its cells. A tile whose cells fill 60% of its rows gets two, one for each
+half, which puts the extra clusters in the pipelines' datapaths. More are
+then added until every cell is within 16 um of a cluster, measured to the
+cluster's farthest member, which leaves 4 um for legalization against the
+20 um rule. A cluster takes two rows, 2.5 um clear of any macro, so that the
+sites next to the SRAM pins stay free for their hold buffers. In a channel
+under 12 um wide it is a small cluster with one cell of each kind, which
+stands in the channel's middle. Cells with M2 shapes (the flop and the XOR)
+keep off the grid's M3 straps, whose vias land on the M2 rails.
+
+Every input of a spare gate, and the spare flop's D, SI and SE, are tied to
+the cluster's own TIELO. Outputs are left open. The gates and the tie nets
+are dont_touch, so that no repair or buffer removal touches them. The spare
+flop's clock pin is an ordinary sink of the free clock tree, since a flop
+with a tied clock is an unclocked register, which sign-off's constrained
+check rejects, and a dont_touch flop stops the tree builder. The spare flops
+are in no scan chain, and their clock load counts in skew and power.
+
+On ``flow-33`` the planner placed 273 clusters (199 full and 74 small),
+3,054 cells with 341 um2, or 0.6% of the core. The starting utilization
+counts the netlist at the floorplan, before any cell is added, so it stays
+66.78% and the floorplan check keeps its rule of 66% within 1.5 points. The
+spares are counted with the buffers, in each region's 70% and in the final
+utilization. ``make check-spares`` holds every placed layout to the rule
+that each logic cell has a cluster with every kind within 20 um, and to the
+clusters' kinds, masters, ties and fixed places. ``make check-spares-bad``
+removes the cluster that is alone in reach of the most cells and expects the
+check to fail.
+
 Floorplan check
 ---------------
 
