@@ -568,6 +568,23 @@ release-2    signoff run --release 16.6        ..           3.4        ..       
              signoff-19: SIGNOFF
              PASS, 30 checks, 34
              min
+spares-1     synthesized netlist   ..          ..           ..         ..                  ..    ..                           spares_1_2.rst
+             of flow-32 with four
+             spare clusters:
+             equivalence and early
+             run pass
+flow-33      final, GDS and views: 12.23       0            4.36       18 tracks on 18     0     38,941 um2, 70%              spares_1_2.rst
+             9b26652, the 1.1                                          edges
+             design with 273
+             spare clusters
+checks-12    six project checks on ..          ..           ..         ..                  0     ..                           spares_1_2.rst
+             flow-33 pass, skew at
+             SS 28.9 ps, 1,158
+             hold buffers
+slack-9      sign-off slack,       16.7        ..           2.4        ..                  ..    ..                           spares_1_2.rst
+             electrical, clocks,
+             constrained on
+             flow-33: all pass
 ============ ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's

@@ -1,0 +1,87 @@
+Spare cells of release 1.2 (spares-1, flow-33, checks-12, slack-9)
+===================================================================
+
+Release 1.2 adds clusters of spare cells to the 1.1 layout, so that a late
+fix can be made in the signal metals alone. The floorplan description
+(Spare cells) gives the mix, the Vt and the placement rules. This record
+gives what was tried before the first layout, and how the layout ``flow-33``
+compares with 1.1's ``flow-32``.
+
+Checks before the layout
+------------------------
+
+Run ``spares-1`` added four full clusters to the synthesized netlist of
+``flow-32`` (``scripts/spare_netlist.py``), with every spare input and the
+spare flops' D, SI and SE on each cluster's tie cell and the flops' clocks
+on ``clk``. On that netlist:
+
+* the equivalence job of ``make equiv`` proved it equal to the RTL in 34 s
+  (exit 0), so the equivalence checker takes spare flops whose outputs load
+  nothing;
+* sign-off's early run (``--early``, constraints and taps) passed sdc,
+  constrained and exceptions, as on the plain netlist. Both report 56,136
+  timed endpoints, so the tied D pins of the spare flops add none and leave
+  no unconstrained endpoint.
+
+Sign-off's structure, scan-related and equivalence checks of the final
+netlist need a layout, so they were first judged on ``flow-33`` (below). The
+project's own checks were changed where they counted every flop: the
+floorplan check takes a flop named as a spare, with D, SI and SE on its own
+cluster's tie cell, out of the chain count and the scan-enable rule, and
+prints how many there are. No other check needed a change for the spares on
+``flow-33``. The test hand-off and the testability estimate are not yet
+redone.
+
+Layout flow-33
+--------------
+
+``flow-33`` is commit ``9b26652``: the 1.1 design and flow with the spare
+stage before detailed placement. The planner placed 273 clusters (199 full,
+74 small), 3,054 cells with 341.0 um2, and every cell was within 16 um of a
+cluster after global placement.
+
+========================================== ================= =================
+Figure                                     ``flow-32`` (1.1) ``flow-33`` (1.2)
+========================================== ================= =================
+starting utilization (floorplan check)     66.78%            66.78%
+final design area, utilization             38,505 um2, 69%   38,941 um2, 70%
+detailed placement, max displacement       22.3 um           23.3 um
+detailed placement, HPWL increase          3%                3%
+global-route overflow, last pass           18 on 18 edges    18 on 18 edges
+lane 0 region, cells over rows             56.2%             57.1%
+lane 1 region                              55.3%             56.3%
+j-set 0 region                             50.4%             52.2%
+setup at SS, ECO stage's estimate          12.16 ps          12.23 ps
+hold at FF, route gate                     ..                4.36 ps
+register skew at SS (clock report)         24.4 ps           28.9 ps
+SRAM clock leads at FF                     18.4 to 42.7 ps   22.5 to 44.6 ps
+hold buffers                               895               1,158
+SLVT share                                 18.99%            18.99%
+========================================== ================= =================
+
+``checks-12`` is the project checks run on ``flow-33``: the floorplan check
+(22 of 22 placed checks, "24927 of 24927 scan flops in chains, 273 tied
+spare flops outside them"), the route gate (0 failed), the clock report,
+the cell check and the hold report pass. The spare check on the placed
+layout::
+
+    PASS cluster_kinds: 273 clusters, 0 without every kind
+    PASS cluster_cells: 3054 spare cells, 0 of a wrong master or not fixed
+    PASS cluster_ties: 0 spare pins off their tie, driving or unclocked
+    PASS reach: 111417 logic cells, 0 beyond 20 um of a cluster with every kind; farthest 18.76 um, 99th percentile 13.77 um
+
+On the final layout the same check reads 115,398 logic cells, the clock and
+hold buffers among them, and the same farthest cell, so no spare was moved,
+resized or reconnected by the tree, the repairs or the ECO stage.
+``make check-spares-bad`` removed cluster ``c026``, the one in j-set 0's
+first channel that is alone in reach of the most cells, and the check
+failed as it must::
+
+    FAIL reach: 111417 logic cells, 102 beyond 20 um of a cluster with every kind; farthest 25.73 um, ...
+    check-spares-bad: the layout without c026 failed, as it must
+
+``slack-9`` is sign-off's slack, electrical, clocks and constrained checks on
+``flow-33`` (``--only``): all pass, setup +16.7 ps at SS and hold +2.4 ps at
+FF. The 30 ps skew target holds with 1.1 ps to spare, against 5.6 ps on
+``flow-32``. The spare flops are 273 more sinks of the free clock, and
+the hold buffers rose by 263. Neither change has been traced to a cause.
