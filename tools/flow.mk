@@ -94,3 +94,7 @@ cd "$$(realpath $(@D))" && ( time $(EQUIV_EXE) --config job.yaml ) > eqcheck.log
   status=$$?; tail -20 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
 touch $@
 endef
+
+# Faults that the router's rule check of the metal-only ECO reports only in its log: metal
+# within the spacing of a net's non-default rule
+ECO_METAL_LOG_FAULTS := DRT-9801
