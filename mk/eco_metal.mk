@@ -1,0 +1,81 @@
+# Metal-only ECO on a released routed layout
+
+ECO_NAME ?= metal
+ECO_BASE_DEF ?= $(FLOW_RESULTS)/6_final.def
+ECO_BASE_SDC ?= $(dir $(ECO_BASE_DEF))6_final.sdc
+ECO_BASE_NETLIST ?= $(dir $(ECO_BASE_DEF))6_final.v
+ECO_BASE_GDS ?=
+ECO_CHANGES ?=
+ECO_METAL_DIR := $(BUILD)/eco/$(ECO_NAME)
+ECO_METAL_THREADS := 4
+
+# settings of the flow that the stage repeats, as the flow itself assigns them
+ECO_METAL_FLOW_VARS := TECH_LEF SC_LEF ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES \
+  PLATFORM_DIR KLAYOUT_TECH_FILE GDSOAS_FILES GDS_ALLOW_EMPTY
+
+# M8, M9 and the vias to them carry the supply alone, and V0 lies in the cells.
+ECO_METAL_FROZEN := V0,V7,M8,V8,M9
+
+ECO_METAL_ENV = ECO_TOOL_OPTIONS=$(CURDIR)/tools/eco_metal_options.tcl LAYOUT_MESSAGES=$(CURDIR)/tools/layout_messages.tcl
+
+.PHONY: eco-metal eco-metal-gds-diff
+eco-metal:
+	@test -n "$(ECO_CHANGES)" || { echo "eco-metal: FAILED, give the change list as ECO_CHANGES"; exit 1; }
+	@for file in $(ECO_CHANGES) $(ECO_BASE_DEF) $(ECO_BASE_SDC); do \
+	  test -s $$file || { echo "eco-metal: FAILED, no file $$file"; exit 1; }; done
+	rm -rf $(ECO_METAL_DIR)
+	mkdir -p $(ECO_METAL_DIR)
+	@echo $$(date +%s) > $(ECO_METAL_DIR)/started
+	@$(ORFS) $(addprefix print-,$(ECO_METAL_FLOW_VARS)) | \
+	  sed -n 's/^\([A-Z_]*\): *\(.*\)$$/export \1="\2"/p' > $(ECO_METAL_DIR)/flow.sh
+	test $$(grep -c . $(ECO_METAL_DIR)/flow.sh) -eq $(words $(ECO_METAL_FLOW_VARS))
+
+# change list, held wires and the route of the changed nets
+	. $(ECO_METAL_DIR)/flow.sh && ECO_BASE_DEF=$(abspath $(ECO_BASE_DEF)) ECO_CHANGES=$(abspath $(ECO_CHANGES)) \
+	  ECO_DIR=$(abspath $(ECO_METAL_DIR)) $(ECO_METAL_ENV) $(DEF_CMD) -threads $(ECO_METAL_THREADS) flow/eco_metal.tcl \
+	  > $(ECO_METAL_DIR)/route.log 2>&1; status=$$?; \
+	  grep '^eco_metal: ' $(ECO_METAL_DIR)/route.log || tail -20 $(ECO_METAL_DIR)/route.log; test $$status -eq 0
+
+# their wiring into the patched DEF
+	python3 scripts/eco_metal_splice.py --patched $(ECO_METAL_DIR)/patched.def --scratch $(ECO_METAL_DIR)/scratch.def \
+	  --changed $(ECO_METAL_DIR)/changed_nets.txt --output $(ECO_METAL_DIR)/6_final.def
+
+# checks of the changed nets and the rules, netlist and SPEF
+	. $(ECO_METAL_DIR)/flow.sh && ECO_DEF=$(abspath $(ECO_METAL_DIR))/6_final.def \
+	  ECO_CHANGED=$(abspath $(ECO_METAL_DIR))/changed_nets.txt ECO_BASE_DRC=$(abspath $(ECO_METAL_DIR))/base_drc.rpt \
+	  ECO_DRC=$(abspath $(ECO_METAL_DIR))/6_final_drc.rpt ECO_NETLIST=$(abspath $(ECO_METAL_DIR))/6_final.v \
+	  ECO_SPEF=$(abspath $(ECO_METAL_DIR))/6_final.spef $(ECO_METAL_ENV) \
+	  $(DEF_CMD) -threads $(ECO_METAL_THREADS) flow/eco_metal_outputs.tcl > $(ECO_METAL_DIR)/outputs.log 2>&1; status=$$?; \
+	  grep '^eco_metal: ' $(ECO_METAL_DIR)/outputs.log || tail -20 $(ECO_METAL_DIR)/outputs.log; test $$status -eq 0
+	@! grep -E '$(ECO_METAL_LOG_FAULTS)' $(ECO_METAL_DIR)/outputs.log || \
+	  { echo "eco-metal: FAILED, the rule check reports the faults above"; exit 1; }
+	cp $(ECO_BASE_SDC) $(ECO_METAL_DIR)/6_final.sdc
+
+# GDS with the cells, as the flow's final stage merges it. KLayout finds the LEFs of the
+# .lyt relative to the DEF's folder, so the .lyt is written for this folder.
+	. $(ECO_METAL_DIR)/flow.sh && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE \
+	  --output $(ECO_METAL_DIR)/klayout.lyt --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	  --reference-dir $(ECO_METAL_DIR) --map-files $(wildcard $(ASAP7)/*map)
+	. $(ECO_METAL_DIR)/flow.sh && klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO_METAL_DIR)/6_final.def \
+	  -rd in_files="$$GDSOAS_FILES" -rd seal_file= -rd out_file=$(ECO_METAL_DIR)/6_final.gds \
+	  -rd tech_file=$(ECO_METAL_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_METAL_DIR)/merge.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/merge.log; exit 1; }
+	@! grep -E -m 5 'Invalid via name|not found in LEF|Cannot determine|\[ERROR\]' $(ECO_METAL_DIR)/merge.log || \
+	  { echo "eco-metal: FAILED, the GDS merge reports the lines above"; exit 1; }
+
+# cells, ports, special nets and held nets against the base
+	python3 scripts/eco_metal_compare.py --base $(ECO_BASE_DEF) --result $(ECO_METAL_DIR)/6_final.def \
+	  --changed $(ECO_METAL_DIR)/changed_nets.txt --report $(ECO_METAL_DIR)/compare.rpt \
+	  $(if $(wildcard $(ECO_BASE_NETLIST)),--base-netlist $(ECO_BASE_NETLIST) --netlist $(ECO_METAL_DIR)/6_final.v)
+
+	{ echo "base $(ECO_BASE_DEF)"; echo "changes $(ECO_CHANGES)"; \
+	  grep -h '^eco_metal: ' $(ECO_METAL_DIR)/route.log $(ECO_METAL_DIR)/outputs.log; cat $(ECO_METAL_DIR)/compare.rpt; \
+	  echo "stage time $$(( $$(date +%s) - $$(cat $(ECO_METAL_DIR)/started) )) s"; } > $(ECO_METAL_DIR)/eco_metal.rpt
+	tail -1 $(ECO_METAL_DIR)/eco_metal.rpt
+
+# The metals and vias of the GDS against the base's, apart from the stage (about 5 minutes)
+eco-metal-gds-diff:
+	@test -s "$(ECO_BASE_GDS)" || { echo "eco-metal-gds-diff: FAILED, give the base's GDS as ECO_BASE_GDS"; exit 1; }
+	python3 scripts/eco_metal_gds_diff.py --base $(ECO_BASE_GDS) --result $(ECO_METAL_DIR)/6_final.gds \
+	  --tech $(ECO_METAL_DIR)/klayout.lyt --frozen $(ECO_METAL_FROZEN) --threads $(ECO_METAL_THREADS) \
+	  --report $(ECO_METAL_DIR)/gds_diff.rpt
