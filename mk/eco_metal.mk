@@ -9,6 +9,8 @@ ECO_CHANGES ?=
 ECO_METAL_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_METAL_THREADS := 4
 
+# The stage's report, eco_metal.rpt, is written last: a folder without it holds a failed run.
+
 # settings of the flow that the stage repeats, as the flow itself assigns them
 ECO_METAL_FLOW_VARS := TECH_LEF SC_LEF ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES \
   PLATFORM_DIR KLAYOUT_TECH_FILE GDSOAS_FILES GDS_ALLOW_EMPTY
@@ -18,7 +20,25 @@ ECO_METAL_FROZEN := V0,V7,M8,V8,M9
 
 ECO_METAL_ENV = ECO_TOOL_OPTIONS=$(CURDIR)/tools/eco_metal_options.tcl LAYOUT_MESSAGES=$(CURDIR)/tools/layout_messages.tcl
 
-.PHONY: eco-metal eco-metal-gds-diff
+# Checks of a final DEF: the changed nets' wiring and the rules, which also write the
+# netlist and SPEF, then cells, ports, special nets and held nets against the base. Both
+# run, so that a failing DEF shows every fault.
+define ECO_METAL_CHECKS
+@. $(ECO_METAL_DIR)/flow.sh && ECO_DEF=$(abspath $(ECO_METAL_DIR))/6_final.def \
+  ECO_CHANGED=$(abspath $(ECO_METAL_DIR))/changed_nets.txt ECO_BASE_DRC=$(abspath $(ECO_METAL_DIR))/base_drc.rpt \
+  ECO_DRC=$(abspath $(ECO_METAL_DIR))/6_final_drc.rpt ECO_NETLIST=$(abspath $(ECO_METAL_DIR))/6_final.v \
+  ECO_SPEF=$(abspath $(ECO_METAL_DIR))/6_final.spef $(ECO_METAL_ENV) \
+  $(DEF_CMD) -threads $(ECO_METAL_THREADS) flow/eco_metal_outputs.tcl > $(ECO_METAL_DIR)/outputs.log 2>&1; layout=$$?; \
+  grep '^eco_metal: ' $(ECO_METAL_DIR)/outputs.log || tail -20 $(ECO_METAL_DIR)/outputs.log; \
+  if grep -E '$(ECO_METAL_LOG_FAULTS)' $(ECO_METAL_DIR)/outputs.log; then \
+    echo "eco-metal: FAILED, the rule check reports the faults above"; layout=1; fi; \
+  python3 scripts/eco_metal_compare.py --base $(ECO_BASE_DEF) --result $(ECO_METAL_DIR)/6_final.def \
+    --changed $(ECO_METAL_DIR)/changed_nets.txt --report $(ECO_METAL_DIR)/compare.rpt \
+    $(if $(wildcard $(ECO_BASE_NETLIST)),--base-netlist $(ECO_BASE_NETLIST) --netlist $(ECO_METAL_DIR)/6_final.v); \
+  compare=$$?; test $$layout -eq 0 -a $$compare -eq 0
+endef
+
+.PHONY: eco-metal eco-metal-check eco-metal-gds-diff
 eco-metal:
 	@test -n "$(ECO_CHANGES)" || { echo "eco-metal: FAILED, give the change list as ECO_CHANGES"; exit 1; }
 	@for file in $(ECO_CHANGES) $(ECO_BASE_DEF) $(ECO_BASE_SDC); do \
@@ -40,15 +60,7 @@ eco-metal:
 	python3 scripts/eco_metal_splice.py --patched $(ECO_METAL_DIR)/patched.def --scratch $(ECO_METAL_DIR)/scratch.def \
 	  --changed $(ECO_METAL_DIR)/changed_nets.txt --output $(ECO_METAL_DIR)/6_final.def
 
-# checks of the changed nets and the rules, netlist and SPEF
-	. $(ECO_METAL_DIR)/flow.sh && ECO_DEF=$(abspath $(ECO_METAL_DIR))/6_final.def \
-	  ECO_CHANGED=$(abspath $(ECO_METAL_DIR))/changed_nets.txt ECO_BASE_DRC=$(abspath $(ECO_METAL_DIR))/base_drc.rpt \
-	  ECO_DRC=$(abspath $(ECO_METAL_DIR))/6_final_drc.rpt ECO_NETLIST=$(abspath $(ECO_METAL_DIR))/6_final.v \
-	  ECO_SPEF=$(abspath $(ECO_METAL_DIR))/6_final.spef $(ECO_METAL_ENV) \
-	  $(DEF_CMD) -threads $(ECO_METAL_THREADS) flow/eco_metal_outputs.tcl > $(ECO_METAL_DIR)/outputs.log 2>&1; status=$$?; \
-	  grep '^eco_metal: ' $(ECO_METAL_DIR)/outputs.log || tail -20 $(ECO_METAL_DIR)/outputs.log; test $$status -eq 0
-	@! grep -E '$(ECO_METAL_LOG_FAULTS)' $(ECO_METAL_DIR)/outputs.log || \
-	  { echo "eco-metal: FAILED, the rule check reports the faults above"; exit 1; }
+	$(ECO_METAL_CHECKS)
 	cp $(ECO_BASE_SDC) $(ECO_METAL_DIR)/6_final.sdc
 
 # GDS with the cells, as the flow's final stage merges it. KLayout finds the LEFs of the
@@ -63,15 +75,16 @@ eco-metal:
 	@! grep -E -m 5 'Invalid via name|not found in LEF|Cannot determine|\[ERROR\]' $(ECO_METAL_DIR)/merge.log || \
 	  { echo "eco-metal: FAILED, the GDS merge reports the lines above"; exit 1; }
 
-# cells, ports, special nets and held nets against the base
-	python3 scripts/eco_metal_compare.py --base $(ECO_BASE_DEF) --result $(ECO_METAL_DIR)/6_final.def \
-	  --changed $(ECO_METAL_DIR)/changed_nets.txt --report $(ECO_METAL_DIR)/compare.rpt \
-	  $(if $(wildcard $(ECO_BASE_NETLIST)),--base-netlist $(ECO_BASE_NETLIST) --netlist $(ECO_METAL_DIR)/6_final.v)
-
 	{ echo "base $(ECO_BASE_DEF)"; echo "changes $(ECO_CHANGES)"; \
 	  grep -h '^eco_metal: ' $(ECO_METAL_DIR)/route.log $(ECO_METAL_DIR)/outputs.log; cat $(ECO_METAL_DIR)/compare.rpt; \
 	  echo "stage time $$(( $$(date +%s) - $$(cat $(ECO_METAL_DIR)/started) )) s"; } > $(ECO_METAL_DIR)/eco_metal.rpt
 	tail -1 $(ECO_METAL_DIR)/eco_metal.rpt
+	@echo "eco-metal: PASS, $(ECO_METAL_DIR)"
+
+# the checks again on a final DEF already in the folder, such as one edited by hand
+eco-metal-check:
+	@test -s $(ECO_METAL_DIR)/6_final.def || { echo "eco-metal-check: FAILED, no $(ECO_METAL_DIR)/6_final.def"; exit 1; }
+	$(ECO_METAL_CHECKS)
 
 # The metals and vias of the GDS against the base's, apart from the stage (about 5 minutes)
 eco-metal-gds-diff:

@@ -9,6 +9,7 @@ names must have gained and lost exactly the pins that it gives. Exits 1 on any o
 import argparse
 import re
 import sys
+from pathlib import Path
 
 from def_layout import DefError, component, flat, net_pins, net_wiring, read_def
 
@@ -151,7 +152,9 @@ def main():
         failures.append(f"{len(beyond)} nets beyond the change list changed")
 
     # netlists, cell by cell
-    if args.base_netlist and args.netlist:
+    if args.base_netlist and args.netlist and not Path(args.netlist).exists():
+        failures.append(f"no netlist {args.netlist} of the result to compare")
+    elif args.base_netlist and args.netlist:
         old_cells = netlist_pins(args.base_netlist)
         new_cells = netlist_pins(args.netlist)
         expected = set()
