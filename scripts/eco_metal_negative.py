@@ -135,6 +135,15 @@ def case_short(parts, changed):
             return f"a copy of one M2 segment of changed net {name} one track off"
 
 
+def case_pins(parts, changed):
+    name = max(changed, key=lambda net: len(net_pins(parts["NETS"][net_index(parts, net)][1])))
+    index = net_index(parts, name)
+    text = parts["NETS"][index][1]
+    inst, pin = net_pins(text)[-1]
+    parts["NETS"][index] = (name, text.replace(f" ( {inst} {pin} )", "", 1))
+    return f"pin {inst}/{pin} taken off changed net {name}"
+
+
 DEF_CASES = {
     "moved": (case_moved, "cells moved"),
     "reoriented": (case_reoriented, "cells re-oriented"),
@@ -143,6 +152,7 @@ DEF_CASES = {
     "added": (case_added, "cells added"),
     "special": (case_special, "special nets differ"),
     "held": (case_held, "beyond the change list"),
+    "pins": (case_pins, "does not have the pins"),
     "open": (case_open, "is open"),
     "unrouted": (case_unrouted, "is unrouted"),
     "high": (case_high, "above"),
