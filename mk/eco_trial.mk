@@ -5,11 +5,11 @@
 
 ECO_TRIAL ?= list_drop
 ECO_TRIAL_SOURCE := eco/trial/$(ECO_TRIAL)
-ECO_TRIAL_BUILD := $(BUILD)/eco/$(ECO_TRIAL)
+ECO_TRIAL_BUILD := $(BUILD)/eco_trial/$(ECO_TRIAL)
 ECO_TRIAL_COPY := $(ECO_TRIAL_BUILD)/project
 ECO_TRIAL_PATCHES := $(ECO_TRIAL_SOURCE)/spec.patch $(ECO_TRIAL_SOURCE)/rtl.patch $(ECO_TRIAL_SOURCE)/bench.patch
 
-.PHONY: eco-trial-copy eco-trial-synth
+.PHONY: eco-trial eco-trial-copy eco-trial-synth eco-trial-derive eco-trial-stage eco-trial-signoff
 
 # the patched copy, from the committed sources
 eco-trial-copy: $(ECO_TRIAL_PATCHES) $(MACRO_VIEWS)
@@ -21,3 +21,22 @@ eco-trial-copy: $(ECO_TRIAL_PATCHES) $(MACRO_VIEWS)
 
 eco-trial-synth: eco-trial-copy
 	$(MAKE) --no-print-directory -C $(ECO_TRIAL_COPY) synth
+
+# the gate-level change, on the spares of the released routed database
+ECO_TRIAL_CHANGES := $(ECO_TRIAL_BUILD)/changes.tcl
+eco-trial-derive: eco-trial-synth
+	@test -s $(FLOW_RESULTS)/6_final.def || { echo "eco-trial-derive: FAILED, no released layout $(FLOW_RESULTS)/6_final.def"; exit 1; }
+	python3 scripts/eco_derive.py --base $(FLOW_RESULTS)/6_final.v --def $(FLOW_RESULTS)/6_final.def \
+	  --patched $(ECO_TRIAL_COPY)/build/synth/$(TOP).v --tcl $(ECO_TRIAL_CHANGES) --report $(ECO_TRIAL_BUILD)/changes.txt \
+	  2>&1 | tee $(ECO_TRIAL_BUILD)/derive.log
+
+# the metal-only stage, into build/eco/NAME
+eco-trial-stage: eco-trial-derive
+	$(MAKE) --no-print-directory eco-metal ECO_NAME=$(ECO_TRIAL) ECO_CHANGES=$(ECO_TRIAL_CHANGES)
+
+# the ECO's own sign-off, run in the patched copy
+eco-trial-signoff:
+	cd $(ECO_TRIAL_COPY) && signoff run $(ECO_TRIAL_SOURCE)/ripple_fpe_$(ECO_TRIAL).toml -j $(SIGNOFF_CORES)
+
+eco-trial: eco-trial-stage
+	$(MAKE) --no-print-directory eco-trial-signoff

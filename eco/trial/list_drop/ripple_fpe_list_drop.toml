@@ -1,12 +1,12 @@
 # Sign-off of the trial ECO list_drop, run from the patched copy of the project that
-# make eco-trial writes (build/eco/list_drop/project). The ECO's layout is one folder up; its
-# start is the released routed database of the base, three folders up.
+# make eco-trial writes (build/eco_trial/list_drop/project). The ECO's layout is in
+# build/eco/list_drop and its start is the released routed database of the base.
 include = ["signoff/ripple_fpe.limits.toml", "signoff/ripple_fpe.sources.toml", "signoff/ripple_fpe.common.toml"]
 name = "ripple_fpe_list_drop"
 design = "design.json"
 
 [vars]
-eco = ".."
+eco = "../../../eco/list_drop"
 base = "../../../flow/results/asap7/ripple_fpe/base"
 
 [files]
