@@ -113,8 +113,16 @@ def main():
               f"{'inverting' if inversions % 2 else 'not inverting'}")
     open(args.chains, "w").write("\n".join(lines) + "\n")
 
+    # A spare flop stays off the chains, with D, SI and SE on its own cluster's tie cell.
+    def tied_spare(name):
+        match = re.match(r"^spare_(c\d+)_flop\d+$", name)
+        return match is not None and all(
+            drivers.get(pins[name].get(pin)) == (f"spare_{match.group(1)}_tie", "L") for pin in ("D", "SI", "SE"))
+
     flops = [name for name, cell in cells.items() if re.match(r"^(SDF|DFF|ASYNC|DHL|DLL)", cell)]
-    print(f"{len(flops)} flops in the netlist, {len(chained)} on chains")
+    spares = [name for name in flops if name not in chained and tied_spare(name)]
+    flops = [name for name in flops if name not in spares]
+    print(f"{len(flops)} flops in the netlist, {len(chained)} on chains, {len(spares)} tied spare flops off them")
     if len(flops) != len(chained):
         fail(f"{len(flops) - len(chained)} flops are on no chain, for example {sorted(set(flops) - chained)[:3]}")
 
