@@ -7,6 +7,8 @@ import sys
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+SPARE_FLOP = re.compile(r"^spare_(c\d{3})_flop\d+$")
+SPARE_TIED_PINS = ("D", "SI", "SE")
 
 instance_pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
 pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)?\s*\)")
@@ -83,6 +85,21 @@ def trace(chain, cells, pins, drivers, links=None):
     return flops, inversions
 
 
+# A spare flop stays out of the chains while D, SI and SE hang on its own cluster's tie cell
+# and QN is open. One that an ECO has taken into use is an ordinary flop again.
+def tied_spare_flops(cells, pins, drivers):
+    tied = set()
+    for name, cell in cells.items():
+        match = SPARE_FLOP.match(name)
+        if not match or not cell.startswith("SDFH"):
+            continue
+        tie = f"spare_{match.group(1)}_tie"
+        sources = {drivers.get(pins[name].get(pin)) for pin in SPARE_TIED_PINS}
+        if sources == {(tie, "L")} and cells.get(tie, "").startswith("TIELO") and "QN" not in pins[name]:
+            tied.add(name)
+    return tied
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -113,10 +130,12 @@ def main():
               f"{'inverting' if inversions % 2 else 'not inverting'}")
     open(args.chains, "w").write("\n".join(lines) + "\n")
 
-    flops = [name for name, cell in cells.items() if re.match(r"^(SDF|DFF|ASYNC|DHL|DLL)", cell)]
-    print(f"{len(flops)} flops in the netlist, {len(chained)} on chains")
-    if len(flops) != len(chained):
-        fail(f"{len(flops) - len(chained)} flops are on no chain, for example {sorted(set(flops) - chained)[:3]}")
+    flops = {name for name, cell in cells.items() if re.match(r"^(SDF|DFF|ASYNC|DHL|DLL)", cell)}
+    spares = tied_spare_flops(cells, pins, drivers)
+    print(f"{len(flops)} flops in the netlist, {len(chained)} on chains, {len(spares)} tied spare flops")
+    unchained = flops - chained - spares
+    if unchained:
+        fail(f"{len(unchained)} flops are on no chain and are no tied spare, for example {sorted(unchained)[:3]}")
 
     # physical-only cells without a model
     if args.stubs is not None:
