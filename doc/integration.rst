@@ -32,6 +32,7 @@ constraints                    the block's own SDC of both modes
 ``ripple_fpe_die.sdc``         the constraints that the die sources for each instance
 ``ripple_fpe_bumps.csv``       bump sites and their M9 landings
 ``ripple_fpe_pins.csv``        every signal pin with its shape, written with these notes
+``ripple_fpe_spares.csv``      every spare cell with its kind, master, place and orientation
 ============================== ==============================================================
 
 Pins
@@ -193,6 +194,29 @@ functional use. The patterns, the capture cycle and the full protocol are in
 the Ripple-FPE test hand-off.
 
 .. include:: generated/scan.rst
+
+Spare cells
+-----------
+
+From release 1.2 each engine carries clusters of spare cells for metal-only
+ECOs, and ``ripple_fpe_spares.csv`` lists them. A row gives the instance,
+its kind, its master, its placement point in um from the block's origin and
+its orientation, as the final DEF has them. A cluster such as
+``spare_c017_*`` holds inverters, a buffer, NAND, NOR, XOR, AO21 and OA21
+gates, one scan flop and a tie cell, and every logic cell of the block has a
+cluster with every kind within 20 um. All 16 engines are the same layout, so
+a spare sits at the same place in each of them.
+
+An ECO picks the spares nearest to the logic it changes from the view, takes
+their pins off the cluster's tie net (``spare_c017_low``) and connects them
+to the nets of the change. Only metal changes, and no cell is added, moved
+or resized. The spare flop is clocked by the ungated ``clk`` tree and is on
+no scan chain. A flop taken into use must also be linked into a chain
+through its ``SI`` and ``SE``, or the generator of the chain definition
+(Ripple-FPE test hand-off) stops on it.
+
+``make spare-view`` writes the view from the final DEF, and
+``make check-spare-view`` compares it with the routed block.
 
 Limits of the views
 -------------------

@@ -97,6 +97,30 @@ check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(SMALL_VIEWS)) $(ROUTED_DEF) $(GRI
 	  $(foreach sdc,$(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC),$(VIEW_CONSTRAINTS)/$(notdir $(sdc))=$(sdc)) || status=1; \
 	exit $$status
 
+# Spare-cell view of the final layout, for the die team's ECOs; name the layout run
+SPARE_VIEW := views/$(TOP)_spares.csv
+SPARE_VIEW_LAYOUT ?= flow-33
+.PHONY: spare-view check-spare-view check-spare-view-bad
+spare-view: scripts/spare_view.py
+	$(call need_file,$(ROUTED_DEF),spare-view)
+	python3 scripts/spare_view.py $(ROUTED_DEF) --layout $(SPARE_VIEW_LAYOUT) -o $(SPARE_VIEW)
+
+check-spare-view: scripts/check_spare_view.py
+	$(call need_file,$(ROUTED_DEF),check-spare-view)
+	python3 scripts/check_spare_view.py $(SPARE_VIEW) $(ROUTED_DEF)
+
+# The check on a copy of the view with the first spare flop one site to the east and the last
+# row dropped must fail.
+check-spare-view-bad: scripts/check_spare_view.py
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	awk -F, 'BEGIN { OFS = "," } $$2 == "flop" && !moved { $$4 = sprintf("%.3f", $$4 + 0.054); moved = 1 } { print }' \
+	  $(SPARE_VIEW) | sed '$$d' > $(VIEWS_CHECK_DIR)/spares_bad.csv
+	if python3 scripts/check_spare_view.py $(VIEWS_CHECK_DIR)/spares_bad.csv $(ROUTED_DEF); then \
+	  echo "check-spare-view-bad: the bad copy passed"; exit 1; \
+	else \
+	  echo "check-spare-view-bad: the bad copy failed, as it must"; \
+	fi
+
 # Copy the small views into views/ for a commit, after make views on the signed-off layout
 VIEWS_COMMIT_SOURCE ?= $(VIEWS_DIR)
 views-commit: $(addprefix $(VIEWS_COMMIT_SOURCE)/,$(SMALL_VIEWS))
