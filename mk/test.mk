@@ -49,10 +49,13 @@ scan-capture-bad: scan-def
 # COP over the capture logic, after its own self-check. The cells' functions come from the kit's
 # Liberty, and the macros' pins from their own views.
 COP_LIBS = $(call kit_libs,TT) $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
+# The chain definition of the same netlist tells COP which flops the chains observe.
 COP_ENV := OPENBLAS_NUM_THREADS=4 OMP_NUM_THREADS=4
+TESTABILITY_DEF := $(TEST_DIR)/testability_scan.stil
 testability:
 	$(call need_file,$(TESTABILITY_NETLIST),testability)
 	@mkdir -p $(TEST_DIR)
 	$(COP_ENV) python3 scripts/cop.py --self-check $(COP_LIBS)
-	$(COP_ENV) python3 scripts/cop.py $(TESTABILITY_NETLIST) $(COP_LIBS) --report $(TEST_DIR)/testability.rpt \
-	  --excerpt $(TESTABILITY_EXCERPT)
+	python3 scripts/scan_chains.py $(TESTABILITY_NETLIST) -o $(TESTABILITY_DEF) | tail -1
+	$(COP_ENV) python3 scripts/cop.py $(TESTABILITY_NETLIST) $(COP_LIBS) --definition $(TESTABILITY_DEF) \
+	  --report $(TEST_DIR)/testability.rpt --excerpt $(TESTABILITY_EXCERPT)

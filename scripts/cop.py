@@ -10,6 +10,8 @@ from collections import defaultdict
 
 import numpy as np
 
+import scan_chains
+
 np.seterr(divide="ignore")
 
 CLOCK_PORTS = ("clk", "pclk")
@@ -18,6 +20,7 @@ PATTERN_COUNTS = (10_000, 100_000)
 HARD = 1e-5
 MAX_INPUTS = 16
 SCAN_PINS = ("SI", "SE")
+SPARE = re.compile(r"^spare_(c\d{3})_(tie|[a-z]+\d+)$")
 
 
 def fail(message):
@@ -308,14 +311,50 @@ class Design:
                     self.sinks[node].append((index, pin))
         self.input_ids = [self.net_id[name] for name in inputs]
         self.output_ids = [self.net_id[name] for name in outputs]
+        self.find_spares()
         self.find_clocks()
         self.levelize()
         self.find_shift_path()
 
+    # Spare cells that no ECO has taken: every input on the cluster's tie net and every output
+    # open. The tie cell counts with them while its net feeds nothing else. A spare in use is
+    # ordinary logic, and a spare flop in use must be on a chain like any other.
+    def find_spares(self):
+        ties = {}
+        members = defaultdict(list)
+        for index, (cell, name, pins) in enumerate(self.instances):
+            match = SPARE.match(name)
+            if match and match.group(2) == "tie":
+                ties[match.group(1)] = index
+            elif match:
+                members[match.group(1)].append(index)
+        self.spare_cells = set()
+        for cluster, index in ties.items():
+            cell, name, pins = self.instances[index]
+            library = self.library[cell]
+            if library.kind != "logic" or library.inputs or len(library.outputs) != 1 \
+                    or library.outputs[0] not in pins:
+                fail(f"{name} ({cell}) is no connected tie cell")
+            tie = self.net_id[pins[library.outputs[0]]]
+            tied = set()
+            for member in members[cluster]:
+                member_cell, _, member_pins = self.instances[member]
+                member_library = self.library[member_cell]
+                if member_library.kind not in ("logic", "flop"):
+                    continue
+                inputs = member_library.inputs if member_library.kind == "logic" else member_library.data_inputs
+                if all(pin in member_pins and self.net_id[member_pins[pin]] == tie for pin in inputs) \
+                        and not any(pin in member_pins for pin in member_library.outputs):
+                    tied.add(member)
+            if tie not in self.output_ids and all(sink in tied for sink, _ in self.sinks[tie]):
+                tied.add(index)
+            self.spare_cells |= tied
+        self.spare_flops = {index for index in self.spare_cells if self.kind[index] == "flop"}
+
     # Cells that the layout added carry no hierarchy: they join the unit of the cell that drives them.
     def unit(self, index):
         if not hasattr(self, "units"):
-            self.units = {}
+            self.units = {index: "spares" for index in self.spare_cells}
         start = index
         path = []
         while index not in self.units:
@@ -370,7 +409,7 @@ class Design:
                     fail(f"clock net reaches pin {pin} of {name} ({cell}), which is no clock input")
 
         # clock gates on the path of each flop, nearest first
-        self.flops = [index for index, kind in enumerate(self.kind) if kind == "flop"]
+        self.flops = [index for index, kind in enumerate(self.kind) if kind == "flop" and index not in self.spare_flops]
         self.gates = [index for index, kind in enumerate(self.kind) if kind == "gate"]
         self.flop_gates = {}
         roots = {self.net_id[port] for port in CLOCK_PORTS if port in self.net_id}
@@ -660,9 +699,10 @@ class Faults:
         self.kinds = kinds
         self.cells = cells
         self.units = [design.unit(cell) if cell >= 0 else "ports" for cell in cells]
+        self.spare = np.array([cell in design.spare_cells for cell in cells], dtype=bool)
         self.shift = np.array([node in design.shift_nets or (kind[0] == "pseudo" and self.scan_pin(kind))
                                or (kind[0] == "input" and self.feeds_shift_path(kind[1]))
-                               for node, kind in zip(nets, kinds)])
+                               for node, kind in zip(nets, kinds)], dtype=bool) & ~self.spare
         self.collapse()
         self.columns()
 
@@ -802,6 +842,28 @@ endmodule
 """, {
         "O(d1)": 0.5, "O(en)": 0.75, "P(en/0)": 0.375, "P(en/1)": 0.375, "O(q1)": 1.0,
     }),
+    # Cluster c000 is tied. In c001 an ECO has taken the NAND, so its tie net is logic again,
+    # while the inverter and the flop stay tied.
+    "spares": ("""
+module spares(clk, scan_en, si, a, b, y, z, q_out);
+  input clk, scan_en, si, a, b;
+  output y, z, q_out;
+  NAND2x1_ASAP7_75t_R g1 (.A(a), .B(b), .Y(y));
+  SDFHx1_ASAP7_75t_R f (.CLK(clk), .D(y), .SE(scan_en), .SI(si), .QN(q_out));
+  TIELOx1_ASAP7_75t_R spare_c000_tie (.L(spare_c000_low));
+  NAND2x1_ASAP7_75t_R spare_c000_nand0 (.A(spare_c000_low), .B(spare_c000_low));
+  INVx2_ASAP7_75t_R spare_c000_inv0 (.A(spare_c000_low));
+  SDFHx1_ASAP7_75t_R spare_c000_flop0 (.CLK(clk), .D(spare_c000_low), .SE(spare_c000_low), .SI(spare_c000_low));
+  TIELOx1_ASAP7_75t_R spare_c001_tie (.L(spare_c001_low));
+  NAND2x1_ASAP7_75t_R spare_c001_nand0 (.A(a), .B(spare_c001_low), .Y(z));
+  INVx2_ASAP7_75t_R spare_c001_inv0 (.A(spare_c001_low));
+  SDFHx1_ASAP7_75t_R spare_c001_flop0 (.CLK(clk), .D(spare_c001_low), .SE(spare_c001_low), .SI(spare_c001_low));
+endmodule
+""", {
+        "S(tied)": 22.0, "O(y)": 1.0, "P(y/0)": 0.75,
+        "O(spare_c000_low)": 0.0, "P(spare_c000_low/1)": 0.0, "F(spare_c000_flop0/D/1)": 0.0,
+        "O(spare_c001_low)": 0.5, "P(spare_c001_low/1)": 0.5, "F(spare_c001_flop0/D/1)": 0.0,
+    }),
 }
 
 
@@ -821,6 +883,11 @@ def self_check(libraries, overrides):
                 got = cop.c1[design.net_id[name]]
             elif kind == "O":
                 got = cop.o[design.net_id[name]]
+            elif kind == "S":
+                got = 2.0 * faults.spare.sum()
+            elif kind == "F":
+                site, stuck = name.rsplit("/", 1)
+                got = detection[2 * faults.sites.index(site) + int(stuck)]
             else:
                 net, stuck = name.split("/")
                 node = design.net_id[net]
@@ -829,7 +896,7 @@ def self_check(libraries, overrides):
             status = "ok" if abs(got - value) < 1e-9 else "FAIL"
             failed += status == "FAIL"
             checked += 1
-            print(f"self-check {check} {key:14s} expected {value:.6f} got {got:.6f} {status}")
+            print(f"self-check {check} {key:24s} expected {value:.6f} got {got + 0.0:.6f} {status}")
     if overrides:
         fail(f"no such expectation: {' '.join(overrides)}")
     if failed:
@@ -846,6 +913,7 @@ def main():
     parser.add_argument("--expect", action="append", default=[], help="CHECK:KEY=VALUE, replaces one expectation")
     parser.add_argument("--report")
     parser.add_argument("--excerpt")
+    parser.add_argument("--definition", help="chain definition of the same netlist")
     parser.add_argument("--candidates", type=int, default=6, help="test points tried in each unit")
     args = parser.parse_args()
 
@@ -870,6 +938,8 @@ def analyse(args):
     cop = Cop(design)
     faults = Faults(design)
     report = Report(args, design, faults, digest)
+    if args.definition:
+        report.definition(args.definition)
     report.summary(cop)
     report.test_points()
     report.write()
@@ -888,6 +958,23 @@ class Report:
         self.lines.append(line)
         self.excerpt.append(line)
 
+    # COP observes every flop but the tied spares, so those must be exactly the definition's chain cells.
+    def definition(self, path):
+        design = self.design
+        chains = scan_chains.read_definition(path)
+        chained = {cell for chain in chains for cell in chain["cells"]}
+        listed = {spare["name"] for spare in scan_chains.read_spares(path)}
+        observed = {design.instances[index][1] for index in design.flops}
+        spares = {design.instances[index][1] for index in design.spare_flops}
+        if observed != chained or spares != listed:
+            samples = [f"{name} observed, on no chain" for name in sorted(observed - chained)[:3]]
+            samples += [f"{name} on a chain, not observed" for name in sorted(chained - observed)[:3]]
+            samples += [f"{name} taken as a tied spare, not listed" for name in sorted(spares - listed)[:3]]
+            samples += [f"{name} listed as a tied spare, not taken as one" for name in sorted(listed - spares)[:3]]
+            fail(f"the flops do not match the chain definition {path}: {'; '.join(samples)}")
+        self.definition_line = (f"chain definition {os.path.basename(path)}: its {len(chains)} chains hold the "
+                                f"{len(observed)} observed flops, and it lists the {len(spares)} tied spare flops")
+
     def summary(self, cop):
         design, faults = self.design, self.faults
         detection, c1, c0, o = faults.probabilities(cop)
@@ -896,38 +983,62 @@ class Report:
         total = len(detection)
         shift = np.repeat(faults.shift, 2)
         self.shift = shift
+        spare = np.repeat(faults.spare, 2)
+        self.spare = spare
         kinds = defaultdict(int)
         for index in range(len(design.instances)):
-            kinds[design.kind[index]] += 1
+            kinds[design.kind[index] if index not in design.spare_cells else "spare"] += 1
+        spare_flops = len(design.spare_flops)
+        spare_ties = sum(1 for index in design.spare_cells if SPARE.match(design.instances[index][1]).group(2) == "tie")
         name = os.path.basename(self.args.netlist)
         self.both(f"netlist {name} sha256 {self.digest}...")
-        self.both(f"cells: {len(design.logic)} logic, {len(design.clock_cell)} clock tree buffers and gates, "
-                  f"{kinds['flop']} scan flops, {kinds['gate']} clock gates, {kinds['macro']} macros; "
-                  f"logic depth {design.depth}")
+        if hasattr(self, "definition_line"):
+            self.both(self.definition_line)
+        self.both(f"cells: {len(design.logic) - kinds['spare'] + spare_flops} logic, {len(design.clock_cell)} clock "
+                  f"tree buffers and gates, {kinds['flop']} scan flops, {kinds['gate']} clock gates, "
+                  f"{kinds['macro']} macros, {kinds['spare']} tied spare cells ({kinds['spare'] - spare_flops - spare_ties} "
+                  f"gates, {spare_flops} flops, {spare_ties} tie cells); logic depth {design.depth}")
         collapsed_detection = collapsed(faults, detection)
         self.both(f"faults: {total} uncollapsed (stuck-at 0 and 1 on {len(faults.sites)} pins and ports), "
                   f"{len(collapsed_detection)} after equivalence collapsing")
         self.both(f"faults on the shift path (SI and SE pins, clock-gate test enables, and the nets that "
                   f"reach only those): {int(shift.sum())}")
 
+        # Tied spares are untestable by construction: stuck-at 0 on a net that holds 0 already,
+        # stuck-at 1 behind open outputs and flops on no chain. COP must agree.
+        stuck = np.tile([0, 1], len(faults.sites))
+        tied = spare & (stuck == 0) & np.repeat(c1 == 0, 2)
+        unobservable = spare & ~tied & np.repeat(o == 0, 2)
+        stray = np.where(spare & ~tied & ~unobservable)[0]
+        if len(stray):
+            fail(f"{len(stray)} faults on tied spare cells are neither tied nor unobservable, for example "
+                 f"{faults.sites[stray[0] // 2]} stuck-at {stray[0] % 2}")
+        clusters = {SPARE.match(design.instances[index][1]).group(1) for index in design.spare_cells}
+        self.both(f"faults on tied spare cells and their tie nets: {int(spare.sum())} on {int(faults.spare.sum())} "
+                  f"pins of {len(design.spare_cells)} cells in {len(clusters)} clusters, all untestable: "
+                  f"{int(tied.sum())} tied (stuck-at 0 on a net held at 0), {int(unobservable.sum())} unobservable "
+                  f"(stuck-at 1 behind open outputs and flops on no chain)")
+
         # faults that COP gives no chance in capture
         zero = detection == 0
         constant = np.repeat((c1 == 0) | (c0 == 0), 2)
         blind = np.repeat(o == 0, 2)
+        rest = zero & ~spare & ~shift
         self.both(f"faults with detection probability 0 in capture: {int(zero.sum())}, of which "
-                  f"{int((zero & shift).sum())} on the shift path, {int((zero & ~shift & constant).sum())} on "
-                  f"constant nets and {int((zero & ~shift & ~constant & blind).sum())} on other unobservable "
-                  f"pins")
+                  f"{int((zero & spare).sum())} on tied spares, {int((zero & shift).sum())} on the shift path, "
+                  f"{int((rest & constant).sum())} on constant nets and {int((rest & ~constant & blind).sum())} on "
+                  f"other unobservable pins")
         self.both("")
-        self.both(f"{'estimated stuck-at coverage':36s} {'10^4 patterns':>14s} {'10^5 patterns':>14s}")
+        self.both(f"{'estimated stuck-at coverage':43s} {'10^4 patterns':>14s} {'10^5 patterns':>14s}")
         rows = [("uncollapsed, all faults", detection),
-                ("uncollapsed, shift path left out", detection[~shift]),
+                ("uncollapsed, tied spares left out", detection[~spare]),
+                ("uncollapsed, shift path and spares left out", detection[~shift & ~spare]),
                 ("collapsed, all classes", collapsed_detection)]
         self.coverage_rows = {}
         for label, values in rows:
             figures = [100 * coverage(values, count).mean() for count in PATTERN_COUNTS]
             self.coverage_rows[label] = figures
-            self.both(f"{label:36s} {figures[0]:13.2f}% {figures[1]:13.2f}%")
+            self.both(f"{label:43s} {figures[0]:13.2f}% {figures[1]:13.2f}%")
         self.both("")
 
         # by unit
@@ -966,6 +1077,8 @@ class Report:
         for unit in self.unit_figures:
             listed = by_unit.get(unit, [])
             self.hardest[unit] = listed
+            if not listed:
+                continue
             self.lines.append(f"  {unit}")
             self.excerpt.append(f"  {unit}")
             for rank, item in enumerate(listed):
@@ -1071,7 +1184,7 @@ class Report:
         best = []
         places = []
         for unit in self.unit_figures:
-            if unit in ("ports", "top"):
+            if unit in ("ports", "top", "spares"):
                 continue
             choice = None
             for point, node in self.candidates(unit):
