@@ -9,6 +9,9 @@ CAPTURE_REFERENCE ?= $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 CAPTURE_PATTERNS ?= 8
 TESTABILITY_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 TESTABILITY_EXCERPT := runs/testability.txt
+# Name the layout run and commit of the netlist, as the runs table names them.
+TESTABILITY_LAYOUT ?= flow-33
+TESTABILITY_COMMIT ?= 9b26652
 
 .PHONY: scan-def scan-def-view scan-capture scan-capture-bad testability
 
@@ -58,4 +61,5 @@ testability:
 	$(COP_ENV) python3 scripts/cop.py --self-check $(COP_LIBS)
 	python3 scripts/scan_chains.py $(TESTABILITY_NETLIST) -o $(TESTABILITY_DEF) | tail -1
 	$(COP_ENV) python3 scripts/cop.py $(TESTABILITY_NETLIST) $(COP_LIBS) --definition $(TESTABILITY_DEF) \
+	  --layout "layout $(TESTABILITY_LAYOUT), commit $(TESTABILITY_COMMIT)" \
 	  --report $(TEST_DIR)/testability.rpt --excerpt $(TESTABILITY_EXCERPT)
