@@ -1,25 +1,24 @@
 Ripple-FPE test hand-off
 ========================
 
-Ripple-FPE is full scan. Every one of its 24,895 flops is an ASAP7 scan flop
-(SDFHx1, SDFHx2 or SDFHx3), and the flops are stitched into 16 chains, one
-clock domain to a chain. The 288 clock gates (ICGx1) take ``scan_en`` as
-their test enable, so every flop shifts. The 24 SRAM macros are outside the
-chains. There are no test points, no compression and no memory test logic.
+Ripple-FPE is full scan. Every one of its 24,927 functional flops is an
+ASAP7 scan flop (SDFHx1, SDFHx2 or SDFHx3), and these flops are stitched
+into 16 chains, one clock domain to a chain. The 412 clock gates (ICGx1)
+take ``scan_en`` as their test enable, so every chained flop shifts. From
+release 1.2 each cluster of spare cells also holds a spare scan flop, tied
+off and outside the chains (Spare flops). The 24 SRAM macros are outside
+the chains. There are no test points, no compression and no memory test
+logic.
 
 The die team writes the scan patterns from the chain definition and the
 protocol below. A capture test holds both to the routed netlist, and a
 random-pattern analysis estimates where stuck-at faults are hard to reach.
-The figures are from the signed-off layout ``flow-23`` of commit
-``572de52`` (sign-off run ``signoff-13``), and the make targets below
-regenerate them. The 1.1 design (layout ``flow-32``) has 24,927 scan flops
-and 412 clock gates, its chains hold 1,625 or 1,626 ``clk`` flops (0.06%
-apart) and 544 ``pclk`` flops, and its chain definition in
-``views/ripple_fpe_scan.stil`` comes from run ``scan-def-4``. Shift through
-every chain of its routed netlist passed in run ``scan-4``. The testability
-figures were not
-recomputed for it. The figures of the earlier layout ``flow-11`` (runs
-``capture-1`` and ``cop-1``) are kept in ``runs/test_handoff.rst``.
+The figures are from layout ``flow-33`` of commit ``9b26652``, the base of
+release 1.2 with its spare cells, and the make targets below regenerate
+them. They are to be made again on the signed-off layout of release 1.2.
+The testability of release 1.1 (layout ``flow-32``) is given beside them.
+The figures of the earlier layouts ``flow-11`` and ``flow-23`` are kept in
+``runs/test_handoff.rst``.
 
 Scan chains
 -----------
@@ -34,26 +33,26 @@ from west to east, and within a group the flops follow each other from the
 latest clock arrival to the earliest. A shift link then launches no earlier
 than it captures, except where it crosses from one leaf to the next. A chain
 never ends on a synchronizer's first stage. The figures are from run
-``scan-def-2`` on layout ``flow-23``.
+``scan-def-5`` on layout ``flow-33``.
 
 ===== ===== ====== ================ ================= ========
 Chain Clock Length Scan input       Scan output       Inverts
 ===== ===== ====== ================ ================= ========
-0     clk   1,623  ``scan_in[0]``   ``scan_out[0]``   yes
-1     clk   1,623  ``scan_in[1]``   ``scan_out[1]``   yes
-2     clk   1,624  ``scan_in[2]``   ``scan_out[2]``   no
-3     clk   1,623  ``scan_in[3]``   ``scan_out[3]``   yes
-4     clk   1,624  ``scan_in[4]``   ``scan_out[4]``   no
-5     clk   1,623  ``scan_in[5]``   ``scan_out[5]``   yes
-6     clk   1,623  ``scan_in[6]``   ``scan_out[6]``   yes
-7     clk   1,624  ``scan_in[7]``   ``scan_out[7]``   no
-8     clk   1,623  ``scan_in[8]``   ``scan_out[8]``   yes
-9     clk   1,624  ``scan_in[9]``   ``scan_out[9]``   no
-10    clk   1,623  ``scan_in[10]``  ``scan_out[10]``  yes
-11    clk   1,623  ``scan_in[11]``  ``scan_out[11]``  yes
-12    clk   1,624  ``scan_in[12]``  ``scan_out[12]``  no
-13    clk   1,623  ``scan_in[13]``  ``scan_out[13]``  yes
-14    clk   1,624  ``scan_in[14]``  ``scan_out[14]``  no
+0     clk   1,625  ``scan_in[0]``   ``scan_out[0]``   yes
+1     clk   1,626  ``scan_in[1]``   ``scan_out[1]``   no
+2     clk   1,625  ``scan_in[2]``   ``scan_out[2]``   yes
+3     clk   1,626  ``scan_in[3]``   ``scan_out[3]``   no
+4     clk   1,625  ``scan_in[4]``   ``scan_out[4]``   yes
+5     clk   1,626  ``scan_in[5]``   ``scan_out[5]``   no
+6     clk   1,625  ``scan_in[6]``   ``scan_out[6]``   yes
+7     clk   1,626  ``scan_in[7]``   ``scan_out[7]``   no
+8     clk   1,625  ``scan_in[8]``   ``scan_out[8]``   yes
+9     clk   1,626  ``scan_in[9]``   ``scan_out[9]``   no
+10    clk   1,625  ``scan_in[10]``  ``scan_out[10]``  yes
+11    clk   1,626  ``scan_in[11]``  ``scan_out[11]``  no
+12    clk   1,625  ``scan_in[12]``  ``scan_out[12]``  yes
+13    clk   1,626  ``scan_in[13]``  ``scan_out[13]``  no
+14    clk   1,626  ``scan_in[14]``  ``scan_out[14]``  no
 15    pclk  544    ``scan_in[15]``  ``scan_out[15]``  no
 ===== ===== ====== ================ ================= ========
 
@@ -61,6 +60,20 @@ The scan flop has only an inverted output, so each flop's ``QN`` feeds the
 next flop's ``SI``. Every link of the present layout inverts once, the links
 that carry a pair of inverters included, and a chain inverts overall when
 its length is odd.
+
+Spare flops
+~~~~~~~~~~~
+
+Each cluster of spare cells holds one spare flop (SDFHx1, named
+``spare_c017_flop0`` in cluster 17). Its ``D``, ``SI`` and ``SE`` are held
+low by the cluster's own tie cell (``spare_c017_tie``, on net
+``spare_c017_low``), its ``QN`` is open, and its ``CLK`` is an ordinary sink
+of the ungated ``clk`` tree. It therefore loads 0 on every ``clk`` edge, in
+shift and in capture alike, and nothing reads it. Its state is unknown only
+until the first edge, and since no net carries it, that unknown reaches no
+chain or output. Layout ``flow-33`` has 273 spare flops. An ATPG tool should
+take them as non-scan cells, whose faults are tied or unobservable
+(Random-pattern testability).
 
 Chain definition
 ~~~~~~~~~~~~~~~~
@@ -79,13 +92,23 @@ inverting link to ``scan_out``. For example, the first lines of chain 0
 read::
 
     ScanCells
-      "g_pipe1.u_pipe1.u_rsqrt.u_r2_product.product[1]$_DFF_P_"
-      ! "g_pipe1.u_pipe1.u_rsqrt.u_r2_product.full[47]$_DFF_P_"
+      "g_pipe1.u_pipe1.u_mass_y3.full[8]$_DFF_P_"
+      ! "g_pipe1.u_pipe1.u_mass_y3.full[9]$_DFF_P_"
 
 so the second flop holds the complement of the first after one shift edge.
+STIL has no statement for flops outside the chains, so the tied spare flops
+follow ``ScanStructures`` as comments, each with its clock::
+
+    // Tied spare flops outside the chains: 273 (273 on clk)
+    ...
+    //   spare_c000_flop0 clk
+
 The generator stops on a chain that passes through anything but scan flops,
 buffers and inverters, on a chain that mixes clocks, on a flop clocked by an
-inverted clock and on a flop that is on no chain.
+inverted clock and on a flop that is on no chain, unless that flop is a tied
+spare. A spare flop counts as tied while its ``D``, ``SI`` and ``SE`` are
+driven by its own cluster's tie cell and its ``QN`` is open. A spare flop
+that an ECO takes into use must therefore join a chain.
 
 ========================== ========================================================
 Target                     Result
@@ -98,7 +121,8 @@ Target                     Result
                            names another one)
 ``make scan-capture-bad``  capture test on two bad netlists, which must fail
 ``make testability``       COP self-check, the report in ``build/test_handoff/``
-                           and its excerpt ``runs/testability.txt``
+                           and its excerpt ``runs/testability.txt``, held to a
+                           chain definition of the same netlist
 ========================== ========================================================
 
 Test protocol
@@ -177,26 +201,29 @@ pattern from the pattern number and the macro's instance name, the same in
 both netlists, so the flops behind the macros capture known values. Cells
 are simulated with the kit's models and no delays.
 
-Run ``capture-2`` on layout ``flow-23`` (commit ``572de52``) used 8 patterns
-on ``clk`` and 8 on ``pclk``:
+The spare flops are left to themselves in both runs. They are in neither
+the definition nor the synthesized netlist, and nothing reads them.
+
+Run ``capture-3`` on layout ``flow-33`` used 8 patterns on ``clk`` and 8 on
+``pclk``:
 
 ===================================== ======================================
 Check                                 Result
 ===================================== ======================================
-flops loaded through the chains       16 x 24,895, all as the definition says
-flop states compared after capture    398,320, all equal
+flops loaded through the chains       16 x 24,927, all as the definition says
+flop states compared after capture    398,832, all equal
 outputs before and after the edge     16 x 2 x 102 bits, all equal
 macros' inputs                        16 x 24, all equal
-flops changed by a clk capture        4,868 to 6,201 of 24,895
-flops changed by a pclk capture       124 to 264 of 24,895
-time                                  12 s in the simulator, 22 s for the target
+flops changed by a clk capture        3,655 to 4,494 of 24,927
+flops changed by a pclk capture       115 to 265 of 24,927
+time                                  20 s in the two simulations, 30 s for
+                                      the target
 ===================================== ======================================
 
-A clk capture changes a fifth to a quarter of the flops. Of the ``clk``
-flops 97% sit behind clock gates, which COP (below) finds open with a mean
-probability of 0.48, and a flop that captures random data changes with
-probability one half. The same test through the committed definition
-(``SCAN_DEF=views/ripple_fpe_scan.stil``) also passes.
+A clk capture changes 15% to 18% of the flops. A flop changes only when
+every clock gate on its path is open, and then with probability one half,
+since it captures random data. The same test through the committed
+definition (``SCAN_DEF=views/ripple_fpe_scan.stil``) also passes.
 
 ``make scan-capture-bad`` runs the test through the good definition on two
 copies of the routed netlist, and passes only when both fail. In the first,
@@ -204,19 +231,21 @@ two neighbours of chain 3 are exchanged, which leaves the chain's length and
 inversion as they were, so the shift test cannot see it. In the second, one
 flop's scan enable is tied high, so it captures its scan input.
 
+In run ``capture-bad-3`` on ``flow-33`` both copies failed:
+
 ============================ ============================================
 Bad netlist                  Mismatches
 ============================ ============================================
-neighbours 700 and 701 of    16 at the load and 16 at the unload in the
-chain 3 exchanged            routed run, 10 after the capture
-``SE`` of chain 3 flop 700   1 after the capture (pattern 5)
+neighbours 700 and 701 of    16 at the load and 18 at the unload in the
+chain 3 exchanged            routed run, 4 after the capture
+``SE`` of chain 3 flop 700   3 after the capture (patterns 1, 5 and 6)
 tied high
 ============================ ============================================
 
-The second fault shows only when the flop's clock gate is open and its scan
-input differs from its data input, with a probability of about 0.25 a
-pattern, and it was found in 1 of the 8 clk patterns. The test is a hand-off
-check of the definition and of the capture path, not a pattern set.
+The second fault shows only in a pattern whose capture reaches the flop and
+whose scan input differs from its data input, and it was found in 3 of the 8
+clk patterns. The test is a hand-off check of the definition and of the capture
+path, not a pattern set.
 
 Random-pattern testability
 --------------------------
@@ -250,57 +279,87 @@ cells. It models one capture:
 * Clock trees (buffers, inverters and the gates' clock paths) are left out.
 * Each pattern is taken to capture every flop. With one capture clock to a
   pattern, N here stands for N patterns on each clock.
+* A tied spare flop is never observed, since no chain unloads it. The flops
+  that the analysis does observe must be exactly the cells of the chain
+  definition of the same netlist, or the analysis stops.
 
 The fault list is the uncollapsed single stuck-at list on every pin of the
 capture logic: the inputs and outputs of the logic cells, the ``D``, ``SI``,
 ``SE`` and ``QN`` pins of the scan flops, the ``ENA`` and ``SE`` pins of the
-clock gates, and every port but the clocks, 868,870 faults on 434,435 pins.
-Merging the stem and branch of every net with one load, and each input
-stuck at its cell's controlling value with the output stuck at the value
-that it forces, gives 661,719 collapsed faults. The shift path (the ``SI``
-and ``SE`` pins, the gates' test enables and the nets that reach only those)
-carries 109,458 faults. Most of them cannot be seen in capture, and the
-chain test is the usual way to find them. They stay in the first figure.
+clock gates, and every port but the clocks, 915,996 faults on 457,998 pins
+of layout ``flow-33``. Merging the stem and branch of every net with one
+load, and each input stuck at its cell's controlling value with the output
+stuck at the value that it forces, gives 705,989 collapsed faults. The shift
+path (the ``SI`` and ``SE`` pins, the gates' test enables and the nets that
+reach only those) carries 107,466 faults. Most of them cannot be seen in
+capture, and the chain test is the usual way to find them. They stay in the
+first figure.
 
-Run ``cop-2`` on layout ``flow-23`` (commit ``572de52``):
+The spare cells carry faults that no test can find while they are tied. A
+spare counts as tied while every input is on its cluster's tie net and every
+output is open, and the tie cell counts with its cluster while its net feeds
+only such spares. A spare that an ECO has taken is ordinary logic again.
+The 3,054 tied spare cells of ``flow-33`` (273 clusters) carry 11,818
+faults on 5,909 pins, and all of them are classed untestable:
 
-==================================== ================ ================
-Estimated stuck-at coverage          10^4 patterns    10^5 patterns
-==================================== ================ ================
-uncollapsed, all faults              83.62%           85.47%
-uncollapsed, shift path left out     92.06%           94.08%
-collapsed                            81.83%           83.60%
-==================================== ================ ================
+=========================== ======= ==================================================
+Class                       Faults  Reason
+=========================== ======= ==================================================
+tied                        5,909   stuck-at 0 on a tie net, which is held at 0 already
+unobservable                5,909   stuck-at 1, behind open outputs and flops on no
+                                    chain
+=========================== ======= ==================================================
 
-Of the 81,740 faults that COP gives no chance in capture, 80,608 are on
-the shift path, 902 are on constant nets (tie cells and what they force),
-and 230 are on unloaded pins, mostly unused carry outputs of full adders and
-the unused ``apb_addr[1:0]``.
+An ATPG tool classes them in the same way (tied and unused). The first
+figure below keeps them, the second leaves them out.
 
-============ ======= ======== ======== ============ ===================
-Unit         Faults  10^4     10^5     p below 1e-5 10^5, shift path
-                                                    left out
-============ ======= ======== ======== ============ ===================
-u_pipe1      300,732 84.38%   85.78%   18,213       93.48%
-u_pipe0      299,394 84.39%   85.78%   18,211       93.45%
-u_pred       103,868 87.39%   88.25%   3,444        96.48%
-u_acc        79,452  88.12%   90.16%   2,477        96.68%
-u_nbr        43,052  62.68%   72.91%   9,096        88.35%
-u_load       14,668  84.27%   84.34%   5            99.89%
-u_apb        10,202  72.86%   79.36%   488          94.31%
-ports        10,182  61.81%   61.94%   0            99.85%
-u_ctrl       7,236   85.35%   86.41%   14           99.04%
-============ ======= ======== ======== ============ ===================
+Run ``cop-4`` on layout ``flow-33`` (commit ``9b26652``), and run ``cop-3``
+on release 1.1's layout ``flow-32``, which has no spare cells:
+
+=========================================== ========== ========== ==========
+Estimated stuck-at coverage                 flow-33,   flow-33,   flow-32,
+                                            10^4       10^5       10^5
+=========================================== ========== ========== ==========
+uncollapsed, all faults                     83.00%     84.64%     85.76%
+uncollapsed, tied spares left out           84.08%     85.75%     85.76%
+uncollapsed, shift path and spares left out 92.11%     93.92%     93.90%
+collapsed                                   81.02%     82.56%     83.96%
+=========================================== ========== ========== ==========
+
+The tied spares take 1.1 points off the first figure. Without them, release
+1.2 is within 0.02 points of release 1.1.
+
+Of the 92,614 faults that COP gives no chance in capture, 11,818 are on the
+tied spares, 79,692 on the shift path, 902 on constant nets (tie cells and
+what they force) and 202 on other unobservable pins.
+
+================= ======= ======== ======== ============ ===================
+Unit              Faults  10^4     10^5     p below 1e-5 10^5, shift path
+                                                         left out
+================= ======= ======== ======== ============ ===================
+u_pipe0           319,452 84.96%   86.11%   20,009       93.38%
+u_pipe1           318,456 84.93%   86.08%   19,997       93.36%
+u_pred            104,394 87.08%   87.93%   3,708        96.12%
+u_acc             79,232  87.70%   89.86%   2,653        96.36%
+u_nbr             42,948  62.73%   73.10%   9,140        88.25%
+u_load            14,644  83.97%   84.06%   0            99.92%
+tied spares       11,818  0.00%    0.00%    0            0.00%
+u_apb             10,096  73.80%   79.50%   376          94.69%
+ports             7,694   65.87%   65.91%   0            99.85%
+u_ctrl            7,050   85.56%   86.65%   15           98.99%
+================= ======= ======== ======== ============ ===================
 
 The cells that the layout added (hold and repair buffers) count in the unit
 of the cell that drives them, and "ports" holds the port faults and the
-input buffers. The three reset synchronizers hold 84 faults between them.
+input buffers. The three reset synchronizers hold 212 faults between them.
 
 Hardest sites
 ~~~~~~~~~~~~~
 
 The faults that random patterns miss gather where a wide word must take one
-exact value:
+exact value. The places below were found on layout ``flow-23`` (run
+``cop-2``), and the worst faults of each unit in run ``cop-4`` lie in the
+same ranges:
 
 * In both pipelines, the conversion of the 64-bit position difference to
   float (``u_itof_x``, ``u_itof_y``, ``u_itof_z``), whose normalization and
@@ -330,20 +389,21 @@ run again with it. The best point of each unit:
 ======== ============ ======================================== ========== ========== ==========
 Unit     Point        Place (registers before and after)       All, 10^4  All, 10^5  Unit, 10^5
 ======== ============ ======================================== ========== ========== ==========
-u_pipe1  control to 0 ``u_diff_x.magnitude`` to ``u_itof_x``   +0.120     +0.157     +0.45
-u_pipe0  control to 0 ``u_diff_x.magnitude`` to ``u_itof_x``   +0.118     +0.156     +0.45
-u_pred   observe      ``u_p1.product`` to ``u_p2.sticky_1``    +0.018     +0.018     +0.15
-u_acc    observe      readback bytes to ``walk_stored``        +0.024     +0.017     +0.19
-u_nbr    control to 0 ``count_state`` to the list bank address +0.008     +0.007     +0.11
-u_load   control to 1 ``beat``, ``kind`` to ``past_end``       +0.001     +0.001     +0.03
-u_apb    control to 0 ``addr_q`` to ``apb_rdata``              +0.005     +0.012     +1.02
-u_ctrl   control to 1 ``sweeps`` counter                       +0.001     +0.000     +0.03
+u_pipe0  control to 0 ``u_diff_x.magnitude`` to ``u_itof_x``   +0.162     +0.151     +0.43
+u_pipe1  control to 0 ``u_diff_x.magnitude`` to ``u_itof_x``   +0.158     +0.151     +0.43
+u_pred   observe      ``u_p3.product`` to ``u_p4.sticky_1``    +0.014     +0.013     +0.12
+u_acc    observe      readback bytes to ``walk_stored``        +0.028     +0.019     +0.22
+u_nbr    control to 0 ``count_state`` to the list bank address +0.007     +0.007     +0.12
+u_apb    observe      ``u_sweep_sync`` to ``apb_irq``          +0.009     +0.009     +0.79
+u_ctrl   control to 1 ``sweeps`` counter                       +0.001     +0.001     +0.09
 ======== ============ ======================================== ========== ========== ==========
 
-Gains are in points of coverage. All eight points together raise the
-estimate from 85.47% to 85.83% at 10^5 patterns (83.62% to 83.91% at 10^4).
-No single point gains much, because the hard faults are spread over many
-small cones: each pipeline alone has about 18,000 faults below 10^-5.
+Gains are in points of coverage, from run ``cop-4``. All seven points
+together raise the estimate from 84.64% to 84.99% at 10^5 patterns (83.00%
+to 83.38% at 10^4). ``u_load`` has no fault below 10^-5 in ``flow-33`` and
+gets no point. No single point gains much, because the hard faults are
+spread over many small cones: each pipeline alone has about 20,000 faults
+below 10^-5.
 Raising the random-pattern coverage by much would take many test points, or
 deterministic patterns for the faults that random ones miss. The points were
 tried in the analysis only, and their own faults are not counted.

@@ -4,8 +4,10 @@ Test hand-off checks
 These runs made the chain definition, the capture test and the testability
 figures of the test hand-off note (Ripple-FPE test hand-off), all on layout
 ``flow-11`` of commit ``a590e93`` (final netlist sha256 ``2e15398970ef8b50``).
-The note now gives the figures of layout ``flow-23``, from the runs of the
-last section.
+The note now gives the figures of layout ``flow-33``, the base of release
+1.2, from the runs of the last section. Those of ``flow-23`` are in the
+section before it, and the note of commit ``9b26652`` gives their full
+tables.
 
 ============= ============================ ========== ============================================
 Run           Command                      Time       Result
@@ -172,3 +174,134 @@ which are open with a mean probability of 0.48, was checked on the
 ``flow-23`` netlist with the design and COP classes of ``scripts/cop.py``.
 They give 97.2% of the ``clk`` flops behind a gate and a mean probability
 of 0.478 that a ``clk`` flop's gates are open.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 places clusters of spare cells after global placement. Layout
+``flow-33`` of commit ``9b26652`` (final netlist sha256
+``2045fc3a89f3e52a``, final DEF sha256 ``832cad6626fefcb3``) is the 1.2 base
+and holds 273 clusters with 3,054 spare cells, 273 of them scan flops
+(SDFHx1). Each spare flop has ``D``, ``SI`` and ``SE`` on its cluster's tie
+cell, ``QN`` open and ``CLK`` on the ungated ``clk`` tree, so it is on no
+chain. The chain generator and the shift test's tracer of ``9b26652`` stop
+on ``flow-33`` for that reason::
+
+    trace_chains: 273 flops are on no chain, for example ['spare_c000_flop0', 'spare_c001_flop0', 'spare_c002_flop0']
+    scan_chains: 273 scan flops are on no chain, for example spare_c000_flop0
+
+Both now take a spare flop as tied while its ``D``, ``SI`` and ``SE`` are
+driven by its own cluster's tie cell and its ``QN`` is open, and they still
+stop on any other flop outside the chains. The definition lists the tied
+spare flops in comments after ``ScanStructures`` and reads the list back.
+
+COP of ``9b26652`` also took every flop as observed, the spare flops
+included. The stuck-at-1 faults of each tie net and of each spare flop's
+``D`` then count as found with probability 1, although nothing can see
+them. The analysis now observes only the flops of the chain definition,
+checks that they are exactly its cells, and classes the faults of tied
+spares as untestable. A spare taken by an ECO is ordinary logic again. On
+a trial netlist with spares (the 1.2 base's placement with 252 clusters,
+written from the placed DEF before the clock tree) the two versions gave:
+
+=================================== ============== ==============
+Trial netlist, 252 clusters         cop-trial-1    cop-trial-2
+                                    (9b26652)      (this version)
+=================================== ============== ==============
+faults at probability 0             89,476         89,980
+of these, on tied spares            ..             10,852
+coverage at 10^5, all faults        84.88%         84.83%
+coverage at 10^5, off shift path    92.80%         93.89%
+=================================== ============== ==============
+
+The 504 faults between the two zero counts are the stuck-at-1 faults of the
+252 tie nets and of the 252 spare ``D`` pins. The second coverage figure of
+``cop-trial-2`` leaves the tied spares out as well as the shift path.
+
+The runs on ``flow-33`` read a copy of the layout's results, which
+``build/base12`` names in the lines below. The capture test's reference is
+the synthesized netlist that the layout was built from (sha256
+``8fc5beccbdc59b10``).
+
+============= ============================ ========== ============================================
+Run           Command                      Time       Result
+============= ============================ ========== ============================================
+scan-def-5    ``make scan-def-view``       2 s        16 chains, 24,927 flops, every link
+                                                      inverting, 273 tied spare flops listed
+scan-5        ``make scan-shift``          4 s        pass, 16 chains, 1,826 shift cycles
+capture-3     ``make scan-capture``        30 s       pass, 8 patterns on each clock, 398,832
+                                                      flop states equal
+capture-bad-3 ``make scan-capture-bad``    35 s       both bad netlists fail, as they must
+cop-3         ``make testability`` on      114 s      85.76% estimated at 10^5 patterns, 93.90%
+              ``flow-32``                             off the shift path
+cop-4         ``make testability``         138 s      84.64% estimated at 10^5 patterns, 85.75%
+                                                      without the tied spares, 93.92% off the
+                                                      shift path and spares
+spare-view-1  ``make spare-view``,         2 s        3,054 spare cells in 273 clusters, 4 of 4
+              ``make check-spare-view``               checks pass
+============= ============================ ========== ============================================
+
+``capture-3`` also passed through the committed definition
+(``SCAN_DEF=views/ripple_fpe_scan.stil``, 18 s). ``cop-3`` is the first
+testability run on release 1.1, and it gave the same figures with the
+script of ``9b26652`` (the report differs only in the new lines). Its
+figures against ``cop-2`` of release 1.0:
+
+=================================== ============ ============ ============
+COP figure                          cop-2        cop-3        cop-4
+                                    (flow-23)    (flow-32)    (flow-33)
+=================================== ============ ============ ============
+faults, uncollapsed                 868,870      902,658      915,996
+faults on tied spares               ..           ..           11,818
+faults on the shift path            109,458      107,078      107,466
+faults at probability 0             81,740       80,408       92,614
+coverage at 10^5, all faults        85.47%       85.76%       84.64%
+coverage at 10^5, spares left out   ..           ..           85.75%
+coverage at 10^5, off shift path    94.08%       93.90%       93.92%
+=================================== ============ ============ ============
+
+The last row of ``cop-4`` leaves out the tied spares too. The spare faults
+split into 5,909 stuck-at-0 faults on tie nets (tied) and 5,909 stuck-at-1
+faults behind open outputs and unread flops (unobservable).
+
+How the new checks were seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Tied spares in the chain definition.** On a copy of the trial netlist
+with the ``SE`` of ``spare_c017_flop0`` on ``scan_en`` in place of its tie
+net::
+
+    scan_chains: 1 scan flops are on no chain and are no tied spare, for example spare_c017_flop0
+    trace_chains: 1 flops are on no chain and are no tied spare, for example ['spare_c017_flop0']
+
+**COP against the definition.** The same copy, given the good definition of
+the trial netlist::
+
+    cop: the flops do not match the chain definition build/dev/test_sparesdp/testability_scan.stil: spare_c017_flop0 observed, on no chain; spare_c017_flop0 listed as a tied spare, not taken as one
+
+**COP self-check.** It now compares 34 values, 9 of them on a netlist with a
+tied cluster and a cluster whose NAND an ECO has taken. Given the value that
+the script of ``9b26652`` computes for the tied flop's ``D`` (1.0, checked
+with that script's classes)::
+
+    $ scripts/cop.py --self-check LIBS --expect 'spares:F(spare_c000_flop0/D/1)=1'
+    self-check spares F(spare_c000_flop0/D/1)  expected 1.000000 got 0.000000 FAIL
+    cop self-check: FAIL, 1 of 34 values differ
+
+**Spare-cell view.** ``make check-spare-view-bad`` on ``flow-33`` checks a
+copy of the view with the first spare flop moved one site to the east and
+the last row dropped::
+
+    FAIL view_cells: 3054 spare cells in build/base12/6_final.def, 3053 in the view; spare_c272_xor0 not in the view
+    FAIL view_places: every spare of the 273 clusters fixed, with the view's master, place and orientation; spare_c000_flop0: routed SDFHx1_ASAP7_75t_L at (9.180, 92.610) FS, view SDFHx1_ASAP7_75t_L at (9.234, 92.610) FS
+    check_spare_view: 2 failed
+    check-spare-view-bad: the bad copy failed, as it must
+
+Not checked on flow-33
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow-33`` is the 1.2 base, not a signed-off layout. The chain
+definition, the spare-cell view, the note's figures and the testability
+excerpt are to be made again on the signed-off layout of release 1.2. The
+spare flops were not simulated for their own sake: the capture test leaves
+them out, and only their ties and clock were read from the netlist.
