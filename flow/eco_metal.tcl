@@ -17,6 +17,7 @@ foreach path [list $::env(ECO_BASE_DEF) $::env(ECO_CHANGES) $::env(ECO_TOOL_OPTI
 }
 source $::env(ECO_TOOL_OPTIONS)
 source $::env(LAYOUT_MESSAGES)
+source [file join [file dirname [file normalize [info script]]] eco_metal_wires.tcl]
 set folder $::env(ECO_DIR)
 file mkdir $folder
 
@@ -62,6 +63,7 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) [expr {[info exists ::env(AD
 }
 read_def $::env(ECO_BASE_DEF)
 set block [ord::get_db_block]
+set tech [$block getTech]
 drt::check_drc -output_file [file join $folder base_drc.rpt]
 puts "eco_metal: base read and checked, [elapsed]"
 
@@ -183,8 +185,6 @@ proc guard_box {layer x0 y0 x1 y1 margins} {
 set held 0
 set shapes 0
 set ::guards 0
-set iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue
@@ -196,14 +196,9 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - via x y
         odb::dbSBox_create $swire $via $x $y NONE
         if {[dict size $margins]} {
           foreach box [$via getBoxes] {
@@ -214,9 +209,11 @@ foreach net [$block getNets] {
           }
         }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        lassign $shape - layer_name x0 y0 x1 y1
+        set layer [$::tech findLayer $layer_name]
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
         if {[dict size $margins]} {
-          guard_box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $margins
+          guard_box $layer $x0 $y0 $x1 $y1 $margins
         }
       }
       incr shapes

@@ -15,6 +15,7 @@ foreach path [list $::env(ECO_DEF) $::env(ECO_CHANGED) $::env(LAYOUT_MESSAGES)] 
   }
 }
 source $::env(LAYOUT_MESSAGES)
+source [file join [file dirname [file normalize [info script]]] eco_metal_wires.tcl]
 
 # ECO_CHECK_ONLY=1 checks the changed nets of another DEF (the base, say) and writes nothing.
 set check_only [expr {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY) eq "1"}]
@@ -47,23 +48,16 @@ close $handle
 proc net_pieces {net} {
   set pieces {}
   set group 0
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $iterator begin [$net getWire]
-  while {[$iterator next $shape]} {
+  foreach shape [wire_shapes [$net getWire]] {
     incr group
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via x y
       foreach box [$via getBoxes] {
         lappend pieces [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
           [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] $group]
       }
     } else {
-      lappend pieces [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $group]
+      lappend pieces [list {*}[lrange $shape 1 5] $group]
     }
   }
   return $pieces
