@@ -212,7 +212,10 @@ all changes  inside (78.93, 154.65) to         inside (95.40, 167.97) to
 ============ ================================= =================================
 
 Each box is the one around the changed cells. The unchanged cell layers also
-show that the stage's merge matches the flow's own.
+show that the stage's merge matches the flow's own. To see the comparison
+fail, a copy of eco-metal-1's GDS got one 1.6 um square on M8 at (100, 100)
+um, and ``--layers M8,M9`` on it reported 0.704 um2 of M8 changed (the
+square lies partly on a strap) and ``FAILED, frozen layer M8 differs``.
 
 Wire shapes
 -----------

@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--result", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
     parser.add_argument("--frozen", default="", help="comma-separated layers that must not differ")
+    parser.add_argument("--layers", default="", help="comma-separated layers to compare; default every metal and via")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -43,6 +44,12 @@ def main():
     for name in frozen:
         if name not in layers:
             fail(f"frozen layer {name} is not in the layer map")
+
+    if args.layers:
+        missing = [name for name in args.layers.split(",") if name not in layers]
+        if missing:
+            fail(f"layers {', '.join(missing)} are not in the layer map")
+        layers = {name: layers[name] for name in args.layers.split(",")}
 
     layouts = []
     for path in (args.base, args.result):
