@@ -67,7 +67,7 @@ set tech [$block getTech]
 drt::check_drc -output_file [file join $folder base_drc.rpt]
 puts "eco_metal: base read and checked, [elapsed]"
 
-# The DEF keeps the escapes of bus brackets in names; a name given without them is
+# The DEF keeps the escapes of bus brackets in names, so a name given without them is
 # looked up with them as well.
 proc find_object {kind name} {
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
@@ -123,7 +123,7 @@ foreach change $changes {
       }
       signal_net $line $net
       $iterm disconnect
-      dict lappend changed [$net getName] "-$inst_name/$pin_name"
+      dict lappend changed [$net getName] "-[[$iterm getInst] getName]/$pin_name"
     }
     eco_connect {
       lassign $words inst_name pin_name net_name
@@ -137,7 +137,7 @@ foreach change $changes {
       }
       signal_net $line $net
       $iterm connect $net
-      dict lappend changed [$net getName] "+$inst_name/$pin_name"
+      dict lappend changed [$net getName] "+[[$iterm getInst] getName]/$pin_name"
     }
   }
 }
@@ -156,11 +156,10 @@ write_def [file join $folder patched.def]
 puts "eco_metal: [llength $changes] changes on [dict size $changed] nets, patched DEF written, [elapsed]"
 
 # Hold every other net. Each becomes special, with its wire shapes as special wires, so
-# that the router treats them as fixed and moves none of them; the router otherwise moves
-# neighbours of the nets it routes.
-# A special net keeps no non-default rule, so the metal of a net with one (the clock
-# tree's double spacing) also gets a routing obstruction as wide as that rule's extra
-# spacing; the router keeps its default spacing from the obstruction.
+# that the router treats it as fixed. The router otherwise moves neighbours of the nets it
+# routes. A special net keeps no non-default rule, so the metal of a net with one (the
+# clock tree's double spacing) also gets a routing obstruction as wide as the rule's extra
+# spacing, and the router keeps its default spacing from that.
 proc rule_margins {rule} {
   set margins [dict create]
   foreach layer_rule [$rule getLayerRules] {
