@@ -119,9 +119,10 @@ Runs
 ----
 
 All three runs used the stage of commit ``9c8f6c1`` on four threads, while
-other jobs kept the machine's load near 14. Earlier runs of the same lists
-on a quieter machine took 52 to 60 s and wrote byte-identical final DEFs, as
-did the versions before the wire decoding below.
+other jobs kept the machine's load near 14, and eco-metal-1 ran again with
+commit ``2308814`` (72.7 s). Earlier runs of the same lists on a quieter
+machine took 52 to 60 s. Every run of a list wrote the same final DEF, byte
+for byte, through all versions of the stage.
 
 - eco-metal-1: flow-32 (release 1.1, read-only copy), list
   ``eco/mock/swap_flow32.tcl``. The A and B nets of two NAND2 cells are
@@ -175,6 +176,13 @@ eco-metal-3 ``u_pipe0._28104_``     2, 3   0.22           1.31
 eco-metal-3 new net to the flop     2      none           0.25
 =========== ======================= ====== ============== ==============
 
+eco-metal-4 (commit ``2308814``, 76.7 s) ran ``eco/mock/names_flow32.tcl``
+on flow-32, which names the flop ``u_nbr.g_pipe[1].slot_hot[15]$_DFF_P_``
+without the DEF's escapes, takes its SI pin off net ``_0001_`` and puts it
+back. The stage found the cell, rerouted ``_0001_`` (3 pins, 3.08 um before
+and after) and passed every check, with no cell's connections changed in the
+netlist.
+
 The report of eco-metal-1 reads, in part::
 
   eco_metal: 122848 nets held with 2480388 shapes, 7744 obstructions for non-default spacing, 5 s
@@ -191,7 +199,8 @@ The masks
 
 ``make eco-metal-gds-diff`` compares each metal and via layer of the ECO's
 GDS with the base's GDS by an XOR in KLayout, and fails when V0, V7, M8, V8
-or M9 differ. It takes about 5 minutes, so it is a target of its own.
+or M9 differ. It took 5 min 29 s and 2.0 GB on eco-metal-1 (eco-metal-1g)
+and 5 min 9 s on eco-metal-3 (eco-metal-3g), so it is a target of its own.
 
 ============ ================================= =================================
 Layer        eco-metal-1g (flow-32)            eco-metal-3g (flow-33)
