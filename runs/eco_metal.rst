@@ -253,12 +253,37 @@ from the same tool, which keeps such differences out of the guard. The
 second try was stopped by the kernel for memory at 16.6 GB during that base
 check, while other jobs held 30 GB, and was not repeated.
 
+Timing
+------
+
+The stage times nothing. Run eco-metal-1t timed flow-32 and eco-metal-1 in
+the same way with ``scripts/eco_metal_timing.tcl``, each from its DEF and
+its own extraction, with the base's SDC (without ``set_driving_cell`` at FF,
+whose cell is in the slow library), about 12 s a session.
+
+============================== =============== ===============
+Figure (ps)                    flow-32         eco-metal-1
+============================== =============== ===============
+worst setup at SS              12.16           12.16
+setup through the lane 0 NAND2 79.73 (B)       75.28 (A)
+on ``net10769``
+setup through the west NAND2   63.37 (B)       57.34 (A)
+on ``net4631``
+worst hold at FF               -4.02           -4.02
+least hold through the four    48.70           47.39
+swapped pins
+============================== =============== ===============
+
+The swap moved the two large nets to the A pins and cost their paths 4.5
+and 6.0 ps, far inside their slack, and the worst paths did not change.
+This session reads hold at FF 7 ps below sign-off's last run of flow-32
+(+3.4 ps), and it reads the base exactly as it reads the ECO, so the table
+compares the two and does not stand for sign-off.
+
 What was not checked
 --------------------
 
-- Timing of the ECO layouts was not run. The swaps keep the function, but a
-  NAND2's A and B pins differ in delay, and the rerouted nets changed length
-  by up to 5.8 um.
+- Timing of the flow-33 runs was not measured.
 - Sign-off was not run on any ECO layout.
 - The stage reroutes each changed net as a whole. A change on a net of 49
   pins moves all of its 40 um of wire, not only the branch to the changed
