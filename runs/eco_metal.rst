@@ -82,8 +82,8 @@ port or special net changed     every PINS and SPECIALNETS entry,     one M8 str
 net changed beyond the list     every other NETS entry, text against  one M3 segment of ``_0001_`` moved by a track:
                                 text, with the reason                 ``net _0001_ changed beyond the change list:
                                                                       wiring changed``
-pins of a listed net            pins of each changed net against the  (not edited)
-                                base's and the list's edits
+pins of a listed net            pins of each changed net against the  one pin taken off ``net10769``: ``does not have
+                                base's and the list's edits           the pins that the change list gives``
 netlist                         each cell's connections against the   one NAND2 changed to SLVT: ``netlist cells
                                 base's netlist                        outside the change list differ``
 open changed net                metal of each changed net, by         one M4/M5 segment deleted: ``net10769 is open
@@ -276,8 +276,8 @@ swapped pins
 
 The swap moved the two large nets to the A pins and cost their paths 4.5
 and 6.0 ps, far inside their slack, and the worst paths did not change.
-This session reads hold at FF 7 ps below sign-off's last run of flow-32
-(+3.4 ps), and it reads the base exactly as it reads the ECO, so the table
+This session reads hold at FF 7 ps below sign-off on flow-32 (run signoff-18,
++3.4 ps), and it reads the base exactly as it reads the ECO, so the table
 compares the two and does not stand for sign-off.
 
 What was not checked
