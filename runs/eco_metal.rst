@@ -296,3 +296,10 @@ What was not checked
 - OpenROAD's ``openroad`` has not run the stage to its end (see Tools).
 - ``scripts/check_wire_shapes.tcl`` needs the wire shape iterator, and so
   runs in the layout tool only.
+- The compare takes the layout tool's DEF text as it writes it. A tool that
+  wrote held nets' text differently would fail every net, which is safe but
+  would need a compare by shapes.
+- A changed net's pin that lies within a held clock net's extra spacing can
+  only be reached through the scratch obstruction. No such pin was met. The
+  router would then leave a violation, and the stage would fail.
+- The SPEF was not compared with the base's beyond the changed nets.
