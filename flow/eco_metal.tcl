@@ -17,6 +17,7 @@ foreach path [list $::env(ECO_BASE_DEF) $::env(ECO_CHANGES) $::env(ECO_TOOL_OPTI
 }
 source $::env(ECO_TOOL_OPTIONS)
 source $::env(LAYOUT_MESSAGES)
+source [file join [file dirname [file normalize [info script]]] eco_metal_wires.tcl]
 set folder $::env(ECO_DIR)
 file mkdir $folder
 
@@ -62,10 +63,11 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) [expr {[info exists ::env(AD
 }
 read_def $::env(ECO_BASE_DEF)
 set block [ord::get_db_block]
+set tech [$block getTech]
 drt::check_drc -output_file [file join $folder base_drc.rpt]
 puts "eco_metal: base read and checked, [elapsed]"
 
-# The DEF keeps the escapes of bus brackets in names; a name given without them is
+# The DEF keeps the escapes of bus brackets in names, so a name given without them is
 # looked up with them as well.
 proc find_object {kind name} {
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
@@ -121,7 +123,7 @@ foreach change $changes {
       }
       signal_net $line $net
       $iterm disconnect
-      dict lappend changed [$net getName] "-$inst_name/$pin_name"
+      dict lappend changed [$net getName] "-[[$iterm getInst] getName]/$pin_name"
     }
     eco_connect {
       lassign $words inst_name pin_name net_name
@@ -135,7 +137,7 @@ foreach change $changes {
       }
       signal_net $line $net
       $iterm connect $net
-      dict lappend changed [$net getName] "+$inst_name/$pin_name"
+      dict lappend changed [$net getName] "+[[$iterm getInst] getName]/$pin_name"
     }
   }
 }
@@ -154,11 +156,10 @@ write_def [file join $folder patched.def]
 puts "eco_metal: [llength $changes] changes on [dict size $changed] nets, patched DEF written, [elapsed]"
 
 # Hold every other net. Each becomes special, with its wire shapes as special wires, so
-# that the router treats them as fixed and moves none of them; the router otherwise moves
-# neighbours of the nets it routes.
-# A special net keeps no non-default rule, so the metal of a net with one (the clock
-# tree's double spacing) also gets a routing obstruction as wide as that rule's extra
-# spacing; the router keeps its default spacing from the obstruction.
+# that the router treats it as fixed. The router otherwise moves neighbours of the nets it
+# routes. A special net keeps no non-default rule, so the metal of a net with one (the
+# clock tree's double spacing) also gets a routing obstruction as wide as the rule's extra
+# spacing, and the router keeps its default spacing from that.
 proc rule_margins {rule} {
   set margins [dict create]
   foreach layer_rule [$rule getLayerRules] {
@@ -183,8 +184,6 @@ proc guard_box {layer x0 y0 x1 y1 margins} {
 set held 0
 set shapes 0
 set ::guards 0
-set iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue
@@ -196,14 +195,9 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - via x y
         odb::dbSBox_create $swire $via $x $y NONE
         if {[dict size $margins]} {
           foreach box [$via getBoxes] {
@@ -214,9 +208,11 @@ foreach net [$block getNets] {
           }
         }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        lassign $shape - layer_name x0 y0 x1 y1
+        set layer [$::tech findLayer $layer_name]
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
         if {[dict size $margins]} {
-          guard_box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $margins
+          guard_box $layer $x0 $y0 $x1 $y1 $margins
         }
       }
       incr shapes
