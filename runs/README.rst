@@ -585,6 +585,38 @@ slack-9      sign-off slack,       16.7        ..           2.4        ..       
              electrical, clocks,
              constrained on
              flow-33: all pass
+signoff-20   whole sign-off with   16.7        ..           2.4        ..                  0     die 58,009 um2, cells 19,189 README
+             --record on flow-33,                                                                um2
+             commit 5e08db6:
+             SIGNOFF PASS, 29
+             checks, 42 min
+power-ss-6   power and drop at SS  ..          ..           ..         ..                  ..    ..                           README
+             on flow-33: PARTIAL,
+             both items pass
+traces-3     port traces of the 12 ..          ..           ..         ..                  ..    ..                           trace_compare.rst
+             runs against 1.0,
+             RTL of 1.2: 12
+             cycle-equal
+eco-metal-1  metal-only stage on   ..          ..           ..         ..                  0     ..                           eco_metal.rst
+to -4        mock change lists of
+             flow-32 and flow-33:
+             4 nets each, no other
+             change
+scan-def-5,  test hand-off of      ..          ..           ..         ..                  ..    ..                           test_handoff.rst
+scan-5,      flow-33: 273 tied
+capture-3,   spare flops off the
+cop-4        chains, shift and
+             capture pass, COP
+             84.64%
+eco-trial-1, trial ECO list_drop   ..          ..           ..         ..                  0     ..                           eco_trial_list_drop.rst
+eco-trial-2  on flow-33: 7 spares,
+             21 nets rerouted, no
+             other change, 68 and
+             79 s
+equiv-eco-1, equivalence job on    ..          ..           ..         ..                  ..    ..                           eco_trial_list_drop.rst
+equiv-eco-2  the trial's netlist:
+             inconclusive after
+             15 min
 ============ ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's

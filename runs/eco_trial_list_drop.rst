@@ -79,7 +79,19 @@ its one load keeps its driver and no wire. The stage took 68 s, against
 Equivalence and sign-off
 ------------------------
 
-Run ``equiv-eco-1`` is the project's equivalence job on the ECO's netlist
-against the patched RTL. Run ``eco-signoff-1`` is the ECO configuration's
-whole sign-off run. Their results are given in the README, which says
-whether they have been made.
+``eco-trial-2`` ran the stage again on the same change list with the
+stage's later commits (``a9be8a9``). It gave the same counts, 0 violations
+and 0 other nets changed, in 79 s. Its layout is the one signed off below.
+
+Runs ``equiv-eco-1`` and ``equiv-eco-2`` are the project's equivalence job
+on the ECO's netlist against the patched RTL, with the patched synthesis's
+hints and with the base's. Both ended after about 15 minutes without an
+answer::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The new register sits on the spare flop ``spare_c197_flop0`` under that
+name, and the checker found no partner for 436 registers. An inconclusive
+run is no pass, so the ECO's netlist rests on sign-off's own equivalence
+checks (``equiv`` against the patched synthesis and ``rtl`` against the
+patched RTL) in the ECO configuration's whole run ``eco-signoff-1``.

@@ -5,16 +5,16 @@ ripple_fpe,bench_iset_cycles,9524
 ripple_fpe,bench_peak_end_ns,10326
 ripple_fpe,bench_peak_start_ns,9569
 ripple_fpe,bench_sweep_cycles,4170
-ripple_fpe,cell_area_um2,18753.6
+ripple_fpe,cell_area_um2,19189.4
 ripple_fpe,core_area_um2,55918.3
 ripple_fpe,die_area_um2,58008.9
 ripple_fpe,excepted_endpoints,780
 ripple_fpe,exceptions,10
-ripple_fpe,hold_slack_ns,0.00342
+ripple_fpe,hold_slack_ns,0.002392
 ripple_fpe,max_delays_ns,0.7407
 ripple_fpe,period_ns,0.7407
-ripple_fpe,power_mw,138.346
-ripple_fpe,setup_slack_ns,0.016566
+ripple_fpe,power_mw,140.516
+ripple_fpe,setup_slack_ns,0.016695
 ripple_fpe,synth_cells,104957
 ripple_fpe,timed_endpoints,106022
-ripple_fpe,wire_length_um,968951
+ripple_fpe,wire_length_um,970263

@@ -62,7 +62,16 @@ SLVT share                                 18.99%            18.99%
 ``checks-12`` is the project checks run on ``flow-33``: the floorplan check
 (22 of 22 placed checks, "24927 of 24927 scan flops in chains, 273 tied
 spare flops outside them"), the route gate (0 failed), the clock report,
-the cell check and the hold report pass. The spare check on the placed
+the cell check, the hold report, the equivalence of the final netlist with
+the RTL (35 s), the four-state reset check, the views' and the timing
+model's checks pass. The scan shift and the capture test first failed
+(``trace_chains: 273 flops are on no chain``, and the same from the chain
+definition's writer), since both required every flop to be on a chain.
+Both now take a spare flop with D, SI and SE on its own cluster's tie cell
+off that count, and still fail on a copy with one spare's SE on
+``scan_en``. The shift then passed on all 16 chains (1,826 shift cycles)
+and the capture test through the new chain definition
+(``runs/test_handoff.rst``). The spare check on the placed
 layout::
 
     PASS cluster_kinds: 273 clusters, 0 without every kind
