@@ -617,6 +617,12 @@ equiv-eco-1, equivalence job on    ..          ..           ..         ..       
 equiv-eco-2  the trial's netlist:
              inconclusive after
              15 min
+idle-7       idle power on         ..          ..           ..         ..                  ..    ..                           README
+             flow-33: 8.73 mW,
+             clock 5.46 mW
+records-5    pictures and worst    ..          ..           ..         18 tracks on 18     ..    ..                           records.rst
+             paths of flow-33 and                                      edges
+             signoff-20
 ============ ===================== =========== ============ ========== =================== ===== ============================ =========================
 
 Synthesis area counts the cells and the 24 macros, layout area the flow's
@@ -710,3 +716,12 @@ checkouts held commits of the same history, and each record names them.
 ``ci-9``, ``signoff-19`` and ``release-2`` are the release runs of 1.1 on
 clean clones of ``d491d6a`` (``runs/release_1.1.rst``), and ``power-6`` is
 sign-off's power check on ``flow-23d`` in the checkout of ``720965e``.
+
+The runs from ``spares-1`` on belong to release 1.2. ``flow-33`` and every
+run on it used the project's build folder. ``eco-metal-1`` to
+``eco-metal-4`` ran in a second checkout on copies of ``flow-32`` and
+``flow-33``, and ``scan-def-5`` to ``cop-4`` in another
+(``runs/eco_metal.rst``, ``runs/test_handoff.rst``). ``eco-trial-1`` and
+``eco-trial-2`` ran in the project's build folder, and ``equiv-eco-1`` and
+``equiv-eco-2`` in the trial's patched copy.
+
