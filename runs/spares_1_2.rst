@@ -94,3 +94,12 @@ failed as it must::
 FF. The 30 ps skew target holds with 1.1 ps to spare, against 5.6 ps on
 ``flow-32``. The spare flops are 273 more sinks of the free clock, and
 the hold buffers rose by 263. Neither change has been traced to a cause.
+
+The whole run ``signoff-20`` on ``flow-33`` (commit ``5e08db6``) ended
+SIGNOFF PASS with 29 checks, structure, equivalence with the synthesized
+netlist and with the RTL, crossings, constrained and the scan mode's timing
+among them, so the sign-off configuration needs no entry for the spare
+cells, and none was added. Peak-workload power is 140.52 mW against 1.1's
+138.35 mW (``signoff-18``), with 15.9 mW in the clock against 14.2 mW, and
+idle power 8.73 mW against 7.34 mW (``idle-7``, ``idle-6``).
+
