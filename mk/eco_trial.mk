@@ -22,13 +22,17 @@ eco-trial-copy: $(ECO_TRIAL_PATCHES) $(MACRO_VIEWS)
 eco-trial-synth: eco-trial-copy
 	$(MAKE) --no-print-directory -C $(ECO_TRIAL_COPY) synth
 
-# the gate-level change, on the spares of the released routed database
+# The gate-level change, on the spares of the released routed database. A metal-only change
+# renames no cell, so the reference netlist that sign-off compares the layout with is the
+# patched synthesis with each new register named as the spare flop that holds it.
 ECO_TRIAL_CHANGES := $(ECO_TRIAL_BUILD)/changes.tcl
 eco-trial-derive: eco-trial-synth
 	@test -s $(FLOW_RESULTS)/6_final.def || { echo "eco-trial-derive: FAILED, no released layout $(FLOW_RESULTS)/6_final.def"; exit 1; }
 	python3 scripts/eco_derive.py --base $(FLOW_RESULTS)/6_final.v --def $(FLOW_RESULTS)/6_final.def \
 	  --patched $(ECO_TRIAL_COPY)/build/synth/$(TOP).v --tcl $(ECO_TRIAL_CHANGES) --report $(ECO_TRIAL_BUILD)/changes.txt \
 	  2>&1 | tee $(ECO_TRIAL_BUILD)/derive.log
+	python3 scripts/eco_reference.py $(ECO_TRIAL_COPY)/build/synth/$(TOP).v $(ECO_TRIAL_CHANGES) \
+	  -o $(ECO_TRIAL_BUILD)/reference.v
 
 # the metal-only stage, into build/eco/NAME
 eco-trial-stage: eco-trial-derive

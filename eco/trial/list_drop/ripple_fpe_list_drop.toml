@@ -10,7 +10,7 @@ eco = "../../../eco/list_drop"
 base = "../../../flow/results/asap7/ripple_fpe/base"
 
 [files]
-synth = "build/synth/ripple_fpe.v"
+synth = "../reference.v"
 def = "$eco/6_final.def"
 gds = "$eco/6_final.gds"
 
