@@ -593,6 +593,9 @@ signoff-20   whole sign-off with   16.7        ..           2.4        ..       
 power-ss-6   power and drop at SS  ..          ..           ..         ..                  ..    ..                           README
              on flow-33: PARTIAL,
              both items pass
+power-ff-5   power and drop at FF  ..          ..           ..         ..                  ..    ..                           README
+             on flow-33: PARTIAL,
+             both items pass
 traces-3     port traces of the 12 ..          ..           ..         ..                  ..    ..                           trace_compare.rst
              runs against 1.0,
              RTL of 1.2: 12

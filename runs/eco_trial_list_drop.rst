@@ -95,3 +95,21 @@ name, and the checker found no partner for 436 registers. An inconclusive
 run is no pass, so the ECO's netlist rests on sign-off's own equivalence
 checks (``equiv`` against the patched synthesis and ``rtl`` against the
 patched RTL) in the ECO configuration's whole run ``eco-signoff-1``.
+
+The first whole run of the ECO configuration, ``eco-signoff-1``, passed
+frozen (11 of 11), slack, clocks, electrical, structure, LVS and routing,
+and failed equivalence with the patched synthesis::
+
+    FAIL  equiv        5 of 6 items passed, 1553 s
+            fail registers: 1 of 24927 registers' next states differ from the synthesised netlist: u_ctrl.event_pending[4]
+
+Its list of unproved points gives the cause: ``only in the final netlist:
+spare_c197_flop0``, ``only in the synthesised netlist: u_nbr.list_drop``.
+Sign-off pairs registers by name, and a metal-only change cannot rename the
+spare flop, so the register that reads the new one could not be compared.
+The run was stopped there. The ECO's reference netlist is now the patched
+synthesis with each new register named as the spare flop that holds it
+(``scripts/eco_reference.py``, which stops when the spare's name is
+already in the netlist), and the ECO configuration compares the layout with
+it. The second whole run is ``eco-signoff-2``.
+
