@@ -420,7 +420,7 @@ def prepare_register(cell):
 ONES = np.uint64(0xFFFFFFFFFFFFFFFF)
 
 
-def signatures(keys, words, seed):
+def uniform_signatures(keys, words, seed):
     seeds = np.array([int.from_bytes(hashlib.blake2b(f"{seed}:{key}".encode(), digest_size=8).digest(), "little")
                       for key in keys], dtype=np.uint64)
     steps = np.arange(1, words + 1, dtype=np.uint64) * np.uint64(0x9E3779B97F4A7C15)
@@ -429,6 +429,27 @@ def signatures(keys, words, seed):
         value = (value ^ (value >> np.uint64(30))) * np.uint64(0xBF58476D1CE4E5B9)
         value = (value ^ (value >> np.uint64(27))) * np.uint64(0x94D049BB133111EB)
         value = value ^ (value >> np.uint64(31))
+    return value
+
+
+# A wide OR or AND differs from a near match only where all its inputs lean one way, which
+# even leaves hardly ever do (13 inputs low in 1 of 8,192 patterns). So the words take turns at
+# leaf biases of 1/2, 1/16, 15/16, 1/64 and 63/64.
+BIASES = [("and", 4), ("or", 4), ("and", 6), ("or", 6)]
+
+
+def signatures(keys, words, seed):
+    value = uniform_signatures(keys, words, seed)
+    columns = np.arange(words) % (len(BIASES) + 1)
+    for index, (operation, count) in enumerate(BIASES, start=1):
+        chosen = columns == index
+        if not chosen.any():
+            continue
+        biased = uniform_signatures(keys, words, f"{seed}:{index}:0")[:, chosen]
+        for draw in range(1, count):
+            other = uniform_signatures(keys, words, f"{seed}:{index}:{draw}")[:, chosen]
+            biased = biased & other if operation == "and" else biased | other
+        value[:, chosen] = biased
     return value
 
 
@@ -1648,7 +1669,7 @@ def main():
                         help="Liberty files or patterns (default: the kit's SS NLDM and build/macros/*.lib)")
     parser.add_argument("--lef", action="append", help="LEF files or patterns for cell sizes (default: the kit's)")
     parser.add_argument("--reach", type=float, default=20.0, help="um, Manhattan, spare to a joined cell")
-    parser.add_argument("--words", type=int, default=64, help="64-bit words of random patterns a signal")
+    parser.add_argument("--words", type=int, default=256, help="64-bit words of random patterns a signal")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--depth", type=int, default=4, help="levels searched for a single-gate patch")
     parser.add_argument("--tag", default="eco", help="prefix of new net names")
