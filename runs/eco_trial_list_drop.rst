@@ -1,5 +1,5 @@
-Trial ECO list_drop on the 1.2 base (eco-trial-1, equiv-eco-1)
-================================================================
+Trial ECO list_drop on the 1.2 base (eco-trial-1 to eco-trial-3, eco-sign-1 to eco-sign-3)
+================================================================================================
 
 This is a trial of the metal-only ECO flow, not a change of the product.
 No specification asks for it, and it stays out of ``make signoff`` and CI.
@@ -16,42 +16,56 @@ The RTL patch adds a register in the neighbor unit (east, in the lane
 tails) that ORs both pipelines' events, and an OR into the control unit's
 event logic (west band). The bench patch follows the specification patch:
 the reference model raises the event only when a list's flag goes from
-clear to set, and a new run ``list_drop`` checks none at exactly 128 hits,
-one at a sweep's first and last pair, write-1 clearing, and no second event
-from a full list after the bit is cleared. With all three patches every run
-passes in both simulators (26 of 26). Without the RTL patch ``list_drop``
-fails at step 2, and with an earlier RTL patch that raised the event on
-every dropped hit it fails at steps 6 and 8.
+clear to set, and eight steps appended to the ``registers`` run check none
+at exactly 128 hits, one at a sweep's first and last pair, write-1
+clearing, and no second event from a full list after the bit is cleared.
+The product's twelve runs stay, since sign-off allows twelve at most. With
+all three patches every run passes in both simulators (24 of 24). Without
+the RTL patch ``registers`` fails at step 2, and with an earlier RTL patch
+that raised the event on every dropped hit the steps then in a run of their
+own failed at steps 6 and 8.
 
 Derivation and spares
 ---------------------
 
-``make eco-trial-stage`` (run ``eco-trial-1``, layout ``flow-33`` at commit
-``494af9a``) copied the project, applied the patches, synthesized the copy
-(35 s) and derived the gate-level change (``scripts/eco_derive.py``, 28 s).
-Of 28,412 compare points one register changed, ``u_ctrl.event_pending[4]``,
-and one is new, ``u_nbr.list_drop``. The changed register is patched at one
-pin of an existing gate in place of a rebuilt cone of four cells. The
-self-check applied the change list to the base netlist and matched every
-compare point on 4,096 fresh random patterns.
+``make eco-trial-stage`` copies the project, applies the patches,
+synthesizes the copy (35 s) and derives the gate-level change
+(``scripts/eco_derive.py``, 41 s). Of 28,412 compare points one register
+changed, ``u_ctrl.event_pending[4]``, and one is new, ``u_nbr.list_drop``.
+The changed register is patched at one pin of an existing gate in place of
+a rebuilt cone of four cells. The self-check applies the change list to the
+base netlist and matches every compare point on 16,384 fresh patterns. The
+run that stands is ``eco-trial-3`` (commit ``c05dc26``, layout ``flow-33``).
 
 ======================= ========== ======================= ===========================================
 New cell                Kind       Spare, place (um)       Cells it joins (Manhattan distance)
 ======================= ========== ======================= ===========================================
 east, tail 1, 1         AO21       c218, (186.6, 104.9)    two neighbor unit cells, 4.4 and 4.0 um
 east, tail 1, 2         AO21       c197, (178.5, 105.2)    a neighbor unit cell, 4.9 um
+east, tail 1, 3         AO21       c196, (176.0, 106.2)    a neighbor unit cell, 15.6 um
 east, tail 0, 1         AO21       c224, (189.8, 154.0)    a count register, 6.7 um; a gate, 13.6 um
 east, tail 0, 2         AO21       c223, (181.8, 154.0)    a neighbor unit cell, 6.9 um
-east, OR and reset      OA21       c197, (178.9, 105.2)    a pipeline 1 cell, 4.2 um; the tail 0 AO21,  
-                                                           51.8 um
-east, ``list_drop``     SDFHx1     c197, (177.1, 104.9)    its OA21, 2.1 um
+east, tail 0, 3         AO21       c237, (197.9, 154.3)    a neighbor unit cell, 9.6 um
+east, OR and reset      OA21       c222, (192.5, 137.6)    an accumulator cell, 0.6 um; the tails'
+                                                           AO21s, 47.8 and 22.1 um
+east, ``list_drop``     SDFHx1     c222, (190.7, 137.3)    its OA21, 2.1 um
 west, event OR          NAND2      c048, (52.8, 138.1)     a predictor cell, 12.4 um; the control
                                                            unit's gate, 11.7 um
 ======================= ========== ======================= ===========================================
 
-Six gates of three kinds and one spare flop. The east piece lies in the
-lane tails beside both pipelines, and the west piece beside the control
-unit. The flop's output crosses the block to the NAND, 159.6 um of wire.
+Eight gates of three kinds and one spare flop. The east piece lies in the
+lane tails between both pipelines' neighbor logic, and the west piece beside
+the control unit. The flop's output crosses the block to the NAND, 146.1 um
+of wire.
+
+The first derivation (``eco-trial-1`` and ``eco-trial-2``, uniform random
+patterns, 4,096 of them) took six gates. It reused a base net that equals
+the needed wide OR except when all 13 of its inputs are low, which uniform
+patterns show once in 8,192, and sign-off's equivalence found the
+difference (below). The derivation now gives four words of five leaves
+biased to 1/16, 15/16, 1/64 and 63/64, and its self-check with those
+patterns rejects the first change list (``self-check: 1 compare points
+differ after the change, such as u_nbr.list_drop$_SDFF_PP0_``).
 
 The picker fails when no free spare of a kind lies within reach. With a
 reach of 1 um on the same base it stopped with ``eco_derive: no free nand
@@ -62,41 +76,34 @@ The metal-only stage
 --------------------
 
 The stage (``make eco-metal``) read the released ``6_final.def``, applied
-44 changes on 21 nets, held the other 124,614 nets as special wiring, routed
-the 21 nets on M2 to M7 and spliced their wiring back. From its report::
+56 changes on 28 nets, held every other net as special wiring, routed the
+28 nets on M2 to M7 and spliced their wiring back. From the report of
+``eco-trial-3``::
 
-    eco_metal: router: 0 violations left, 17754 more between held wires and the spacing obstructions alone
     eco_metal: rule check: 0 violations (0 in the base), 0 on changed nets
     cells: 258544 in the base, 0 added, 0 removed, 0 resized, 0 moved, 0 re-oriented, 0 status changed, 0 otherwise changed
     special nets: 2 entries (4622486 characters of text), unchanged
-    nets: 124628 in the base, 124635 in the result; 21 of the change list, 21 of them with new wiring; 0 others changed
-    stage time 68 s
+    nets: 124628 in the base, 124637 in the result; 28 of the change list, 28 of them with new wiring; 0 others changed
+    stage time 67 s
 
 No net outside the patch changed its wiring. The net ``_1597_`` that lost
-its one load keeps its driver and no wire. The stage took 68 s, against
+its one load keeps its driver and no wire. The stage took 67 s, against
 6 min 17 s for the base's layout from placement to GDS (``flow-33``).
 
 Equivalence and sign-off
 ------------------------
 
-``eco-trial-2`` ran the stage again on the same change list with the
-stage's later commits (``a9be8a9``). It gave the same counts, 0 violations
-and 0 other nets changed, in 79 s. Its layout is the one signed off below.
-
 Runs ``equiv-eco-1`` and ``equiv-eco-2`` are the project's equivalence job
-on the ECO's netlist against the patched RTL, with the patched synthesis's
-hints and with the base's. Both ended after about 15 minutes without an
-answer::
+on the first change list's netlist against the patched RTL, with the
+patched synthesis's hints and with the base's. Both ended after about 15
+minutes without an answer::
 
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
-The new register sits on the spare flop ``spare_c197_flop0`` under that
-name, and the checker found no partner for 436 registers. An inconclusive
-run is no pass, so the ECO's netlist rests on sign-off's own equivalence
-checks (``equiv`` against the patched synthesis and ``rtl`` against the
-patched RTL) in the ECO configuration's whole run ``eco-signoff-1``.
+An inconclusive run is no pass, and that netlist was in fact wrong (below).
+The job was not repeated on the final change list.
 
-The first whole run of the ECO configuration, ``eco-signoff-1``, passed
+The first whole run of the ECO configuration, ``eco-sign-1``, passed
 frozen (11 of 11), slack, clocks, electrical, structure, LVS and routing,
 and failed equivalence with the patched synthesis::
 
@@ -107,9 +114,15 @@ Its list of unproved points gives the cause: ``only in the final netlist:
 spare_c197_flop0``, ``only in the synthesised netlist: u_nbr.list_drop``.
 Sign-off pairs registers by name, and a metal-only change cannot rename the
 spare flop, so the register that reads the new one could not be compared.
-The run was stopped there. The ECO's reference netlist is now the patched
-synthesis with each new register named as the spare flop that holds it
-(``scripts/eco_reference.py``, which stops when the spare's name is
-already in the netlist), and the ECO configuration compares the layout with
-it. The second whole run is ``eco-signoff-2``.
+The ECO's reference netlist is now the patched synthesis with each new
+register named as the spare flop that holds it (``scripts/eco_reference.py``,
+which stops when the spare's name is already in the netlist). It also
+failed the design check: the bench patch then added a thirteenth run.
 
+``eco-sign-2`` compared the new register itself and found its next
+state different (``fail registers: 1 of 24928 registers' next states
+differ from the synthesised netlist: spare_c197_flop0``). That is the wide
+OR above, which random patterns had missed. Both runs were stopped after
+the failure. ``eco-sign-3`` is the whole run on the final change list,
+with the bench's checks in the ``registers`` run; its result is in the
+README.
