@@ -1569,6 +1569,53 @@ def change_list(derivation, picker, items, chosen, sinks, tag):
     return nets, disconnects, connects, outputs
 
 
+def add_repeaters(picker, nets, disconnects, connects, span, tag):
+    """Spare buffers along each new net whose one load lies over span um from its driver."""
+    repeaters = []
+    taken = set(picker.base.nets) | set(nets)
+
+    def place_of(name):
+        return picker.spares[name]["place"] if name in picker.spares else picker.position(name)
+
+    for net in list(nets):
+        drivers = [(name, pin) for name, pin, target in connects if target == net and pin in ("Y", "QN")]
+        loads = [(index, name, pin) for index, (name, pin, target) in enumerate(connects)
+                 if target == net and pin not in ("Y", "QN")]
+        if len(drivers) != 1 or len(loads) != 1:
+            continue
+        start = place_of(drivers[0][0])
+        index, load, pin = loads[0]
+        end = place_of(load)
+        current, current_net = start, net
+        while distance(current, end) > span:
+            best = None
+            for spare in picker.free["buf"]:
+                if spare in picker.used:
+                    continue
+                point = picker.spares[spare]["place"]
+                step = distance(current, point)
+                if step > span or distance(point, end) > distance(current, end) - span / 4:
+                    continue
+                if best is None or distance(point, end) < best[0]:
+                    best = (distance(point, end), spare, step)
+            if best is None:
+                fail(f"no free buf spare within {span:g} um on the way of net {net} from "
+                     f"{drivers[0][0]} to {load} ({distance(start, end):.1f} um)")
+            _, spare, step = best
+            picker.used.add(spare)
+            name = f"{tag}_buffer_{len(repeaters)}"
+            while name in taken:
+                name += "_"
+            taken.add(name)
+            nets.append(name)
+            disconnects.append((spare, "A"))
+            connects.append((spare, "A", current_net))
+            connects.append((spare, "Y", name))
+            repeaters.append((spare, net, step))
+            current, current_net = picker.spares[spare]["place"], name
+        connects[index] = (load, pin, current_net)
+    return repeaters
+
 def apply_changes(netlist, nets, disconnects, connects):
     """A copy of the netlist with the change list applied."""
     copy = Netlist.__new__(Netlist)
@@ -1671,6 +1718,7 @@ def main():
     parser.add_argument("--reach", type=float, default=20.0, help="um, Manhattan, spare to a joined cell")
     parser.add_argument("--words", type=int, default=256, help="64-bit words of random patterns a signal")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--repeater-span", type=float, default=50.0, help="um of new net a spare buffer drives")
     parser.add_argument("--depth", type=int, default=4, help="levels searched for a single-gate patch")
     parser.add_argument("--tag", default="eco", help="prefix of new net names")
     parser.add_argument("--scan-port", action="append", default=None,
@@ -1768,6 +1816,11 @@ def main():
     items, sinks = build_items(derivation, gates, sources)
     chosen = picker.place(items, check_flop)
     nets, disconnects, connects, outputs = change_list(derivation, picker, items, chosen, sinks, arguments.tag)
+    # A long new net gets spare buffers, since one spare gate's drive misses the slew limit
+    # over about 150 um (the trial's flop output, 0.40 ns at SS against 0.32).
+    repeaters = add_repeaters(picker, nets, disconnects, connects, arguments.repeater_span, arguments.tag)
+    for spare, net, step in repeaters:
+        log(f"repeater {spare} on net {net}, {step:.1f} um from the previous stage")
     flops = {item["register"]: chosen[index] for index, item in enumerate(items) if item["kind"] == "flop"}
     applied = apply_changes(base_netlist, nets, disconnects, connects)
     checked = self_check(derivation, applied, cells, flops, arguments.seed + 1000)
@@ -1786,6 +1839,10 @@ def main():
             handle.write(f"eco_connect {tcl_name(name)} {pin} {tcl_name(net)}\n")
     write_report(arguments, derivation, picker, items, chosen, sinks, outputs, nets, disconnects, connects,
                  checked, time.time() - start)
+    with open(arguments.report, "a") as handle:
+        handle.write("\nrepeaters\nspare\tnet\tum from the previous stage\n")
+        for spare, net, step in repeaters:
+            handle.write(f"{spare}\t{net}\t{step:.1f}\n")
     log(f"wrote {arguments.tcl} and {arguments.report}")
 
 
