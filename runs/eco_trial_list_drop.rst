@@ -1,4 +1,4 @@
-Trial ECO list_drop on the 1.2 base (eco-trial-1 to eco-trial-3, eco-sign-1 to eco-sign-3)
+Trial ECO list_drop on the 1.2 base (eco-trial-1 to eco-trial-4, eco-sign-1 to eco-sign-4)
 ================================================================================================
 
 This is a trial of the metal-only ECO flow, not a change of the product.
@@ -35,7 +35,7 @@ changed, ``u_ctrl.event_pending[4]``, and one is new, ``u_nbr.list_drop``.
 The changed register is patched at one pin of an existing gate in place of
 a rebuilt cone of four cells. The self-check applies the change list to the
 base netlist and matches every compare point on 16,384 fresh patterns. The
-run that stands is ``eco-trial-3`` (commit ``c05dc26``, layout ``flow-33``).
+run that stands is ``eco-trial-4`` (commit ``00b6069``, layout ``flow-33``).
 
 ======================= ========== ======================= ===========================================
 New cell                Kind       Spare, place (um)       Cells it joins (Manhattan distance)
@@ -55,8 +55,14 @@ west, event OR          NAND2      c048, (52.8, 138.1)     a predictor cell, 12.
 
 Eight gates of three kinds and one spare flop. The east piece lies in the
 lane tails between both pipelines' neighbor logic, and the west piece beside
-the control unit. The flop's output crosses the block to the NAND, 146.1 um
-of wire.
+the control unit. The flop's output crosses the block to the NAND through
+three spare BUFx2 (c177, c139 and c095), 36.4, 33.7 and 41.4 um apart. In
+``eco-trial-3`` that net had no buffer and 146.1 um of wire, and sign-off
+read 0.40 ns of slew at the flop's output and 0.42 ns at the NAND's input at
+SS against the 0.32 ns limit (``eco-sign-3``). The derivation now gives a
+spare buffer to every 50 um of a new net that runs to one load, and fails
+when no free buffer lies on the way (seen with a span of 1 um: ``no free buf
+spare within 1 um on the way of net eco_0``).
 
 The first derivation (``eco-trial-1`` and ``eco-trial-2``, uniform random
 patterns, 4,096 of them) took six gates. It reused a base net that equals
@@ -76,19 +82,21 @@ The metal-only stage
 --------------------
 
 The stage (``make eco-metal``) read the released ``6_final.def``, applied
-56 changes on 28 nets, held every other net as special wiring, routed the
-28 nets on M2 to M7 and spliced their wiring back. From the report of
-``eco-trial-3``::
+68 changes on 34 nets, held every other net as special wiring, routed the
+34 nets on M2 to M7 and spliced their wiring back. From the report of
+``eco-trial-4``::
 
     eco_metal: rule check: 0 violations (0 in the base), 0 on changed nets
     cells: 258544 in the base, 0 added, 0 removed, 0 resized, 0 moved, 0 re-oriented, 0 status changed, 0 otherwise changed
     special nets: 2 entries (4622486 characters of text), unchanged
-    nets: 124628 in the base, 124637 in the result; 28 of the change list, 28 of them with new wiring; 0 others changed
-    stage time 67 s
+    nets: 124628 in the base, 124640 in the result; 34 of the change list, 34 of them with new wiring; 0 others changed
+    stage time 56 s
 
 No net outside the patch changed its wiring. The net ``_1597_`` that lost
-its one load keeps its driver and no wire. The stage took 67 s, against
-6 min 17 s for the base's layout from placement to GDS (``flow-33``).
+its one load keeps its driver and no wire. The stage took 56 s, and the
+whole of ``make eco-trial-stage`` (copy, synthesis, derivation, stage)
+about 2.5 min, against 6 min 17 s for the base's layout from placement to
+GDS (``flow-33``).
 
 Equivalence and sign-off
 ------------------------
@@ -123,6 +131,11 @@ failed the design check: the bench patch then added a thirteenth run.
 state different (``fail registers: 1 of 24928 registers' next states
 differ from the synthesised netlist: spare_c197_flop0``). That is the wide
 OR above, which random patterns had missed. Both runs were stopped after
-the failure. ``eco-sign-3`` is the whole run on the final change list,
-with the bench's checks in the ``registers`` run; its result is in the
-README.
+the failure.
+
+``eco-sign-3``, on ``eco-trial-3``, passed every check it reached, equiv
+(6 of 6) and rtl (7 of 7) among them, design and bench with the bench's
+checks in the ``registers`` run, frozen, slack and clocks, but failed
+electrical on the slew of the long net above. It was stopped before
+routing, DRC, mutants, gate simulation, power and drop. ``eco-sign-4`` is
+the whole run on ``eco-trial-4``; its result is in the README.
