@@ -137,5 +137,21 @@ the failure.
 (6 of 6) and rtl (7 of 7) among them, design and bench with the bench's
 checks in the ``registers`` run, frozen, slack and clocks, but failed
 electrical on the slew of the long net above. It was stopped before
-routing, DRC, mutants, gate simulation, power and drop. ``eco-sign-4`` is
-the whole run on ``eco-trial-4``; its result is in the README.
+routing, DRC, mutants, gate simulation, power and drop.
+
+``eco-sign-4``, the whole run on ``eco-trial-4`` (commit ``00b6069``),
+passed 28 checks and failed only the record check::
+
+    PASS  frozen       11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  goals        (cells_added, cells_removed, cells_resized, cells_moved all 0; power 140.52 mW)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ripple_fpe_list_drop: run once with --record, and commit it
+    SIGNOFF FAIL ripple_fpe_list_drop (not signed off): 28 passed; failed: record
+
+Setup is +16.7 ps at SS and hold +2.0 ps at FF, as on the base within
+0.4 ps, and the drop is the base's (1.56% and 1.34% at TT). The goals'
+note gives ``nets_rerouted = 34``. The trial's sign-off is therefore not
+passed: its configuration needs a run with ``--record`` whose row is
+committed, and then a whole run that passes.
