@@ -145,12 +145,13 @@ passed 28 checks and failed only the record check::
     PASS  frozen       11 of 11 items passed
     PASS  equiv        6 of 6 items passed
     PASS  rtl          7 of 7 items passed
-    PASS  goals        (cells_added, cells_removed, cells_resized, cells_moved all 0; power 140.52 mW)
+    PASS  goals        7 of 7 items passed
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for ripple_fpe_list_drop: run once with --record, and commit it
     SIGNOFF FAIL ripple_fpe_list_drop (not signed off): 28 passed; failed: record
 
-Setup is +16.7 ps at SS and hold +2.0 ps at FF, as on the base within
+The goals are cells added, removed, resized and moved, each 0, and power
+140.52 mW. Setup is +16.7 ps at SS and hold +2.0 ps at FF, as on the base within
 0.4 ps, and the drop is the base's (1.56% and 1.34% at TT). The goals'
 note gives ``nets_rerouted = 34``. The trial's sign-off is therefore not
 passed: its configuration needs a run with ``--record`` whose row is
