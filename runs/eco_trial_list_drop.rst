@@ -151,8 +151,9 @@ passed 28 checks and failed only the record check::
     SIGNOFF FAIL ripple_fpe_list_drop (not signed off): 28 passed; failed: record
 
 The goals are cells added, removed, resized and moved, each 0, and power
-140.52 mW. Setup is +16.7 ps at SS and hold +2.0 ps at FF, as on the base within
-0.4 ps, and the drop is the base's (1.56% and 1.34% at TT). The goals'
+140.52 mW. Setup is +16.7 ps at SS and hold +1.99 ps at FF (the base has +2.39 ps),
+so hold misses the +2 ps floor of 1.2 by 0.01 ps, which the trial must
+still meet, and the drop is the base's (1.56% and 1.34% at TT). The goals'
 note gives ``nets_rerouted = 34``. The trial's sign-off is therefore not
 passed: its configuration needs a run with ``--record`` whose row is
 committed, and then a whole run that passes.
