@@ -8,6 +8,8 @@ ECO_TRIAL_SOURCE := eco/trial/$(ECO_TRIAL)
 ECO_TRIAL_BUILD := $(BUILD)/eco_trial/$(ECO_TRIAL)
 ECO_TRIAL_COPY := $(ECO_TRIAL_BUILD)/project
 ECO_TRIAL_PATCHES := $(ECO_TRIAL_SOURCE)/spec.patch $(ECO_TRIAL_SOURCE)/rtl.patch $(ECO_TRIAL_SOURCE)/bench.patch
+# load pins that get a spare buffer for hold, if the change has such a list
+ECO_TRIAL_DELAY_PINS := $(wildcard $(ECO_TRIAL_SOURCE)/delay_pins.txt)
 
 .PHONY: eco-trial eco-trial-copy eco-trial-synth eco-trial-derive eco-trial-stage eco-trial-signoff
 
@@ -30,6 +32,7 @@ eco-trial-derive: eco-trial-synth
 	@test -s $(FLOW_RESULTS)/6_final.def || { echo "eco-trial-derive: FAILED, no released layout $(FLOW_RESULTS)/6_final.def"; exit 1; }
 	python3 scripts/eco_derive.py --base $(FLOW_RESULTS)/6_final.v --def $(FLOW_RESULTS)/6_final.def \
 	  --patched $(ECO_TRIAL_COPY)/build/synth/$(TOP).v --tcl $(ECO_TRIAL_CHANGES) --report $(ECO_TRIAL_BUILD)/changes.txt \
+	  $(if $(ECO_TRIAL_DELAY_PINS),--delay-pins $(ECO_TRIAL_DELAY_PINS)) \
 	  2>&1 | tee $(ECO_TRIAL_BUILD)/derive.log
 	python3 scripts/eco_reference.py $(ECO_TRIAL_COPY)/build/synth/$(TOP).v $(ECO_TRIAL_CHANGES) \
 	  -o $(ECO_TRIAL_BUILD)/reference.v

@@ -1616,6 +1616,62 @@ def add_repeaters(picker, nets, disconnects, connects, span, tag):
         connects[index] = (load, pin, current_net)
     return repeaters
 
+def read_delay_pins(path):
+    """Load pins that get a spare buffer ahead of them, for hold: one 'CELL PIN' a line, '#' comments."""
+    pins = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            parts = line.split()
+            if len(parts) != 2:
+                fail(f"{path}:{number}: want 'CELL PIN', read '{line}'")
+            pins.append((parts[0], parts[1]))
+    return pins
+
+
+def add_delay_buffers(picker, pins, nets, disconnects, connects, tag):
+    """A free spare buffer, the nearest within reach of the load, between each listed pin and its net."""
+    netlist = picker.base.netlist
+    instances = {def_name(name): name for name in netlist.instances}
+    taken = set(picker.base.nets) | set(nets)
+    inserted = []
+    for cell, pin in pins:
+        name = instances.get(cell)
+        if name is None:
+            fail(f"delay pin {cell}/{pin}: no such cell in the base")
+        if any(entry[0] == name and entry[1] == pin for entry in disconnects):
+            fail(f"delay pin {cell}/{pin} is already changed by the change list, which is not handled")
+        current = netlist.instances[name].pins.get(pin)
+        if not current:
+            fail(f"delay pin {cell}/{pin} is on no net in the base")
+        load = picker.position(name)
+        best = None
+        for spare in picker.free["buf"]:
+            if spare in picker.used:
+                continue
+            gap = distance(picker.spares[spare]["place"], load)
+            if gap <= picker.reach and (best is None or gap < best[0]):
+                best = (gap, spare)
+        if best is None:
+            fail(f"no free buf spare within {picker.reach:g} um of delay pin {cell}/{pin}")
+        gap, spare = best
+        picker.used.add(spare)
+        net = f"{tag}_delay_{len(inserted)}"
+        while net in taken:
+            net += "_"
+        taken.add(net)
+        nets.append(net)
+        disconnects.append((spare, "A"))
+        disconnects.append((name, pin))
+        connects.append((spare, "A", current[0]))
+        connects.append((spare, "Y", net))
+        connects.append((name, pin, net))
+        inserted.append((spare, cell, pin, current[0], gap))
+    return inserted
+
+
 def apply_changes(netlist, nets, disconnects, connects):
     """A copy of the netlist with the change list applied."""
     copy = Netlist.__new__(Netlist)
@@ -1725,6 +1781,7 @@ def main():
                         help="output ports left out of the comparison (regex, default scan_out.*)")
     parser.add_argument("--scan-enable", action="append", default=None,
                         help="input ports held low in function (default scan_en)")
+    parser.add_argument("--delay-pins", help="file of load pins that get a spare buffer ahead of them, for hold")
     parser.add_argument("--tcl", help="change list to write")
     parser.add_argument("--report", help="report to write")
     parser.add_argument("--check", help="change list to apply and check, in place of a derivation")
@@ -1821,6 +1878,13 @@ def main():
     repeaters = add_repeaters(picker, nets, disconnects, connects, arguments.repeater_span, arguments.tag)
     for spare, net, step in repeaters:
         log(f"repeater {spare} on net {net}, {step:.1f} um from the previous stage")
+    # Hold repair without new cells: a spare buffer ahead of each listed load pin.
+    delays = []
+    if arguments.delay_pins:
+        delays = add_delay_buffers(picker, read_delay_pins(arguments.delay_pins), nets, disconnects, connects,
+                                   arguments.tag)
+    for spare, cell, pin, net, gap in delays:
+        log(f"delay buffer {spare} ahead of {cell}/{pin} on net {def_name(net)}, {gap:.1f} um from it")
     flops = {item["register"]: chosen[index] for index, item in enumerate(items) if item["kind"] == "flop"}
     applied = apply_changes(base_netlist, nets, disconnects, connects)
     checked = self_check(derivation, applied, cells, flops, arguments.seed + 1000)
@@ -1843,6 +1907,9 @@ def main():
         handle.write("\nrepeaters\nspare\tnet\tum from the previous stage\n")
         for spare, net, step in repeaters:
             handle.write(f"{spare}\t{net}\t{step:.1f}\n")
+        handle.write("\ndelay buffers\nspare\tload pin\tnet it reads\tum from the load\n")
+        for spare, cell, pin, net, gap in delays:
+            handle.write(f"{spare}\t{cell}/{pin}\t{def_name(net)}\t{gap:.1f}\n")
     log(f"wrote {arguments.tcl} and {arguments.report}")
 
 
