@@ -92,3 +92,33 @@ eco-metal-gds-diff:
 	python3 scripts/eco_metal_gds_diff.py --base $(ECO_BASE_GDS) --result $(ECO_METAL_DIR)/6_final.gds \
 	  --tech $(ECO_METAL_DIR)/klayout.lyt --frozen $(ECO_METAL_FROZEN) --threads $(ECO_METAL_THREADS) \
 	  --report $(ECO_METAL_DIR)/gds_diff.rpt
+
+# Clock trees, register skew, SRAM clock leads and hold buffers of the ECO's layout and of its
+# base, by the project's clock report. Both DEFs are read back and extracted as the stage
+# extracts (the kit's rules, the flow's M8 and M9 resistance), so that the two reports differ
+# only by the change.
+ECO_CLOCK_DIR := $(ECO_METAL_DIR)/clocks
+define eco_clock_report
+@mkdir -p $(ECO_CLOCK_DIR)/$(2)
+. $(ECO_METAL_DIR)/flow.sh && { for lef in $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS; do echo "read_lef $$lef"; done; \
+  echo "read_def $(abspath $(1))"; echo "source $(CURDIR)/flow/parasitics.tcl"; \
+  echo "define_process_corner -ext_model_index 0 X"; \
+  echo "extract_parasitics -ext_model_file $$RCX_RULES"; \
+  echo "write_spef $(abspath $(ECO_CLOCK_DIR))/$(2)/6_final.spef"; echo "write_db $(abspath $(ECO_CLOCK_DIR))/$(2)/6_final.odb"; } \
+  > $(ECO_CLOCK_DIR)/$(2)/read.tcl
+. $(ECO_METAL_DIR)/flow.sh && $(DEF_CMD) $(ECO_CLOCK_DIR)/$(2)/read.tcl > $(ECO_CLOCK_DIR)/$(2)/read.log 2>&1 || { tail -20 $(ECO_CLOCK_DIR)/$(2)/read.log; exit 1; }
+CLOCK_DB=$(ECO_CLOCK_DIR)/$(2)/6_final.odb CLOCK_SPEF=$(ECO_CLOCK_DIR)/$(2)/6_final.spef REPORT_DIR=$(ECO_CLOCK_DIR)/$(2) \
+  LIBS_SS="$(call kit_libs,SS) $(MACRO_VIEWS)" LIBS_TT="$(call kit_libs,TT) $(MACRO_VIEWS)" \
+  LIBS_FF="$(call kit_libs,FF) $(MACRO_VIEWS)" \
+  $(LAYOUT_EXE) -exit -no_init scripts/report_clocks.tcl > $(ECO_CLOCK_DIR)/$(2)/report.log 2>&1 || \
+  { tail -20 $(ECO_CLOCK_DIR)/$(2)/report.log; exit 1; }
+endef
+
+.PHONY: eco-clock-report
+eco-clock-report: $(MACRO_VIEWS)
+	@test -s $(ECO_METAL_DIR)/eco_metal.rpt || { echo "eco-clock-report: FAILED, no finished stage in $(ECO_METAL_DIR)"; exit 1; }
+	rm -rf $(ECO_CLOCK_DIR)
+	$(call eco_clock_report,$(ECO_BASE_DEF),base)
+	$(call eco_clock_report,$(ECO_METAL_DIR)/6_final.def,eco)
+	for side in base eco; do echo "== $$side"; grep -v '^    ' $(ECO_CLOCK_DIR)/$$side/clocks.rpt | grep -E 'Corner|registers|SRAM|Hold'; done \
+	  | tee $(ECO_CLOCK_DIR)/summary.txt

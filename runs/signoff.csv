@@ -18,3 +18,22 @@ ripple_fpe,setup_slack_ns,0.016695
 ripple_fpe,synth_cells,104957
 ripple_fpe,timed_endpoints,106022
 ripple_fpe,wire_length_um,970263
+ripple_fpe_list_drop,bench_idle_end_ns,18706
+ripple_fpe_list_drop,bench_idle_start_ns,17506
+ripple_fpe_list_drop,bench_iset_cycles,9524
+ripple_fpe_list_drop,bench_peak_end_ns,10326
+ripple_fpe_list_drop,bench_peak_start_ns,9569
+ripple_fpe_list_drop,bench_sweep_cycles,4170
+ripple_fpe_list_drop,cell_area_um2,19189.4
+ripple_fpe_list_drop,core_area_um2,55918.3
+ripple_fpe_list_drop,die_area_um2,58008.9
+ripple_fpe_list_drop,excepted_endpoints,780
+ripple_fpe_list_drop,exceptions,10
+ripple_fpe_list_drop,hold_slack_ns,0.002892
+ripple_fpe_list_drop,max_delays_ns,0.7407
+ripple_fpe_list_drop,period_ns,0.7407
+ripple_fpe_list_drop,power_mw,140.517
+ripple_fpe_list_drop,setup_slack_ns,0.016694
+ripple_fpe_list_drop,synth_cells,105731
+ripple_fpe_list_drop,timed_endpoints,106024
+ripple_fpe_list_drop,wire_length_um,970603
