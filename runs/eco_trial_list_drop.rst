@@ -1,4 +1,4 @@
-Trial ECO list_drop on the 1.2 base (eco-trial-1 to eco-trial-4, eco-sign-1 to eco-sign-4)
+Trial ECO list_drop on the 1.2 base (eco-trial-1 to eco-trial-5, eco-sign-1 to eco-sign-5)
 ================================================================================================
 
 This is a trial of the metal-only ECO flow, not a change of the product.
@@ -35,7 +35,9 @@ changed, ``u_ctrl.event_pending[4]``, and one is new, ``u_nbr.list_drop``.
 The changed register is patched at one pin of an existing gate in place of
 a rebuilt cone of four cells. The self-check applies the change list to the
 base netlist and matches every compare point on 16,384 fresh patterns. The
-run that stands is ``eco-trial-4`` (commit ``00b6069``, layout ``flow-33``).
+run that stands is ``eco-trial-5`` (commit ``36cc326``, layout ``flow-33``),
+which is ``eco-trial-4`` (commit ``00b6069``) with one spare buffer more for
+hold (below).
 
 ======================= ========== ======================= ===========================================
 New cell                Kind       Spare, place (um)       Cells it joins (Manhattan distance)
@@ -64,6 +66,16 @@ spare buffer to every 50 um of a new net that runs to one load, and fails
 when no free buffer lies on the way (seen with a span of 1 um: ``no free buf
 spare within 1 um on the way of net eco_0``).
 
+A spare buffer, c263 at 3.1 um from the scan flop
+``g_pipe1.u_pipe1.u_rsqrt.u_correction.fraction_1[10]``, stands ahead of
+that flop's scan input since ``eco-trial-5``, for hold at FF (below). The
+derivation takes such pins from ``eco/trial/list_drop/delay_pins.txt``
+(``--delay-pins``), picks the nearest free spare buffer within the 20 um
+reach, and fails on a pin that names no cell (``delay pin no_such_cell/A: no
+such cell in the base``) or one that the change list already moves (``delay
+pin u_ctrl._1211_/B1 is already changed by the change list, which is not
+handled``), both seen.
+
 The first derivation (``eco-trial-1`` and ``eco-trial-2``, uniform random
 patterns, 4,096 of them) took six gates. It reused a base net that equals
 the needed wide OR except when all 13 of its inputs are low, which uniform
@@ -82,21 +94,24 @@ The metal-only stage
 --------------------
 
 The stage (``make eco-metal``) read the released ``6_final.def``, applied
-68 changes on 34 nets, held every other net as special wiring, routed the
-34 nets on M2 to M7 and spliced their wiring back. From the report of
-``eco-trial-4``::
+74 changes on 37 nets, held every other net as special wiring, routed the
+37 nets on M2 to M7 and spliced their wiring back. From the report of
+``eco-trial-5``::
 
     eco_metal: rule check: 0 violations (0 in the base), 0 on changed nets
     cells: 258544 in the base, 0 added, 0 removed, 0 resized, 0 moved, 0 re-oriented, 0 status changed, 0 otherwise changed
     special nets: 2 entries (4622486 characters of text), unchanged
-    nets: 124628 in the base, 124640 in the result; 34 of the change list, 34 of them with new wiring; 0 others changed
-    stage time 56 s
+    nets: 124628 in the base, 124641 in the result; 37 of the change list, 37 of them with new wiring; 0 others changed
+    stage time 58 s
 
-No net outside the patch changed its wiring. The net ``_1597_`` that lost
-its one load keeps its driver and no wire. The stage took 56 s, and the
-whole of ``make eco-trial-stage`` (copy, synthesis, derivation, stage)
-about 2.5 min, against 6 min 17 s for the base's layout from placement to
-GDS (``flow-33``).
+No net outside the patch changed its wiring. The 37 nets are the 13 new
+ones (nine cell outputs, three repeater stages and the delay buffer's
+output), the twelve tie nets of the clusters whose spares were taken, the
+eleven existing nets that the spares now read, and ``_1597_``, which lost
+its one load and keeps its driver and no wire. The stage took 58 s
+(``eco-trial-4``: 56 s on 34 nets), and the whole of ``make
+eco-trial-stage`` (copy, synthesis, derivation, stage) 2 min 28 s, against 6
+min 17 s for the base's layout from placement to GDS (``flow-33``).
 
 Equivalence and sign-off
 ------------------------
@@ -152,8 +167,70 @@ passed 28 checks and failed only the record check::
 
 The goals are cells added, removed, resized and moved, each 0, and power
 140.52 mW. Setup is +16.7 ps at SS and hold +1.99 ps at FF (the base has +2.39 ps),
-so hold misses the +2 ps floor of 1.2 by 0.01 ps, which the trial must
-still meet, and the drop is the base's (1.56% and 1.34% at TT). The goals'
-note gives ``nets_rerouted = 34``. The trial's sign-off is therefore not
-passed: its configuration needs a run with ``--record`` whose row is
-committed, and then a whole run that passes.
+so hold missed the +2 ps floor of 1.2 by 0.01 ps, and the drop is the
+base's (1.56% and 1.34% at TT). The goals' note gives ``nets_rerouted =
+34``.
+
+Hold at FF
+----------
+
+The path under the floor in ``eco-sign-4`` is a port path, from
+``scan_in[5]`` through ``input1386`` and ``hold12817`` to the scan input of
+``g_pipe1.u_pipe1.u_rsqrt.u_correction.fraction_1[10]``. Its data arrive
+0.4 ps earlier than in the base's ``signoff-20`` (0.1892 ns against 0.1896),
+although no wire of the path changed: sign-off counts a port's budget from
+the register whose clock arrival is nearest the mean, and that register
+moved with the change from ``u_load.jw_data[91]`` (0.1520 ns) to a
+``fd_delay`` register of pipeline 1 (0.1516 ns). The capture side gained
+0.1 ps. A metal-only change cannot move the mean back, so the derivation
+now puts a spare buffer ahead of that scan input (``eco-trial-5``). The
+next path in the list, register to register in the predictor, has +2.9 ps
+and no port budget.
+
+A run of sign-off's timing groups alone on ``eco-trial-5`` (``eco-slack-1``,
+``--only timing``, 18 min) read hold +2.89 ps at FF and setup +16.7 ps at SS
+in both modes, and ended SIGNOFF PARTIAL with its eight checks passed.
+
+``eco-sign-5``, the whole run of the trial's configuration with
+``--record`` on ``eco-trial-5`` (commit ``36cc326``, 42 min 31 s), ended::
+
+    PASS  frozen       11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  goals        7 of 7 items passed
+            note: nets_rerouted = 37, with no bound
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ripple_fpe_list_drop: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every item of frozen reads 0 changes (ports, clock tree, placement, base
+layers, pins, pin order, outline, M8, M9, V7, V8), and cells added, removed,
+resized and moved are 0. Setup is +16.7 ps at SS and hold +2.89 ps at FF,
+in both modes; power 140.52 mW at TT; drop VDD 1.562% and VSS 1.338% at TT;
+DRC 0 violations; mutants 96.7%; bench (16 of 16 items) and gate
+simulation (24 of 24) pass with the patched bench. Its row is committed in
+``runs/signoff.csv`` (commit ``06b33fb``). This run compared no record, as
+its record check wrote the row.
+
+Clocks
+------
+
+``make eco-clock-report`` (run ``eco-clocks-1``) reads the base's and the
+ECO's DEF back, extracts both as the stage does (the kit's rules, the
+flow's M8 and M9 resistance) and runs the project's clock report on each:
+
+================================== ================ ================
+Figure                             Base             ECO
+================================== ================ ================
+register skew of clk at SS         26.8 ps          26.4 ps
+register skew of clk at FF         23.0 ps          23.0 ps
+clk insertion at SS, mean          257.8 ps         257.9 ps
+SRAM clock leads at FF             23.3 to 43.5 ps  23.3 to 43.5 ps
+hold buffers                       1,158            1,158
+================================== ================ ================
+
+The base's own report from the flow's SPEF (``checks-12``) reads 28.9 ps of
+skew and a mean insertion of 267.4 ps at SS on the same layout, and a
+read-back without the flow's layer resistances read 31.4 ps and 274.1 ps.
+The clock report's figures thus depend on the extraction by up to 2.5 ps
+of skew; that difference was not traced. Sign-off's own clock check passed
+on the ECO (16 of 16, skew 27.1 ps).
