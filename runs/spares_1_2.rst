@@ -95,6 +95,31 @@ FF. The 30 ps skew target holds with 1.1 ps to spare, against 5.6 ps on
 ``flow-32``. The spare flops are 273 more sinks of the free clock, and
 the hold buffers rose by 263. Neither change has been traced to a cause.
 
+``scripts/hold_buffer_sinks.py`` (run ``holdbuf-1``) follows each hold
+buffer of the two routed netlists to the pins it ends at::
+
+    unit                  load               flow-32   flow-33
+    u_load                flop D                 221       276
+    u_pipe0               flop D                 129       175
+    u_pipe0               scan input SI          106       159
+    u_pred                flop D                  48       120
+    g_pipe1               scan input SI          101       117
+    g_pipe1               flop D                 110       111
+    u_apb                 flop D                  62        34
+    u_pred                scan input SI           49        49
+    u_nbr                 scan input SI           13        36
+    top level             cell input              17        27
+    u_acc                 scan input SI           12        27
+    (eight smaller rows)
+    hold buffers                                 895      1158
+
+The rise is spread over the load unit, pipeline 0 and the predictor, at
+flops' D and scan inputs alike, while pipeline 1 rose by 17 (211 to 228)
+and the APB unit fell by 28. No holdN buffer ends at an SRAM input in
+either layout. Whether the wider register skew (24.4 to 28.9 ps at SS) or
+the spares' place in the rows drives the rise was not tested, and the
+cause stays open.
+
 The whole run ``signoff-20`` on ``flow-33`` (commit ``5e08db6``) ended
 SIGNOFF PASS with 29 checks, structure, equivalence with the synthesized
 netlist and with the RTL, crossings, constrained and the scan mode's timing
