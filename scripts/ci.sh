@@ -27,8 +27,8 @@ step function signoff run signoff/ripple_fpe.toml --only lock,design,bench,cover
 # model self-test
 step model python3 model/selftest.py
 
-# proofs on the three mutants that the bench cannot catch
-step proofs make proofs
+# proofs on the three mutants that the bench cannot catch, the four side by side
+step proofs make -j4 --output-sync=target proofs
 
 # four-state reset check
 step xcheck make xcheck
