@@ -298,7 +298,9 @@ and the test or run that covers it. No requirement was eased.
        sinks of the free clock tree, without dont_touch. A spare clock gate
        is not in the mix.
      - early run on the synthesized netlist with spares (``spares-1``,
-       ``runs/spares_1_2.rst``); the whole run of the 1.2 base, not yet made
+       ``runs/spares_1_2.rst``); the whole runs of the 1.2 base
+       ``signoff-20`` and ``signoff-21`` (``runs/release_1.2.rst``) and the
+       trial ECO's ``eco-sign-5``, whose spare flop holds a register
    * - L2
      - On a routed database the router also moves neighbouring wires and
        clock trunks, and can stop on nets that were not touched, while hold
@@ -308,7 +310,10 @@ and the test or run that covers it. No requirement was eased.
        nets are routed and spliced back, every net whose wiring changes
        beyond the patch's own is counted with its reason, and skew, leads
        and hold at FF are judged in the ECO's sign-off run.
-     - the trial ECO's sign-off run and nets-rerouted count, not yet made
+     - the trial ECO's stage report (37 nets of the change list, 0 others)
+       and its whole run ``eco-sign-5`` (frozen 11 of 11, hold +2.89 ps
+       at FF); its clock report ``eco-clocks-1``
+       (``runs/eco_trial_list_drop.rst``)
    * - L3
      - The SRAM inputs' hold buffers take the rows beside the macros' pins
        in the j-set channels, so cells there can be over 20 um from any
@@ -327,7 +332,8 @@ and the test or run that covers it. No requirement was eased.
      - The trial stays out of ``make signoff`` and CI, in
        ``eco/trial/``, and its gate-level change is derived by script from
        the RTL patch and the routed database.
-     - the trial's run record, not yet made
+     - ``runs/eco_trial_list_drop.rst``; ``make signoff`` and the CI script
+       do not name the trial
    * - L5
      - Planting faults to see sign-off's frozen check fail would test a
        check of the sign-off command, and a start that equals the result
@@ -337,5 +343,6 @@ and the test or run that covers it. No requirement was eased.
        checks of the job (the reach check, the spare picker's stop out of
        reach and the stage's guard against a changed cell) are each seen to
        fail once on a bad input.
-     - ``make check-spares-bad``; the picker's and the stage's failing runs,
-       not yet made
+     - ``make check-spares-bad``; the picker's stop with a 1 um reach and
+       the delay buffers' stops (``runs/eco_trial_list_drop.rst``); the
+       stage's 17 bad inputs (``eco-metal-1n``, ``runs/eco_metal.rst``)
