@@ -120,6 +120,14 @@ either layout. Whether the wider register skew (24.4 to 28.9 ps at SS) or
 the spares' place in the rows drives the rise was not tested, and the
 cause stays open.
 
+Of the idle power's rise, ``scripts/spare_power.py`` on the per-instance
+table of ``idle-7`` (run ``sparepower-1``) finds 0.46 mW in the spare cells
+themselves: 0.4612 mW of internal power in the 273 spare flops, whose clock
+pins toggle every cycle, and 0.004 mW of leakage in the other 2,781 spares.
+The rest of the 1.39 mW, 0.93 mW, lies outside the spares, in the clock
+tree's buffers and wires (which also drive the spare flops' clock pins) and
+elsewhere; it was not split further.
+
 The whole run ``signoff-20`` on ``flow-33`` (commit ``5e08db6``) ended
 SIGNOFF PASS with 29 checks, structure, equivalence with the synthesized
 netlist and with the RTL, crossings, constrained and the scan mode's timing
