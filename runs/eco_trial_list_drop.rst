@@ -1,4 +1,4 @@
-Trial ECO list_drop on the 1.2 base (eco-trial-1 to eco-trial-5, eco-sign-1 to eco-sign-5)
+Trial ECO list_drop on the 1.2 base (eco-trial-1 to eco-trial-5, eco-sign-1 to eco-sign-6)
 ================================================================================================
 
 This is a trial of the metal-only ECO flow, not a change of the product.
@@ -210,6 +210,16 @@ DRC 0 violations; mutants 96.7%; bench (16 of 16 items) and gate
 simulation (24 of 24) pass with the patched bench. Its row is committed in
 ``runs/signoff.csv`` (commit ``06b33fb``). This run compared no record, as
 its record check wrote the row.
+
+``eco-sign-6``, the whole run again without ``--record`` in a fresh patched
+copy of commit ``a057a64`` (which holds that row), on the same stage
+output, took 45 min 24 s and ended::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ripple_fpe_list_drop: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with the figures of ``eco-sign-5``. The trial's sign-off is passed.
 
 Clocks
 ------

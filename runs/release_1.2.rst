@@ -91,7 +91,9 @@ The trial ``eco/trial/list_drop`` ran on this layout, in the project's build
 folder and its patched copy, not in the release clone: ``eco-trial-5``
 (the stage, 58 s, 37 nets rerouted, no cell changed) and ``eco-sign-5`` (its
 configuration's whole run with ``--record``, SIGNOFF PASS, 28 checks, hold
-+2.89 ps at FF). ``runs/eco_trial_list_drop.rst`` is its record. It is a
++2.89 ps at FF) and ``eco-sign-6`` (the whole run again, comparing the
+committed record: SIGNOFF PASS, 29 checks). ``runs/eco_trial_list_drop.rst``
+is its record. It is a
 trial of the flow and changes nothing of the product.
 
 CI time
@@ -121,5 +123,7 @@ early               256
 The proofs are four independent jobs that ran one after another. Run side
 by side (``make -j4 proofs``, run ``proofs-6`` in the project's checkout,
 while other runs shared the machine), they took 10.5 minutes, and the CI
-script now runs them so. No CI run of the release commit was made with
-that change.
+script now runs them so (commit ``a057a64``). ``ci-12``, the CI script on a
+clean clone of ``53e5637`` with an empty HOME, beside the trial's
+``eco-sign-6``, passed 14 of 14 steps in 30.8 minutes, its proofs in 622 s.
+No CI run of the release commit itself was made with that change.
