@@ -119,12 +119,19 @@ Equivalence and sign-off
 Runs ``equiv-eco-1`` and ``equiv-eco-2`` are the project's equivalence job
 on the first change list's netlist against the patched RTL, with the
 patched synthesis's hints and with the base's. Both ended after about 15
-minutes without an answer::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
+minutes without an answer: the checker's verdict was inconclusive (exit
+2), no relation between the registers found (``tools/logs/equivalence.txt``).
 An inconclusive run is no pass, and that netlist was in fact wrong (below).
-The job was not repeated on the final change list.
+``equiv-eco-3`` ran the job on the final stage's netlist (``eco-trial-5``)
+against the patched RTL, with the patched synthesis's hints, in the patched
+copy of ``a057a64``. After 13 min 34 s it gave no answer either, with the
+same verdict (``tools/logs/equivalence.txt``). It names 436 registers without a partner, 88 of them clock gates, and
+25,402 points that differ once registers are paired by name or behaviour.
+The same job proves the base's final netlist equal to the unpatched RTL
+(``signoff-21``), so the change's one renamed register or its gates keep
+the job from pairing the rest; that was not looked into further. The
+trial's equivalence rests on sign-off's equiv (6 of 6) and rtl (7 of 7)
+checks, and the project's own job stays open for ECO netlists.
 
 The first whole run of the ECO configuration, ``eco-sign-1``, passed
 frozen (11 of 11), slack, clocks, electrical, structure, LVS and routing,

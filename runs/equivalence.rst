@@ -8,12 +8,11 @@ with both clocks listed and the control rule off. The macros are compared at
 their pins. Only exit 0 passes.
 
 On the netlist of ``synth-2`` (97,330 cells) the check passed in 59 s on four
-threads::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-  mode replace, with registers free (not paired one to one), assuming the golden
-  powers up in whatever state serves; control_rule: off (glitches on clocks and
-  resets are not looked for); boxes, compared at their pins alone: 24
+threads: the checker's verdict was equivalent (exit 0), with a checked
+certificate, registers free rather than paired one to one, the reference
+taken to power up in whatever state serves, no search for glitches on
+clocks and resets, and the 24 macros compared at their pins alone (the
+verdict line is quoted in ``tools/logs/equivalence.txt``).
 
 To see the target fail, one AND2 of a small trial netlist was changed to an
 OR2 by hand and given as ``EQUIV_NETLIST``. The checker answered with exit 1
@@ -25,12 +24,8 @@ The layout's netlist
 ``make equiv-layout`` proves the final netlist of the layout against the
 RTL. The job holds ``scan_en`` at 0, and the scan outputs, which the RTL ties
 low, are taken off the reference and off a copy of the netlist. On the layout
-of ``flow-3`` the check passed in 19 s::
-
-  Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants:
-  scan_en=0; the golden powers up in whatever state serves; control_rule: off
-  (glitches on clocks and resets are not looked for); boxes, compared at their
-  pins alone: 24
+of ``flow-3`` the check passed in 19 s, equivalent with ``scan_en`` held at
+0 and the same terms as above (``tools/logs/equivalence.txt``).
 
 The x values of the 1.1 reference
 ---------------------------------
@@ -152,13 +147,8 @@ reach a register or a port would then fail the check or leave it without an
 answer. The synthesized netlist is that of ``synth-5``, and the routed and
 final netlists are those of ``flow-28``, ``make final`` of ``dc3f04a`` in
 the same build folder. The pass of the final netlist names no x among its
-assumptions::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-  mode replace, with registers free (not paired one to one), assuming inputs
-  held at constants: scan_en=0; the golden powers up in whatever state serves;
-  control_rule: off (glitches on clocks and resets are not looked for); boxes,
-  compared at their pins alone: 24
+assumptions: it assumes only ``scan_en`` held at 0, with the terms above
+(``tools/logs/equivalence.txt``).
 
 ============================= ========= ================ ==========
 Netlist                       Run       Result           Time
