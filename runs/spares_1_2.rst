@@ -29,8 +29,8 @@ project's own checks were changed where they counted every flop: the
 floorplan check takes a flop named as a spare, with D, SI and SE on its own
 cluster's tie cell, out of the chain count and the scan-enable rule, and
 prints how many there are. No other check needed a change for the spares on
-``flow-33``. The test hand-off and the testability estimate are not yet
-redone.
+``flow-33``. The test hand-off and the testability estimate were redone on
+``flow-33`` afterwards (``runs/test_handoff.rst``).
 
 Layout flow-33
 --------------
