@@ -7,9 +7,10 @@ signal metals alone, tried once by a trial change that is not part of the
 product. Function, RTL, clock, outline, signal pins, bump sites, the power
 goal and every floor of 1.1 stay. Its layout is ``flow-33``, which ``make``
 rebuilds from that commit. The commits after it change records, the review
-table, this file, the CI script's order of its proof step and a clock report
-of the ECO flow, and no RTL, constraint, flow setting or sign-off
-configuration of the product.
+table, this file, the CI script's proof step and the tools' log excerpts,
+and add a clock report to the ECO flow and two report scripts
+(``scripts/hold_buffer_sinks.py``, ``scripts/spare_power.py``), and no RTL,
+constraint, flow setting or sign-off configuration of the product.
 
 ``make signoff`` on a clean clone of ``36cc326`` with an empty HOME (run
 ``signoff-21``) rebuilt the design to GDS and views and wrote the routed DEF,
