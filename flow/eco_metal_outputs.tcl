@@ -234,7 +234,12 @@ if {$faults} {
 # netlist without the physical-only cells, as the flow's final netlist
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(ECO_NETLIST)
 
-# parasitics with the kit's rules and the flow's M8 and M9 resistance
+# parasitics with the kit's rules and the flow's M8 and M9 resistance. No Liberty is read
+# here, so the layer values of parasitics.tcl are given in the kit's Liberty units (kOhm, fF);
+# without them they were taken in ohms and farads, and the SPEF's wires and vias came out with
+# a quarter of the flow's and sign-off's resistance (184 against 703 and 723 ohms on one
+# clock net of the trial ECO).
+set_cmd_units -resistance kOhm -capacitance fF -time ps -distance um
 source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -95,13 +95,14 @@ eco-metal-gds-diff:
 
 # Clock trees, register skew, SRAM clock leads and hold buffers of the ECO's layout and of its
 # base, by the project's clock report. Both DEFs are read back and extracted as the stage
-# extracts (the kit's rules, the flow's M8 and M9 resistance), so that the two reports differ
-# only by the change.
+# extracts (the kit's rules, the flow's layer values in the Liberty's units), so that the two
+# reports differ only by the change.
 ECO_CLOCK_DIR := $(ECO_METAL_DIR)/clocks
 define eco_clock_report
 @mkdir -p $(ECO_CLOCK_DIR)/$(2)
 . $(ECO_METAL_DIR)/flow.sh && { for lef in $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS; do echo "read_lef $$lef"; done; \
-  echo "read_def $(abspath $(1))"; echo "source $(CURDIR)/flow/parasitics.tcl"; \
+  echo "read_def $(abspath $(1))"; echo "set_cmd_units -resistance kOhm -capacitance fF -time ps -distance um"; \
+  echo "source $(CURDIR)/flow/parasitics.tcl"; \
   echo "define_process_corner -ext_model_index 0 X"; \
   echo "extract_parasitics -ext_model_file $$RCX_RULES"; \
   echo "write_spef $(abspath $(ECO_CLOCK_DIR))/$(2)/6_final.spef"; echo "write_db $(abspath $(ECO_CLOCK_DIR))/$(2)/6_final.odb"; } \
