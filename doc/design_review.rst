@@ -312,7 +312,7 @@ and the test or run that covers it. No requirement was eased.
        and hold at FF are judged in the ECO's sign-off run.
      - the trial ECO's stage report (37 nets of the change list, 0 others)
        and its whole run ``eco-sign-5`` (frozen 11 of 11, hold +2.89 ps
-       at FF); its clock report ``eco-clocks-1``
+       at FF); its clock report ``eco-clocks-2``
        (``runs/eco_trial_list_drop.rst``)
    * - L3
      - The SRAM inputs' hold buffers take the rows beside the macros' pins

@@ -283,6 +283,12 @@ compares the two and does not stand for sign-off.
 What was not checked
 --------------------
 
+- The SPEF of these runs took the layer resistances of the flow's
+  parasitics file in the wrong units (no Liberty is read in the stage's
+  session), about a quarter of the flow's; the stage sets the kit's units
+  since ``eco-trial-6`` (``runs/eco_trial_list_drop.rst``). The timing
+  table above comes from its own sessions, which read Liberty first.
+
 - Timing of the flow-33 runs was not measured.
 - Sign-off was not run on any ECO layout.
 - The stage reroutes each changed net as a whole. A change on a net of 49

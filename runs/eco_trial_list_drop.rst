@@ -1,4 +1,4 @@
-Trial ECO list_drop on the 1.2 base (eco-trial-1 to eco-trial-5, eco-sign-1 to eco-sign-6)
+Trial ECO list_drop on the 1.2 base (eco-trial-1 to eco-trial-6, eco-sign-1 to eco-sign-6)
 ================================================================================================
 
 This is a trial of the metal-only ECO flow, not a change of the product.
@@ -231,23 +231,34 @@ with the figures of ``eco-sign-5``. The trial's sign-off is passed.
 Clocks
 ------
 
-``make eco-clock-report`` (run ``eco-clocks-1``) reads the base's and the
-ECO's DEF back, extracts both as the stage does (the kit's rules, the
-flow's M8 and M9 resistance) and runs the project's clock report on each:
+``make eco-clock-report`` reads the base's and the ECO's DEF back,
+extracts both as the stage does and runs the project's clock report on each.
+Its first run, ``eco-clocks-1``, read 26.8 ps of skew at SS on the base,
+against 28.9 ps from the flow's own SPEF on the same layout. The cause was
+the stage's extraction: a session that reads no Liberty took the layer
+values of the flow's parasitics file in ohms and farads rather than in the
+kit's kOhm and fF, so the wires and vias of its SPEF had about a quarter of
+their resistance (184 ohms on one clock leaf net, against 703 in the flow's
+SPEF and 723 in sign-off's). Sign-off extracts on its own, so no sign-off
+figure was touched, but the SPEF that the stage writes beside the ECO's DEF
+was wrong. The stage and the report now set those units first
+(``eco-trial-6``: the same change list and the same DEF, byte for byte,
+with a new SPEF whose leaf net reads 703 ohms). ``eco-clocks-2`` then reads
+the base exactly as the flow's SPEF does:
 
 ================================== ================ ================
 Figure                             Base             ECO
 ================================== ================ ================
-register skew of clk at SS         26.8 ps          26.4 ps
-register skew of clk at FF         23.0 ps          23.0 ps
-clk insertion at SS, mean          257.8 ps         257.9 ps
-SRAM clock leads at FF             23.3 to 43.5 ps  23.3 to 43.5 ps
+register skew of clk at SS         28.9 ps          28.5 ps
+register skew of clk at FF         29.1 ps          29.1 ps
+clk insertion at SS, mean          267.4 ps         267.4 ps
+SRAM clock leads at FF             22.5 to 44.6 ps  22.5 to 44.6 ps
 hold buffers                       1,158            1,158
 ================================== ================ ================
 
-The base's own report from the flow's SPEF (``checks-12``) reads 28.9 ps of
-skew and a mean insertion of 267.4 ps at SS on the same layout, and a
-read-back without the flow's layer resistances read 31.4 ps and 274.1 ps.
-The clock report's figures thus depend on the extraction by up to 2.5 ps
-of skew; that difference was not traced. Sign-off's own clock check passed
-on the ECO (16 of 16, skew 27.1 ps).
+The change leaves skew within the 30 ps target and every SRAM lead in its
+window. Sign-off's own clock check passed on the ECO (16 of 16, skew 27.1
+ps). ``eco-sign-5`` and ``eco-sign-6`` read the DEF and GDS of
+``eco-trial-5``; ``eco-trial-6`` rebuilt the GDS from the same DEF by the
+same merge, and its digest was not compared with that of the GDS that
+sign-off read, which was overwritten.
