@@ -7,8 +7,8 @@ signal metals alone, tried once by a trial change that is not part of the
 product. Function, RTL, clock, outline, signal pins, bump sites, the power
 goal and every floor of 1.1 stay. Its layout is ``flow-33``, which ``make``
 rebuilds from that commit. The commits after it change records, the review
-table, this file, the CI script's proof step and the tools' log excerpts,
-and add a clock report to the ECO flow and two report scripts
+table, this file, the CI script's proof step, the tools' log excerpts and
+the units of the metal-only ECO stage's SPEF, and add a clock report to the ECO flow and two report scripts
 (``scripts/hold_buffer_sinks.py``, ``scripts/spare_power.py``), and no RTL,
 constraint, flow setting or sign-off configuration of the product.
 
