@@ -126,5 +126,7 @@ by side (``make -j4 proofs``, run ``proofs-6`` in the project's checkout,
 while other runs shared the machine), they took 10.5 minutes, and the CI
 script now runs them so (commit ``a057a64``). ``ci-12``, the CI script on a
 clean clone of ``53e5637`` with an empty HOME, beside the trial's
-``eco-sign-6``, passed 14 of 14 steps in 30.8 minutes, its proofs in 622 s.
+``eco-sign-6``, passed 14 of 14 steps in 30.8 minutes, its proofs in 622 s. ``ci-13``, on
+a clean clone of ``0d86cf5`` with the machine otherwise idle, passed 14 of
+14 in 27.0 minutes, its proofs in 593 s.
 No CI run of the release commit itself was made with that change.
