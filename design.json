@@ -38,8 +38,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
+      "period_ns": 0.6897,
+      "target_ns": 0.6897
     },
     {
       "port": "pclk",

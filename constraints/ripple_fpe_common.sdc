@@ -71,8 +71,9 @@ set_input_delay {*}$clk_reference -min 0 [get_ports scan_en]
 
 # Crossings between clk and pclk. The clocks are asynchronous, and every path between them
 # ends on a synchronizer's first stage or on a word held stable until a synchronized toggle
-# admits it. One core period bounds the wire and the skew of such a word against its toggle.
-set crossing_bound 740.7
+# admits it. One functional core period, set by the mode's file, bounds the wire and the skew
+# of such a word against its toggle.
+set crossing_bound $core_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # The same bound from pclk to clk, for the command's held words and toggle.

@@ -1,5 +1,9 @@
 # Functional mode, in ps and fF
-set clk_period 740.7
+# Core period of the 1.45 GHz grade (release 1.3); the locked limits allow at most 740.7 ps.
+# The scan ports' 40% budget follows it in the common constraints.
+set clk_period 689.7
+# The crossings' bound is one functional core period (common constraints).
+set core_period $clk_period
 set pclk_period 10000
 set load_budget 333
 set result_budget 370

@@ -1,11 +1,13 @@
 include = ["signoff/ripple_fpe.limits.toml", "signoff/ripple_fpe.sources.toml", "signoff/ripple_fpe.common.toml"]
 design = "design.json"
 
-# Release 1.1: peak-workload power at least 10% below release 1.0's 159.4 mW (signoff-13), at
-# the same window, corner and SRAM figures
+# Release 1.3: the logic's energy per cycle at 689.7 ps, (power - SRAM power) x period, at most
+# release 1.1's 70.9 pJ (95.7 mW at 740.7 ps). The SRAMs' power is the specification's fixed
+# figure at any clock, so a goal on total power would wrongly credit them at the faster clock.
 [[goal]]
-figure = "power_mw"
-max = 143.5
+figure = "logic_energy_pj"
+value = "(power_mw - macro_power_mw) * 0.6897"
+max = 70.9
 
 [files]
 synth = "build/synth/ripple_fpe.v"

@@ -21,10 +21,11 @@ start = "$base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
 
-# the product's goal
+# the product's goal, the logic's energy per cycle at 689.7 ps
 [[goal]]
-figure = "power_mw"
-max = 143.5
+figure = "logic_energy_pj"
+value = "(power_mw - macro_power_mw) * 0.6897"
+max = 70.9
 
 # the ECO's own: no cell added, removed, resized or moved
 [[goal]]
