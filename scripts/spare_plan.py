@@ -101,6 +101,30 @@ def m2_spans(layout, line, x):
     return spans
 
 
+def merged_macros(macros, gap):
+    """Macros side by side with less than gap between them, as one outline.
+
+    A cell in the channel between two such macros would otherwise be moved from one halo into
+    the other, and stay in a channel where no cluster fits."""
+    boxes = [list(box) for box in macros]
+    merged = True
+    while merged:
+        merged = False
+        for first in range(len(boxes)):
+            for second in range(first + 1, len(boxes)):
+                a, b = boxes[first], boxes[second]
+                overlap_y = a[1] < b[3] and b[1] < a[3]
+                apart = max(a[0], b[0]) - min(a[2], b[2])
+                if overlap_y and apart < gap:
+                    boxes[first] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
+                    del boxes[second]
+                    merged = True
+                    break
+            if merged:
+                break
+    return boxes
+
+
 def place_cluster(rows, layout, target, lines, reach):
     """Nearest spot to target where both lines fit on two adjacent rows."""
     tx, ty = target
@@ -171,7 +195,7 @@ def main():
     # nearer side, so they count there.
     halo = int(args.halo * dbu)
     core_x0, _, core_x1, _ = layout["core"]
-    for mx0, my0, mx1, my1 in layout["macros"]:
+    for mx0, my0, mx1, my1 in merged_macros(layout["macros"], 2 * halo + 2 * rows.site):
         inside = ((centers[:, 0] > mx0 - halo) & (centers[:, 0] < mx1 + halo) &
                   (centers[:, 1] > my0 - halo) & (centers[:, 1] < my1 + halo))
         left, right = mx0 - halo - rows.site, mx1 + halo + rows.site
