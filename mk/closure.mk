@@ -22,3 +22,20 @@ hold-report: $(FLOW_RESULTS)/6_final.gds $(MACRO_VIEWS)
 	test $$(grep -c '^hold_endpoints' $(HOLD_REPORT)) -ge 36 || { echo "hold-report: a corner's report is missing"; exit 1; }
 	grep -q '^hold_buffers: total' $(HOLD_REPORT) || { echo "hold-report: no buffer count"; exit 1; }
 	cat $(HOLD_REPORT)
+
+# Setup slack of every endpoint at SS by unit and kind of path, and the worst paths' clock
+# arrivals with and without the derates, on the global route's estimate by default
+PROFILE_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+PROFILE_SOURCE ?= grt
+PROFILE_OUT := $(REPORTS_DIR)/setup_profile
+
+.PHONY: setup-profile
+setup-profile: $(MACRO_VIEWS)
+	@mkdir -p $(REPORTS_DIR)
+	@test -s $(PROFILE_DB) || { echo "setup-profile: FAILED, no database $(PROFILE_DB)"; exit 1; }
+	PROFILE_DB=$(PROFILE_DB) PROFILE_SOURCE=$(PROFILE_SOURCE) PROFILE_LIBS="$(SLOW_LIBS)" PROFILE_SDC=$(FUNC_SDC) \
+	  PROFILE_PARASITICS=flow/parasitics.tcl PLATFORM_DIR=$(ASAP7) PROFILE_OUT=$(PROFILE_OUT).txt PROFILE_WORST=20 \
+	  $(LAYOUT_EXE) -exit -no_init -threads 4 scripts/setup_profile.tcl > $(PROFILE_OUT).log 2>&1 || \
+	  { tail -20 $(PROFILE_OUT).log; exit 1; }
+	python3 scripts/setup_profile_report.py $(PROFILE_OUT).txt -o $(PROFILE_OUT).rst
+	cat $(PROFILE_OUT).rst
