@@ -15,7 +15,7 @@ proc fpe_pins {instance names} {
 }
 
 # clocks
-create_clock -name clk -period 740.7 [get_ports [dict get $fpe_clock_ports clk]]
+create_clock -name clk -period 689.7 [get_ports [dict get $fpe_clock_ports clk]]
 create_clock -name pclk -period 10000.0 [get_ports [dict get $fpe_clock_ports pclk]]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -42,17 +42,17 @@ if {$fpe_budgets} {
     set_output_delay -clock pclk -min 0.000 [fpe_pins $instance {apb_enable apb_sel apb_write {apb_addr[*]} {apb_wdata[*]} {scan_in[15]}}]
     set_input_delay -clock pclk -max 6000.000 [fpe_pins $instance {apb_irq apb_ready apb_slverr {apb_rdata[*]} {scan_out[15]}}]
     set_input_delay -clock pclk -min 0.000 [fpe_pins $instance {apb_irq apb_ready apb_slverr {apb_rdata[*]} {scan_out[15]}}]
-    set_output_delay -clock clk -max 407.700 [fpe_pins $instance {ld_last ld_valid {ld_data[*]}}]
+    set_output_delay -clock clk -max 356.700 [fpe_pins $instance {ld_last ld_valid {ld_data[*]}}]
     set_output_delay -clock clk -min 0.000 [fpe_pins $instance {ld_last ld_valid {ld_data[*]}}]
-    set_input_delay -clock clk -max 407.700 [fpe_pins $instance ld_ready]
+    set_input_delay -clock clk -max 356.700 [fpe_pins $instance ld_ready]
     set_input_delay -clock clk -min 0.000 [fpe_pins $instance ld_ready]
-    set_input_delay -clock clk -max 370.700 [fpe_pins $instance {res_last res_valid {res_data[*]}}]
+    set_input_delay -clock clk -max 319.700 [fpe_pins $instance {res_last res_valid {res_data[*]}}]
     set_input_delay -clock clk -min 0.000 [fpe_pins $instance {res_last res_valid {res_data[*]}}]
-    set_output_delay -clock clk -max 370.700 [fpe_pins $instance res_ready]
+    set_output_delay -clock clk -max 319.700 [fpe_pins $instance res_ready]
     set_output_delay -clock clk -min 0.000 [fpe_pins $instance res_ready]
-    set_output_delay -clock clk -max 444.420 [fpe_pins $instance {scan_en {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]}}]
+    set_output_delay -clock clk -max 413.820 [fpe_pins $instance {scan_en {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]}}]
     set_output_delay -clock clk -min 0.000 [fpe_pins $instance {scan_en {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]}}]
-    set_input_delay -clock clk -max 444.420 [fpe_pins $instance {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]}}]
+    set_input_delay -clock clk -max 413.820 [fpe_pins $instance {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]}}]
     set_input_delay -clock clk -min 0.000 [fpe_pins $instance {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]}}]
   }
 }
