@@ -79,6 +79,7 @@ eco-metal:
 	  grep -h '^eco_metal: ' $(ECO_METAL_DIR)/route.log $(ECO_METAL_DIR)/outputs.log; cat $(ECO_METAL_DIR)/compare.rpt; \
 	  echo "stage time $$(( $$(date +%s) - $$(cat $(ECO_METAL_DIR)/started) )) s"; } > $(ECO_METAL_DIR)/eco_metal.rpt
 	tail -1 $(ECO_METAL_DIR)/eco_metal.rpt
+	$(MAKE) --no-print-directory eco-spef-check ECO_SPEF_DIR=$(ECO_METAL_DIR) ECO_BASE_DEF=$(ECO_BASE_DEF)
 	@echo "eco-metal: PASS, $(ECO_METAL_DIR)"
 
 # the checks again on a final DEF already in the folder, such as one edited by hand
