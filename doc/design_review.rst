@@ -8,7 +8,8 @@ specification added S1 to S3. The plan of release 1.1, which lowers the
 peak-workload power, was read once for faults in the same way, and gave J1
 to J5. The plan that completes release 1.1 (drop at SS and FF, register
 skew, the power job's open items and the release) gave K1 to K5, and the
-plan of release 1.2 (spare cells and the metal-only ECO flow) gave L1 to L5.
+plan of release 1.2 (spare cells and the metal-only ECO flow) gave L1 to L5,
+and the plan of release 1.3 (the same block at 689.7 ps) gave M1 to M5.
 Each row gives the failing case, its severity, the change that answers it,
 and the test or run that covers it. No requirement was eased.
 
@@ -346,3 +347,48 @@ and the test or run that covers it. No requirement was eased.
      - ``make check-spares-bad``; the picker's stop with a 1 um reach and
        the delay buffers' stops (``runs/eco_trial_list_drop.rst``); the
        stage's 17 bad inputs (``eco-metal-1n``, ``runs/eco_metal.rst``)
+   * - M1
+     - With only the target changed, the bench and the peak workload would
+       still run at 740.7 ps, 7.4% slow, and the power check, which needs the
+       workload's period within 1% of the SDC's, would fail.
+     - high
+     - ``design.json`` gives ``clk`` both period and target 0.6897 ns. The
+       locked 740.7 ps stays the longest period allowed.
+     - the power check's period item (``slack-10``: clk at 0.69 ns against
+       0.6897 ns) and the whole run
+   * - M2
+     - The path excerpts' early capture clock includes the 5% OCV on both
+       clock paths, so moving the capture register was credited with more
+       than the 30 ps skew floor lets it give.
+     - medium
+     - The first record gives launch and capture arrivals with and without
+       derates and with the common path's credit. Threshold voltage and
+       sizing come first, and no branch was moved for setup.
+     - ``runs/grade_first_run.rst`` (``profile-1``); the clock report of the
+       whole run
+   * - M3
+     - A setup floor of 0 ps at sign-off fails CI, whose route gate fails on
+       any negative slack of the flow's own extraction, which reads 3 to 6 ps
+       below sign-off.
+     - medium
+     - The setup floor at 689.7 ps is +8 ps at SS, and the ECO stage's
+       setup margin of 12 ps is restated against it.
+     - the whole run's setup at SS; CI's route gate
+   * - M4
+     - The locked SRAM figures do not scale with the clock, so a goal on
+       total power at 689.7 ps would credit the SRAMs with 2.4 pJ a cycle,
+       more than the 2.2 pJ that 1.2 leaves.
+     - medium
+     - The goal is the logic's energy per cycle, (power - SRAM power) x
+       0.6897 ns at most 70.9 pJ, in the product's and the trial's
+       configuration. Drop is also given with SRAM power scaled to the clock,
+       as an estimate.
+     - the goals check of the whole run and of the trial's whole run
+   * - M5
+     - Synthesis reads the functional constraints, so resynthesis at the new
+       clock can move cell area past the floorplan check's 66% within 1.5
+       points.
+     - medium
+     - The first run gives its starting utilization, and at most 67.5% is a
+       floor.
+     - the floorplan check on every 1.3 layout (``flow-34``: 67.05%)

@@ -59,9 +59,10 @@ export HOLD_SLACK_MARGIN      = 0
 # keeps about 2 ps.
 export ECO_HOLD_MARGIN        = 4.5
 
-# It repairs setup to 12 ps on its own extraction, which reads the worst setup at SS 5.0 to
-# 6.3 ps below sign-off (flow-23 13.1 against 18.1 ps, flow-25 8.3 against 14.6 ps), so that
-# sign-off keeps its 15 ps floor with some to spare.
+# It repairs setup to 12 ps on its own extraction, which reads the worst setup at SS 3.3 to
+# 6.3 ps below sign-off (flow-25 8.3 against 14.6 ps, flow-34 11.98 against 15.3 ps), so that
+# sign-off keeps the 8 ps floor at 689.7 ps with room for a later ECO, and CI's route gate,
+# which fails on any negative slack of this extraction, has 12 ps.
 export ECO_SETUP_MARGIN       = 12
 
 # Routing: signals on M1 to M7, M8 and M9 carry power only
