@@ -11,7 +11,7 @@ Ports
 ================================== === ===== ======= ==== =================================
 Port                               Dir Width Clock   Edge Notes
 ================================== === ===== ======= ==== =================================
-``clk``                            in  1             west core clock, 740.7 ps
+``clk``                            in  1             west core clock, 689.7 ps (1.3)
 ``rst_n``                          in  1     async   west core reset, active low
 ``pclk``                           in  1             west APB clock, 10 ns
 ``presetn``                        in  1     async   west APB reset, active low

@@ -7,7 +7,8 @@ i-particle. Sixteen engines share the accelerator die. The host loads
 particles through a 128-bit load port, starts sweeps over APB, and collects
 results on a 64-bit result port that feeds the die's reduction tree. The
 block is one flat level, ``ripple_fpe``, with a 1.35 GHz core clock ``clk``
-and a 100 MHz APB clock ``pclk``.
+and a 100 MHz APB clock ``pclk``. Release 1.3 is a 1.45 GHz grade of the same
+block (689.7 ps), cycle for cycle the same.
 
 This document fixes every number format, record field and rule that the
 reference model and the testbench follow. Ports, registers and packet layouts
