@@ -20,7 +20,7 @@ source [file join [file dirname [file normalize [info script]]] eco_metal_wires.
 # ECO_CHECK_ONLY=1 checks the changed nets of another DEF (the base, say) and writes nothing.
 set check_only [expr {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY) eq "1"}]
 if {!$check_only} {
-  foreach name {ECO_NETLIST ECO_SPEF ECO_DRC ECO_BASE_DRC ECO_TOOL_OPTIONS RCX_RULES PLATFORM_DIR} {
+  foreach name {ECO_NETLIST ECO_SPEF ECO_DRC ECO_BASE_DRC ECO_TOOL_OPTIONS RCX_RULES PLATFORM_DIR ECO_LIBS} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
       puts "eco_metal: FAILED, $name is not set"
       exit 1
@@ -234,12 +234,15 @@ if {$faults} {
 # netlist without the physical-only cells, as the flow's final netlist
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(ECO_NETLIST)
 
-# parasitics with the kit's rules and the flow's M8 and M9 resistance. No Liberty is read
-# here, so the layer values of parasitics.tcl are given in the kit's Liberty units (kOhm, fF);
-# without them they were taken in ohms and farads, and the SPEF's wires and vias came out with
-# a quarter of the flow's and sign-off's resistance (184 against 703 and 723 ohms on one
-# clock net of the trial ECO).
-set_cmd_units -resistance kOhm -capacitance fF -time ps -distance um
+# Parasitics with the kit's rules and the flow's M8 and M9 resistance, in a session that has
+# read the Liberty as the flow's stages have. Without it the layer values were taken in ohms
+# and farads, and the SPEF had a quarter of the flow's resistance (184 against 703 ohms on a
+# clock net). Setting the units alone in place of the Liberty reduced three nets of the trial
+# on flow-34 differently from the flow's SPEF (62 against 120 ohms on u_pipe0._18099_, same
+# wiring), which the SPEF check caught.
+foreach lib $::env(ECO_LIBS) {
+  read_liberty $lib
+}
 source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

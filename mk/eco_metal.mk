@@ -27,7 +27,7 @@ define ECO_METAL_CHECKS
 @. $(ECO_METAL_DIR)/flow.sh && ECO_DEF=$(abspath $(ECO_METAL_DIR))/6_final.def \
   ECO_CHANGED=$(abspath $(ECO_METAL_DIR))/changed_nets.txt ECO_BASE_DRC=$(abspath $(ECO_METAL_DIR))/base_drc.rpt \
   ECO_DRC=$(abspath $(ECO_METAL_DIR))/6_final_drc.rpt ECO_NETLIST=$(abspath $(ECO_METAL_DIR))/6_final.v \
-  ECO_SPEF=$(abspath $(ECO_METAL_DIR))/6_final.spef $(ECO_METAL_ENV) \
+  ECO_SPEF=$(abspath $(ECO_METAL_DIR))/6_final.spef ECO_LIBS="$(SLOW_LIBS)" $(ECO_METAL_ENV) \
   $(DEF_CMD) -threads $(ECO_METAL_THREADS) flow/eco_metal_outputs.tcl > $(ECO_METAL_DIR)/outputs.log 2>&1; layout=$$?; \
   grep '^eco_metal: ' $(ECO_METAL_DIR)/outputs.log || tail -20 $(ECO_METAL_DIR)/outputs.log; \
   if grep -E '$(ECO_METAL_LOG_FAULTS)' $(ECO_METAL_DIR)/outputs.log; then \
