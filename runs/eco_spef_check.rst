@@ -128,13 +128,55 @@ clknet_4_3_0_clk by 75.0%``), and so do a ``*R_UNIT`` of ``MOHM``, a
 compared nets. With the tolerance set to 100% in a scratch copy of the
 script, the test itself failed on the quarter case (5 passed, 1 failed).
 
+On the 1.3 base
+---------------
+
+``eco-trial-9`` is ``make eco-trial-stage`` on ``flow-34``, the first layout
+at 689.7 ps. The stage rerouted 34 nets with 14 spares and no other net or
+cell changed, and then the check failed it (``spefchk-4``): of 118,863 nets
+compared, three differed in resistance.
+
+===========================  ===========  ==========  ==========
+Net                          flow's SPEF  stage SPEF  difference
+===========================  ===========  ==========  ==========
+``u_pipe0._18099_``          62.27 ohm    120.5 ohm   93.6%
+``g_pipe1.u_pipe1._11270_``  256.6 ohm    200.0 ohm   22.1%
+``u_pipe0._15829_``          187.0 ohm    184.0 ohm   1.6%
+===========================  ===========  ==========  ==========
+
+Their wiring is the same text in both DEFs. Each has small patches (``RECT``)
+from the router, and ``u_pipe0._18099_`` is a three-pin net whose total
+capacitance is equal in both SPEFs while its resistor network differs: three
+resistors in the flow's SPEF, four in the stage's. Three extractions in
+scratch sessions found where it comes from:
+
+- the base DEF, extracted in a session that reads the Liberty first, as the
+  flow's stages do: 62.27 ohm, the flow's value
+- the same after the router's rule check, which the stage runs ahead of
+  extraction: 62.27 ohm
+- the stage's own DEF, extracted in a session that reads the Liberty first:
+  62.27 ohm
+
+So the difference is the stage's session, which read no Liberty and set the
+units by command in its place (``6f25c27``), and not the ECO's wiring. The
+stage now reads the slow Liberty before extraction, as the flow's stages do,
+in place of setting the units (``flow/eco_metal_outputs.tcl``). Run again on
+the same change (``eco-trial-10``, ``make eco-metal``), the check passes:
+118,863 nets compared, 5,211 neighbours and 34 changed nets left out, worst
+resistance ``g_pipe1.u_pipe1._11270_`` at 0.23% and worst ground
+capacitance 0.00% (``spefchk-5``).
+
+The sign-off command's own extraction of the base reads this net with four
+resistors too, but its extraction differs from the flow's on most nets, so it
+cannot serve as the reference.
+
 Left open
 ---------
 
 Coupling capacitance is not compared, nor are the changed nets and their
 6,199 neighbours, so a fault confined to the new wiring would pass. The
 0.46% on ``net8470``, 76 um from the nearest changed wiring, was not
-looked into. The check is not in the CI script yet.
+looked into. CI runs ``make eco-spef-test`` from ``2d2c7fe`` on.
 
 Commands
 --------
