@@ -66,6 +66,24 @@ The class split comes from ``scripts/hold_buffers.tcl`` on each run's database a
 route and on the final one (``make hold-report``). The scan link figures are the tree as built,
 at FF on placement estimates, with arrivals taken without derates.
 
+``scripts/hold_buffer_sinks.py`` on the two final netlists gives the same totals by unit and
+load (rows of over 3 buffers)::
+
+    unit                  load                    on       off
+    u_load                flop D                 155       157
+    u_apb                 flop D                  40        81
+    g_pipe1               scan input SI           18        38
+    u_acc                 cell input              10        34
+    u_pred                scan input SI           20        31
+    top level             cell input              24        20
+    u_pipe0               scan input SI           16        20
+    g_pipe1               flop D                   0        16
+    u_acc                 scan input SI            3        11
+    u_nbr                 scan input SI            1         7
+    u_pipe0               flop D                   1         4
+    u_acc                 flop D                   1         4
+    hold buffers                                 293       426
+
 The 133 fewer buffers of the product fall into three causes.
 
 * 43 at input ports, 41 of them at the APB unit's flops (40 against 81). They come from the
