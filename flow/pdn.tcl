@@ -75,6 +75,30 @@ foreach west $macro_boxes {
     }
   }
 }
+
+# Rows that end at a macro outside such channels are fed the same way at the end. On flow-34
+# two SRAM clock buffers at the row end beside the east column of macros (x = 161.5 um) read
+# the worst VDD drop at TT, 15.7 mV against 12.1 mV anywhere else, with the nearest VDD strap
+# 4.4 um inside the rows.
+foreach macro $macro_boxes {
+  lassign $macro mx0 my0 mx1 my1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rx0 [expr {[$box xMin] / double($dbu)}]
+    set rx1 [expr {[$box xMax] / double($dbu)}]
+    set ry [expr {[$box yMin] / double($dbu)}]
+    if {$ry < $my0 || $ry >= $my1} {
+      continue
+    }
+    if {$rx1 <= $mx0 && $mx0 - $rx1 < 1.5} {
+      lappend channel_ends [list $rx1 -1]
+    }
+    if {$rx0 >= $mx1 && $rx0 - $mx1 < 1.5} {
+      lappend channel_ends [list $rx0 1]
+    }
+  }
+}
+
 set extra_straps {}
 foreach end [lsort -unique $channel_ends] {
   lassign $end edge inward
