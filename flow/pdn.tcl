@@ -115,6 +115,14 @@ foreach end [lsort -unique $channel_ends] {
     for {set k -2} {$k <= 2} {incr k} {
       lappend taken [expr {$nearest + $k * $m3_pitch / 2}]
     }
+
+    # The macro grids' M5 straps sit midway between the cell grid's M3 straps and may reach
+    # past a macro's halo; a stack landing on M5 0.13 um from one broke the M5 spacing.
+    set lattice [expr {$m3_first + $m3_pitch / 4}]
+    set step [expr {round(($x - $lattice) / ($m3_pitch / 2))}]
+    foreach k {-1 0 1} {
+      lappend taken [expr {$lattice + ($step + $k) * $m3_pitch / 2}]
+    }
     set clear 0
     while {!$clear} {
       set clear 1
