@@ -211,7 +211,7 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 # (mk/views.mk): supply pins at the bump sites, the bump map and the die-level constraints.
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
   $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
-  $(VIEWS_DIR)/$(TOP)_die.sdc $(VIEWS_DIR)/$(TOP)_bumps.csv \
+  $(VIEWS_DIR)/$(TOP)_die.sdc $(VIEWS_DIR)/$(TOP)_die_shift.sdc $(VIEWS_DIR)/$(TOP)_bumps.csv \
   $(VIEWS_DIR)/constraints/$(notdir $(FUNC_SDC))
 views: $(VIEW_FILES)
 

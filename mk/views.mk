@@ -19,23 +19,26 @@ BUMP_REACH := 25
 BUMP_PAD := 20
 DIE_SIZE := 204.228 284.040
 
-SMALL_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_die.sdc $(TOP)_bumps.csv
+SMALL_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_die.sdc $(TOP)_die_shift.sdc $(TOP)_bumps.csv
 SMALL_VIEW_SCRIPTS := scripts/bump_map.py scripts/view_post.py scripts/die_sdc.tcl
 
 # Small views from the router's abstract and timing models in $(1), written to $(2), with the
-# port list of the netlist $(3). The views rule calls it on the flow's results.
+# port list of the netlist $(3). The views rule calls it on the flow's results. The die-level
+# constraints come as one file for each mode, since the die times shift in a constraint set of
+# its own, and a mode switch would leave the functional file to depend on a variable set first.
 define small_views
 python3 scripts/bump_map.py $(ROUTED_DEF) --pitch $(BUMP_PITCH) --edge-reach $(BUMP_REACH) --pad $(BUMP_PAD) \
   -o $(2)/$(TOP)_bumps.csv
 python3 scripts/view_post.py lef $(1)/$(TOP).lef --bumps $(2)/$(TOP)_bumps.csv --tech $(TECH_LEF) -o $(2)/$(TOP).lef
 python3 scripts/view_post.py lib $(1)/$(TOP)_slow.lib --corner SS -o $(2)/$(TOP)_slow.lib
 python3 scripts/view_post.py lib $(1)/$(TOP)_fast.lib --corner FF -o $(2)/$(TOP)_fast.lib
-tclsh scripts/die_sdc.tcl $(FUNC_SDC) $(3) $(2)/$(TOP)_die.sdc
+tclsh scripts/die_sdc.tcl $(FUNC_SDC) $(3) $(2)/$(TOP)_die.sdc functional
+tclsh scripts/die_sdc.tcl $(SHIFT_SDC) $(3) $(2)/$(TOP)_die_shift.sdc shift
 endef
 
 # The small views again, from the router's views in SMALL_VIEWS_SOURCE, into a folder of our own
 SMALL_VIEWS_SOURCE ?= $(VIEWS_DIR)
-views-small: $(ROUTED_DEF) $(VIEW_NETLIST) $(SMALL_VIEW_SCRIPTS) $(FUNC_SDC) $(COMMON_SDC)
+views-small: $(ROUTED_DEF) $(VIEW_NETLIST) $(SMALL_VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC)
 	@mkdir -p $(VIEWS_CHECK_DIR)/views
 	$(call small_views,$(SMALL_VIEWS_SOURCE),$(VIEWS_CHECK_DIR)/views,$(VIEW_NETLIST))
 

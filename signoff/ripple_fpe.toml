@@ -31,5 +31,9 @@ committed = "views/ripple_fpe_die.sdc"
 built = "build/views/ripple_fpe_die.sdc"
 
 [[rebuilt]]
+committed = "views/ripple_fpe_die_shift.sdc"
+built = "build/views/ripple_fpe_die_shift.sdc"
+
+[[rebuilt]]
 committed = "views/ripple_fpe_bumps.csv"
 built = "build/views/ripple_fpe_bumps.csv"
