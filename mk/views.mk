@@ -145,3 +145,49 @@ ir-excerpt: scripts/ir_excerpt.py scripts/ir_map.py
 	  --run $(IR_RUN) --layout $(IR_LAYOUT) --commit $(IR_COMMIT) -o $(IR_EXCERPT) \
 	  $(addprefix --corner ,$(IR_CORNER_RUNS)) \
 	  $(addprefix --reference ,$(IR_REFERENCE))
+
+# Die-level constraints of both modes, each sourced in OpenSTA on a die of two instances of the
+# block's slow view, with the port budgets off and on. It reads the committed views unless
+# DIE_SDC_DIR names other ones, so that CI can run it without a layout.
+DIE_SDC_DIR ?= views
+DIE_SDC_CHECK_DIR := $(BUILD)/die_sdc_check
+DIE_SDC_INPUTS := scripts/check_die_sdc.tcl tests/die_sdc/fpe_die.v
+.PHONY: check-die-sdc check-die-sdc-bad
+
+# one session: mode, die SDC, budgets (0 or 1), log
+die_sdc_session = DIE_MODE=$(1) DIE_SDC=$(2) DIE_BUDGETS=$(3) DIE_NETLIST=tests/die_sdc/fpe_die.v \
+  DIE_LIBS="$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(PRIMARY_VT)_SS_nldm_220123.lib $(DIE_SDC_DIR)/$(TOP)_slow.lib" \
+  $(STA_EXE) -no_init -no_splash -exit -threads 1 scripts/check_die_sdc.tcl > $(4) 2>&1
+
+check-die-sdc: $(DIE_SDC_INPUTS)
+	@mkdir -p $(DIE_SDC_CHECK_DIR)
+	@status=0; \
+	for entry in functional:$(TOP)_die.sdc shift:$(TOP)_die_shift.sdc; do \
+	  mode=$${entry%%:*}; \
+	  for budgets in 0 1; do \
+	    log=$(DIE_SDC_CHECK_DIR)/$${mode}_$$budgets.log; \
+	    $(call die_sdc_session,$$mode,$(DIE_SDC_DIR)/$${entry#*:},$$budgets,$$log) || status=1; \
+	    grep '^check_die_sdc' $$log || { tail -5 $$log; status=1; }; \
+	    grep -q ': PASS$$' $$log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The same test on bad inputs, each of which must fail with its reason: the two modes' files
+# swapped, and the functional file with a pin that the block does not have.
+check-die-sdc-bad: $(DIE_SDC_INPUTS)
+	@mkdir -p $(DIE_SDC_CHECK_DIR)
+	sed 's/{rst_n presetn}/{rst_n preset_n}/' $(DIE_SDC_DIR)/$(TOP)_die.sdc > $(DIE_SDC_CHECK_DIR)/bad_pin.sdc
+	@status=0; \
+	for entry in shift:$(DIE_SDC_DIR)/$(TOP)_die.sdc functional:$(DIE_SDC_DIR)/$(TOP)_die_shift.sdc \
+	  functional:$(DIE_SDC_CHECK_DIR)/bad_pin.sdc; do \
+	  log=$(DIE_SDC_CHECK_DIR)/bad_$$(basename $${entry#*:} .sdc)_$${entry%%:*}.log; \
+	  if $(call die_sdc_session,$${entry%%:*},$${entry#*:},1,$$log); then \
+	    echo "check-die-sdc-bad: $$entry passed"; status=1; \
+	  elif grep ': FAIL ' $$log | head -2 | grep .; then \
+	    echo "check-die-sdc-bad: $$entry failed, as it must"; \
+	  else \
+	    echo "check-die-sdc-bad: $$entry stopped without a verdict"; tail -5 $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status

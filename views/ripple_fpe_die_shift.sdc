@@ -2,7 +2,7 @@
 # Shift is a timing mode of its own at the die, so this file replaces ripple_fpe_die.sdc in that mode's constraint set.
 # Source it from the die's SDC. fpe_instances, fpe_clock_ports and fpe_budgets may be set first.
 if {![info exists fpe_instances]} {
-  set fpe_instances [get_full_name [get_cells -hierarchical -filter "ref_name == ripple_fpe"]]
+  set fpe_instances [lmap cell [get_cells -hierarchical -filter "ref_name == ripple_fpe"] { get_full_name $cell }]
 }
 if {![info exists fpe_clock_ports]} {
   set fpe_clock_ports {clk clk pclk pclk}
