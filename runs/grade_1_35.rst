@@ -133,7 +133,8 @@ Commands
   signoff run signoff/ripple_fpe.toml --only slack,clocks --out /var/cache/ripple_fpe/grade135/out_timing -j 2
   signoff run signoff/ripple_fpe.toml --only power -v --out /var/cache/ripple_fpe/grade135/out_power -j 2
 
-  # views-g1, views-g2, with RESULTS the absolute path of the build folder's flow results
+  # views-g1 (4 threads) and views-g2 (2 threads, beside grade135-t1's one), with RESULTS
+  # the absolute path of the build folder's flow results; views-commit copies into views/
   make views LAYOUT_CORES=4 -o $RESULTS/6_final.gds -o $RESULTS/6_final.def
   make views-commit LAYOUT_CORES=2 -o $RESULTS/6_final.gds -o $RESULTS/6_final.def
 
