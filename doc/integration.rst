@@ -83,7 +83,7 @@ rectangles from the LEF and the bump map.
 Clocks
 ------
 
-``clk`` (740.7 ps) and ``pclk`` (10 ns) are asynchronous to each other, and
+``clk`` (689.7 ps in the 1.45 GHz grade) and ``pclk`` (10 ns) are asynchronous to each other, and
 each engine builds its own tree from its clock pin. The die's tree therefore
 ends at 16 ``clk`` pins and 16 ``pclk`` pins, and the registers inside each
 engine see the edge later by the insertion delay below. All 16 engines are
@@ -217,6 +217,8 @@ through its ``SI`` and ``SE``, or the generator of the chain definition
 
 ``make spare-view`` writes the view from the final DEF, and
 ``make check-spare-view`` compares it with the routed block.
+
+.. include:: grade.rst
 
 Limits of the views
 -------------------
