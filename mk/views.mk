@@ -94,7 +94,7 @@ check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(SMALL_VIEWS)) $(ROUTED_DEF) $(GRI
 	  --kit-fast $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(PRIMARY_VT)_FF_nldm_220123.lib \
 	  --flat-slow $(MODEL_DIR)/flat_SS.csv --flat-fast $(MODEL_DIR)/flat_FF.csv --flop $(MODEL_FLOP)/D \
 	  --derate 1.05 --tolerance $(MODEL_TOLERANCE) --die-sdc $(CHECK_VIEWS_DIR)/$(TOP)_die.sdc \
-	  --limits signoff/$(TOP).limits.toml --gds $(VIEW_GDS) --netlist $(VIEW_NETLIST) \
+	  --limits signoff/$(TOP).limits.toml --design design.json --gds $(VIEW_GDS) --netlist $(VIEW_NETLIST) \
 	  --copies $(VIEW_GDS)=$(FLOW_RESULTS)/6_final.gds $(VIEW_NETLIST)=$(FLOW_RESULTS)/6_final.v \
 	  $(VIEW_SPEF)=$(FLOW_RESULTS)/6_final.spef \
 	  $(foreach sdc,$(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC),$(VIEW_CONSTRAINTS)/$(notdir $(sdc))=$(sdc)) || status=1; \

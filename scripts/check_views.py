@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hand-off views of ripple_fpe against the routed block: supply pins, obstructions, Liberty, die SDC."""
 import argparse
+import json
 import csv
 import hashlib
 import re
@@ -356,6 +357,7 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--die-sdc", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--design", required=True, help="design.json, whose clock periods the die SDC carries")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--copies", nargs="+", required=True, help="VIEW=SOURCE pairs that must be equal")
@@ -588,12 +590,22 @@ def main():
                                                                block).groups())
             for name in names:
                 periods[name] = (period, setup, hold)
-    sdc = open(args.die_sdc).read()
+    # The die SDC carries the grade's period from design.json, which the specification's period
+    # bounds from above.
     wrong = []
+    design_clocks = {clock["port"]: clock["period_ns"] * 1000 for clock in json.load(open(args.design))["clocks"]}
+    for name, (longest, setup, hold) in list(periods.items()):
+        if name not in design_clocks:
+            wrong.append(f"{name} has no period in {args.design}")
+            continue
+        if design_clocks[name] > longest + 0.05:
+            wrong.append(f"{name} period {design_clocks[name]:g} in {args.design}, over the specification's {longest:g}")
+        periods[name] = (design_clocks[name], setup, hold)
+    sdc = open(args.die_sdc).read()
     for name, (period, setup, hold) in periods.items():
         found = re.search(rf"create_clock -name {name} -period ([\d.]+)", sdc)
         if not found or abs(float(found.group(1)) - period) > 0.05:
-            wrong.append(f"{name} period {found.group(1) if found else 'missing'}, the specification's {period:g}")
+            wrong.append(f"{name} period {found.group(1) if found else 'missing'}, the design's {period:g}")
         for kind, value in (("setup", setup), ("hold", hold)):
             found = re.search(rf"set_clock_uncertainty -{kind} ([\d.]+) \[get_clocks {name}\]", sdc)
             if not found or abs(float(found.group(1)) - value) > 0.05:
