@@ -74,6 +74,13 @@ foreach inst [$block getInsts] {
   }
   puts $handle "$class [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
+
+# The placement blockages between stacked macros count as macros, so that a cell that global
+# placement left in one is taken to the side where legalization puts it.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $handle "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
 close $handle
 
 set planner [file normalize [file join [file dirname [info script]] ../scripts/spare_plan.py]]
