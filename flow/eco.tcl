@@ -423,11 +423,13 @@ set ::hold_margin [flow_value ECO_HOLD_MARGIN [flow_value HOLD_SLACK_MARGIN 0]]
 set ::setup_margin [flow_value ECO_SETUP_MARGIN [flow_value SETUP_SLACK_MARGIN 0]]
 
 # The floorplan's clock section allows 30 ps of register skew at SS. The balance starts over
-# 26 ps, to leave room for the repairs and routing after it, and moves branches that come
-# over half of that from the mean, or 13 ps, to nets whose drivers lie within 25 um.
+# 28 ps, to leave room for the repairs and routing after it, and moves branches that come
+# over 13 ps from the mean to nets whose drivers lie within 25 um. It judges a move on the
+# placement estimate, which misleads it near the floor: on flow-36, at 26.5 ps, two rounds
+# took the extracted skew to 28.8 and then 47.4 ps.
 set ::skew_limit 30.0
-set ::skew_target 26.0
-set ::balance_limit [expr {$::skew_target / 2.0}]
+set ::skew_target 28.0
+set ::balance_limit 13.0
 set ::balance_reach 25.0
 set ::balances_left 2
 
