@@ -1,5 +1,5 @@
-Release 1.3, drop at row ends beside the macros (flow-35)
-=========================================================
+Release 1.3 layout: drop, spare reach and clock balance (flow-35, flow-36)
+===========================================================================
 
 The whole run on ``flow-34`` (``signoff-22``) passed, but its VDD drop at TT
 rose from 1.2's 1.56% to 2.25%, and the power and drop runs at SS and FF
@@ -54,6 +54,40 @@ Starting utilization stays 67.05%, setup at the flow's final report reads
 fault. The LEF, bump map and die-level constraints are unchanged; the
 timing views were rebuilt (``a93fc50``).
 
+Spare reach
+-----------
+
+The project checks on ``flow-35`` (``checks-13``) passed but for the spare
+reach: one of 112,816 logic cells lay 21.46 um from the nearest cluster with
+every kind, over the 20 um rule, at (200.5, 191.3) um. It stood 7 um into a
+strip of four rows between two macros stacked at the east edge (y = 190.0 to
+193.3 um, x = 193.7 um to the core's edge). No cluster fits in such a strip,
+and the spare plan, which reads global placement, had counted the cell where
+it stood before legalization.
+
+The floorplan now puts a placement blockage in every strip between macros
+stacked less than 4 um apart (eleven strips), cuts their rows back to the
+blockage with a tap at each new end, and the spare plan takes the blockages
+as macros (``a617f73``). A first try without the row cut left 36 fixed taps
+and end caps under the blockages, which detailed placement refused, and one
+without the plan's change found no room for one cluster (a cell of global
+placement in the 33 um strip at y = 142 um). On the final floorplan every
+logic cell lies within 16.98 um of a cluster with every kind, every row has
+a tap within 30 um, and starting utilization stays 67.05%.
+
+Clock balance
+-------------
+
+The first layout with the blocked strips (``flow-36a``) reached the ECO
+stage with register skew 26.5 ps at SS, over the balance's 26 ps start. Its
+two balance rounds, judged on the placement estimate, moved four leaf
+buffers and resized one from BUFx4f to BUFx24, and the extracted skew went
+to 28.8 ps and then 47.4 ps, so the stage failed. The balance now starts
+over 28 ps, still with branches over 13 ps from the mean (``7205e2b``), and
+``flow-36`` ends the stage at 26.5 ps, setup +11.99 ps at SS and hold +4.55
+ps at FF on its extraction, with no router fault. ``flow-36`` is the layout
+of release 1.3.
+
 Commands
 --------
 
@@ -65,9 +99,10 @@ Commands
     --out build/signoff_corners/ripple_fpe_ff                    # power-ff-5, then power-ff-6
   signoff run signoff/ripple_fpe.toml --only power,ir -j 4 \
     --out build/signoff_tt_pi                                    # power-tt-6
-  make final                                                     # flow-35a, flow-35
+  make final                                                     # flow-35a, flow-35, flow-36a, flow-36
+  make project-checks                                            # checks-13
 
 ``flow-35a`` and ``flow-35`` were built in a second checkout of the same
-commits with a build folder of its own, from a copy of ``synth-6``'s
-netlist. Every ``--only`` run ends SIGNOFF PARTIAL, with both drop items
+commits with a build folder of its own, and ``flow-36a`` and ``flow-36`` in a
+third, each from a copy of ``synth-6``'s netlist. Every ``--only`` run ends SIGNOFF PARTIAL, with both drop items
 passed.
