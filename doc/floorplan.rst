@@ -109,6 +109,13 @@ with a tap. The tap command can leave rows shorter than 14 um beside a macro
 without taps, so the tap script gives any row segment still without one a tap
 at both ends. In the runs so far no row needed it.
 
+Where two macros stand one above the other less than 4 um apart, their halos
+leave a strip of a few rows between them (eleven strips, 2.2 to 4.0 um tall).
+No spare cluster fits there, and a cell legalized into one at the east edge
+lay 21.5 um from the nearest cluster with every kind (layout ``flow-35``). Each
+strip is a placement blockage, its rows are cut back to the blockage's edge
+with a tap at each new end, and the spare plan counts it as a macro.
+
 Pins
 ----
 
@@ -150,7 +157,8 @@ M8 (horiz.) VDD, VSS straps  1.6         5.4 a rail   59% of the layer
 M5 to M7    none over cells              via landings of the M3 to M8 stacks only
 M5          over macros      0.12        5.4 a rail   cross the macros' M4 rails, stack to M8
 M3 (vert.)  rail stitches    0.09        5.4 a rail   2.7 um between VDD and VSS, and
-                                                      five straps at channel row ends
+                                                      ten straps at row ends beside
+                                                      macros
 M1, M2      cell rails       0.018       0.54         follow the rows
 =========== ================ =========== ============ ====================================
 
@@ -170,7 +178,13 @@ rail lies more than half the pitch inside a row end, it adds a strap of that
 rail 0.25 um inside the end. These five straps (VSS at x = 20.23, 65.968,
 73.028 and 172.618 um, VDD at 183.998 um from the die's west edge) run the
 core's height with their stacks, and took 0.4 to 1.3 points more of M4 to M7
-in the channels at global route. M4 to M7 keep only the stacks'
+in the channels at global route. Release 1.3 applies the same rule at every
+row end within 1.5 um of a macro, since two SRAM clock buffers at the east
+end of a row beside the east macro column, 4.4 um from their VDD strap, gave
+the worst drop of the first 1.3 layout (2.39% at SS, run ``power-ss-5``).
+That adds five straps (VDD at x = 100.298, 136.492, 161.048 and 192.098 um,
+VSS at 92.968 um), and a strap keeps clear of the macro grids' M5 straps,
+which lie midway between the cell grid's and can reach past a macro's halo. M4 to M7 keep only the stacks'
 landings, so their tracks stay free for the pipelines, the j-record fanout
 and the accumulator buses. Each macro's M5 straps are offset to lie midway
 between the M3 straps, because a stack's M5 landing beside a macro's edge
