@@ -19,22 +19,23 @@ ripple_fpe,setup_slack_ns,0.015427
 ripple_fpe,synth_cells,106700
 ripple_fpe,timed_endpoints,106022
 ripple_fpe,wire_length_um,957376
-ripple_fpe_list_drop,bench_idle_end_ns,18706
-ripple_fpe_list_drop,bench_idle_start_ns,17506
+ripple_fpe_list_drop,bench_idle_end_ns,17616
+ripple_fpe_list_drop,bench_idle_start_ns,16416
 ripple_fpe_list_drop,bench_iset_cycles,9524
-ripple_fpe_list_drop,bench_peak_end_ns,10326
-ripple_fpe_list_drop,bench_peak_start_ns,9569
+ripple_fpe_list_drop,bench_peak_end_ns,9666
+ripple_fpe_list_drop,bench_peak_start_ns,8960
 ripple_fpe_list_drop,bench_sweep_cycles,4170
-ripple_fpe_list_drop,cell_area_um2,19189.4
+ripple_fpe_list_drop,cell_area_um2,19227.5
 ripple_fpe_list_drop,core_area_um2,55918.3
 ripple_fpe_list_drop,die_area_um2,58008.9
 ripple_fpe_list_drop,excepted_endpoints,780
 ripple_fpe_list_drop,exceptions,10
-ripple_fpe_list_drop,hold_slack_ns,0.002892
-ripple_fpe_list_drop,max_delays_ns,0.7407
-ripple_fpe_list_drop,period_ns,0.7407
-ripple_fpe_list_drop,power_mw,140.517
-ripple_fpe_list_drop,setup_slack_ns,0.016694
-ripple_fpe_list_drop,synth_cells,105731
+ripple_fpe_list_drop,hold_slack_ns,0.003383
+ripple_fpe_list_drop,logic_energy_pj,67.7694
+ripple_fpe_list_drop,max_delays_ns,0.6897
+ripple_fpe_list_drop,period_ns,0.6897
+ripple_fpe_list_drop,power_mw,146.168
+ripple_fpe_list_drop,setup_slack_ns,0.015428
+ripple_fpe_list_drop,synth_cells,106669
 ripple_fpe_list_drop,timed_endpoints,106024
-ripple_fpe_list_drop,wire_length_um,970603
+ripple_fpe_list_drop,wire_length_um,957714
