@@ -15,7 +15,11 @@ protocol below. A capture test holds both to the routed netlist, and a
 random-pattern analysis estimates where stuck-at faults are hard to reach.
 The figures are from layout ``flow-33`` of commit ``9b26652``, the base of
 release 1.2 with its spare cells, and the make targets below regenerate
-them. They are to be made again on the signed-off layout of release 1.2.
+them. Release 1.3 (layout ``flow-36``) keeps the chains' ports, clocks and
+lengths; its chain definition in ``views/`` and its testability (run
+``cop-5``, end of Random-pattern testability) are of ``flow-36``, which has
+264 spare flops, and its scan shift and capture ran in the release's
+project checks.
 The testability of release 1.1 (layout ``flow-32``) is given beside them.
 The figures of the earlier layouts ``flow-11`` and ``flow-23`` are kept in
 ``runs/test_handoff.rst``.
@@ -328,6 +332,23 @@ collapsed                                   81.02%     82.56%     83.96%
 
 The tied spares take 1.1 points off the first figure. Without them, release
 1.2 is within 0.02 points of release 1.1.
+
+Run ``cop-5`` on layout ``flow-36`` (commit ``c848cce``), the base of release
+1.3, counts 918,856 faults on 459,428 pins (706,679 collapsed), 106,686 on
+the shift path, and 11,394 on the 5,697 pins of its 2,943 tied spare cells
+in 264 clusters:
+
+=========================================== ========== ==========
+Estimated stuck-at coverage                 flow-36,   flow-36,
+                                            10^4       10^5
+=========================================== ========== ==========
+uncollapsed, all faults                     83.53%     85.02%
+uncollapsed, tied spares left out           84.58%     86.09%
+uncollapsed, shift path and spares left out 92.54%     94.16%
+collapsed                                   81.61%     82.96%
+=========================================== ========== ==========
+
+``runs/testability.txt`` is its excerpt, with the figures by unit.
 
 Of the 92,614 faults that COP gives no chance in capture, 11,818 are on the
 tied spares, 79,692 on the shift path, 902 on constant nets (tie cells and
