@@ -7,7 +7,7 @@ on cells and nets and a clock uncertainty of 22 ps for setup and 8 ps for
 hold. The constraints and views of the hand-off are those of this grade.
 
 A die that clocks its engines at 1.35 GHz (740.7 ps) uses the same layout
-and views. The table gives what it gets, measured on layout ``flow-34`` with
+and views. The table gives what it gets, measured on layout ``flow-36`` with
 ``clk`` at 740.7 ps and every other constraint as the grade's. The port
 budgets are given in ps and stay as they are, while the scan ports' budget
 (40% of the period) and the crossings' bound (one core period) follow the
@@ -17,12 +17,12 @@ period.
 ==============================  ======================  =========================
 Figure                          1.45 GHz, 689.7 ps      1.35 GHz, 740.7 ps
 ==============================  ======================  =========================
-setup slack, functional, SS     +15.3 ps (slack-10)     +66.3 ps (grade135-t1)
-setup slack, shift, SS          +259.2 ps (slack-10)    +310.2 ps (grade135-t1)
-hold slack, both modes, FF      +2.69 ps (slack-10)     +2.69 ps (grade135-t1)
-peak power, TT                  145.86 mW (slack-10)    139.07 mW (grade135-p1)
-SRAM power, TT                  47.92 mW (slack-10)     47.85 mW (grade135-p1)
-logic energy per cycle          67.55 pJ (slack-10)     67.57 pJ (grade135-p1)
+setup slack, functional, SS     +15.4 ps (signoff-24)   +66.4 ps (grade135-t3)
+setup slack, shift, SS          +272.2 ps (signoff-24)  +323.2 ps (grade135-t3)
+hold slack, both modes, FF      +3.38 ps (signoff-24)   +3.38 ps (grade135-t3)
+peak power, TT                  146.17 mW (signoff-24)  139.35 mW (grade135-p3)
+SRAM power, TT                  47.91 mW (signoff-24)   47.85 mW (grade135-p3)
+logic energy per cycle          67.77 pJ (signoff-24)   67.78 pJ (grade135-p3)
 ==============================  ======================  =========================
 
 The worst functional path is the same at both periods and gains the whole
