@@ -1,5 +1,5 @@
-A die at 1.35 GHz on the 1.45 GHz grade (grade135-t1, grade135-p1)
-==================================================================
+A die at 1.35 GHz on the 1.45 GHz grade (grade135-t1 to grade135-p3)
+====================================================================
 
 Release 1.3 signs the block off with ``clk`` at 689.7 ps. A die that keeps
 1.35 GHz (740.7 ps) takes the same layout, so we timed ``flow-34`` again with
@@ -159,3 +159,64 @@ Not checked
   there.
 * ``make check-views`` and ``make check-model`` were not run on the new
   views. The functional file's budget lines are unchanged.
+
+On flow-36, the release layout
+------------------------------
+
+The release layout changed twice after ``flow-34`` (row-end straps, blocked
+strips between stacked macros, the ECO stage's balance over 28 ps), so both
+figures were measured again on ``flow-36`` in scratch copies of
+``c848cce`` under ``/var/cache/ripple_fpe/g36``, made as above with
+``flow-36``'s DEF, GDS, netlist and macro views.
+
+=================================  =======================  =======================
+Figure                             689.7 ps (signoff-24)    740.7 ps
+=================================  =======================  =======================
+setup slack, functional, SS        +15.4 ps                 +66.4 ps (grade135-t3)
+setup slack, shift, SS             +272.2 ps                +323.2 ps (grade135-t3)
+setup slack, functional, TT / FF   ..                       +193.1 / +225.3 ps
+hold slack, SS / TT / FF           ..                       +21.34 / +9.28 / +3.38 ps
+register skew, port skew at SS     24.6 ps, 7.6 ps          24.6 ps, 7.6 ps
+peak power, TT                     146.17 mW                139.35 mW (grade135-p3)
+SRAM power                         47.91 mW                 47.85 mW
+logic energy per cycle             67.77 pJ                 67.78 pJ
+=================================  =======================  =======================
+
+The worst functional path at SS is the same at both periods
+(``g_pipe1.u_pipe1.u_fd_delay.q[50]`` to ``u_force_y.g_part[2].part[24]``) and
+gains the whole 51 ps. Hold at FF is the same path and slack as at 689.7 ps.
+``grade135-t3`` passed slack (36 of 36) and clocks, and ``grade135-p3``
+passed power (4 of 4), the workload running ``clk`` at 0.741 ns.
+
+Drop with the SRAM power scaled to the clock
+--------------------------------------------
+
+The specification gives each SRAM a fixed power, which sign-off adds
+whatever the clock. As an estimate of the drop if that power grew with the
+clock, a second scratch copy at 689.7 ps had its limits file's SRAM figures
+scaled by 740.7/689.7 = 1.07394 (3.2218, 2.6849, 1.2887 and 1.6109 mW for
+the four macros). The lock check does not apply to such a copy, which serves
+as an estimate only.
+
+=================  ==========  ===========  ==================  ==================
+Run                Power       SRAM power   VDD drop            VSS drop
+=================  ==========  ===========  ==================  ==================
+dropscl-tt         149.64 mW   51.38 mW     1.476% (10.3 mV)    1.352% (9.46 mV)
+dropscl-ss         136.33 mW   51.38 mW     1.617% (10.2 mV)    1.489% (9.38 mV)
+dropscl-ff         179.71 mW   51.39 mW     1.572% (12.1 mV)    1.440% (11.1 mV)
+=================  ==========  ===========  ==================  ==================
+
+Against the sign-off figures of ``flow-36`` (TT 1.47% and 1.34% in
+``signoff-24``, SS 1.61% and 1.48%, FF 1.57% and 1.43% in ``power-ss-7`` and
+``power-ff-7``) the scaled SRAM power raises the drop by 0.006 to 0.010 points, within
+the 2.4% limit.
+
+::
+
+  # /var/cache/ripple_fpe/g36/t (clk_period and core_period 740.7, design.json 0.7407)
+  signoff run signoff/ripple_fpe.toml --only slack,clocks -j 3 --out /var/cache/ripple_fpe/g36/out_t3
+  signoff run signoff/ripple_fpe.toml --only power -v -j 3 --out /var/cache/ripple_fpe/g36/out_p3
+  # /var/cache/ripple_fpe/g36/s (macro_mw scaled in signoff/ripple_fpe.limits.toml)
+  signoff run signoff/ripple_fpe.toml --only power,ir -v -j 3 --out /var/cache/ripple_fpe/g36/out_s_tt
+  signoff run signoff/ripple_fpe_ss.toml --only power,ir -v -j 3 --out /var/cache/ripple_fpe/g36/out_s_ss
+  signoff run signoff/ripple_fpe_ff.toml --only power,ir -v -j 3 --out /var/cache/ripple_fpe/g36/out_s_ff

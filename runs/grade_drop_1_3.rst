@@ -59,7 +59,9 @@ Spare reach
 
 The project checks on ``flow-35`` (``checks-13``) passed but for the spare
 reach: one of 112,816 logic cells lay 21.46 um from the nearest cluster with
-every kind, over the 20 um rule, at (200.5, 191.3) um. It stood 7 um into a
+every kind, over the 20 um rule, at (200.5, 191.3) um. The whole run with ``--record`` on
+``flow-35`` (``signoff-23``) was then stopped by hand at its lvs check, and
+wrote no verdict. It stood 7 um into a
 strip of four rows between two macros stacked at the east edge (y = 190.0 to
 193.3 um, x = 193.7 um to the core's edge). No cluster fits in such a strip,
 and the spare plan, which reads global placement, had counted the cell where
