@@ -372,7 +372,7 @@ Commands on flow-36
 
     python3 scripts/hold_buffer_sinks.py on=<on>/6_final.v off=<off>/6_final.v
 
-The stage splits came from ``HOLD_DB=<db> laypnr -exit -no_init -threads 2
+The stage splits came from ``HOLD_DB=<db> $(LAYOUT_EXE) -exit -no_init -threads 2
 scripts/hold_buffers.tcl`` on ``4_cts``, ``5_1_grt``, ``5_3_fillcell`` and ``6_final``. The ends by
 unit came from ``scripts/hold_endpoints.tcl`` with ``HOLD_DUMP`` set, on each run's
 ``4_1_cts_unrepaired`` database at FF. The by-port count and the power split were one-off
