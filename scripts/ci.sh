@@ -21,6 +21,20 @@ step() {
 
 mkdir -p build
 
+# Free space under build/ first: a full layout and its checks take about 6.2 GB there (ci-14),
+# and a disk that fills part way fails the later steps with write errors that hide the cause.
+# CI_MIN_FREE_GB sets the floor; the run stops here when less is free.
+min_free_gb=${CI_MIN_FREE_GB:-12}
+free_kb=$(df -Pk build/ | awk 'NR == 2 { print $4 }')
+case $free_kb in
+  ''|*[!0-9]*) echo "CI: free space under build/ could not be read"; exit 1 ;;
+esac
+echo "CI: $((free_kb / 1048576)) GB free under build/, at least $min_free_gb GB needed"
+if [ "$free_kb" -lt $((min_free_gb * 1048576)) ]; then
+  echo "CI: too little free space under build/ for a layout at full size"
+  exit 1
+fi
+
 # function: lock, design, bench, coverage, mutants
 step function signoff run signoff/ripple_fpe.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
