@@ -330,7 +330,7 @@ signoff-corners: views
 project-checks: views
 	status=0; \
 	for target in check-floorplan check-spares-bad check-route equiv-layout clock-report check-cells scan-shift xcheck \
-	  hold-report check-views check-spare-view check-model scan-capture trace-compare; do \
+	  hold-report check-views check-spare-view check-model check-flat-hold scan-capture trace-compare; do \
 	  $(MAKE) --no-print-directory $$target || { echo "project-checks: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

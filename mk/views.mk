@@ -64,7 +64,7 @@ model_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 model_view = $(if $(filter SS,$(1)),$(CHECK_SLOW_LIB),$(CHECK_FAST_LIB))
 
 $(MODEL_DIR)/%.csv: $(MODEL_DIR)/wrapper.v $(CHECK_SLOW_LIB) $(CHECK_FAST_LIB) $(VIEW_NETLIST) $(VIEW_SPEF) \
-  $(MACRO_VIEWS) scripts/model_accuracy.tcl
+  $(MACRO_VIEWS) scripts/model_accuracy.tcl scripts/die_timing_load.tcl
 	MODEL_VIEW=$(word 1,$(subst _, ,$*)) MODEL_CORNER=$(word 2,$(subst _, ,$*)) \
 	  MODEL_LIBS="$(call model_libs,$(word 2,$(subst _, ,$*)))" \
 	  MODEL_BLOCK_LIB=$(call model_view,$(word 2,$(subst _, ,$*))) \
@@ -78,6 +78,35 @@ $(MODEL_DIR)/%.csv: $(MODEL_DIR)/wrapper.v $(CHECK_SLOW_LIB) $(CHECK_FAST_LIB) $
 check-model: $(MODEL_CSVS) scripts/model_accuracy.py
 	python3 scripts/model_accuracy.py --tolerance $(MODEL_TOLERANCE) \
 	  $(foreach corner,SS FF,$(corner):$(MODEL_DIR)/model_$(corner).csv:$(MODEL_DIR)/flat_$(corner).csv)
+
+# Hold inside the block under die-side flat timing at FF, against the block's hold floor: the
+# views are written one corner a session, so the fast view's arcs are the fast corner's, and
+# this shows what the die's flat timing reads inside the block. FLAT_HOLD_FLOOR gives the floor.
+FLAT_HOLD_FLOOR ?= 2
+FLAT_HOLD_COUNT := 20
+FLAT_HOLD_CSV := $(MODEL_DIR)/flat_hold_FF.csv
+.PHONY: check-flat-hold check-flat-hold-bad
+$(FLAT_HOLD_CSV): $(MODEL_DIR)/wrapper.v $(CHECK_VIEWS_DIR)/$(TOP)_die.sdc $(VIEW_NETLIST) $(VIEW_SPEF) $(MACRO_VIEWS) \
+  scripts/flat_hold.tcl scripts/die_timing_load.tcl
+	MODEL_CORNER=FF MODEL_LIBS="$(FAST_LIBS)" MODEL_BLOCK_NETLIST=$(VIEW_NETLIST) MODEL_BLOCK_SPEF=$(VIEW_SPEF) \
+	  MODEL_WRAPPER=$(MODEL_DIR)/wrapper.v MODEL_WRAPPER_SPEF=$(MODEL_DIR)/wrapper.spef \
+	  MODEL_DIE_SDC=$(CHECK_VIEWS_DIR)/$(TOP)_die.sdc MODEL_OUTPUT=$@.new \
+	  FLAT_HOLD_FLOOR=$(FLAT_HOLD_FLOOR) FLAT_HOLD_COUNT=$(FLAT_HOLD_COUNT) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(MODEL_THREADS) scripts/flat_hold.tcl > $(@:.csv=.log) 2>&1; \
+	  status=$$?; grep '^flat_hold' $(@:.csv=.log) || tail -20 $(@:.csv=.log); \
+	  [ $$status -eq 0 ] && grep -q '^flat_hold: PASS' $(@:.csv=.log)
+	mv $@.new $@
+
+check-flat-hold: $(FLAT_HOLD_CSV)
+
+# The same run against a floor far above any hold slack must fail.
+check-flat-hold-bad: $(MODEL_DIR)/wrapper.v
+	if $(MAKE) --no-print-directory $(MODEL_DIR)/flat_hold_bad.csv FLAT_HOLD_FLOOR=1000 \
+	  FLAT_HOLD_CSV=$(MODEL_DIR)/flat_hold_bad.csv; then \
+	  echo "check-flat-hold-bad: the run passed a floor of 1000 ps"; exit 1; \
+	else \
+	  echo "check-flat-hold-bad: the run failed at a floor of 1000 ps, as it must"; \
+	fi
 
 # views against the routed block; the Liberty check reads the flat arrivals of check-model
 check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(SMALL_VIEWS)) $(ROUTED_DEF) $(GRID_SOURCES) $(VIEW_GDS) \
