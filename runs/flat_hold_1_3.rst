@@ -1,4 +1,4 @@
-Hold inside the block under die-side flat timing, release 1.3 (flathold-0 to flathold-b1)
+Hold inside the block under die-side flat timing, release 1.3 (flathold-0 to flathold-b2)
 =========================================================================================
 
 The block's hold floor is judged on the block alone: sign-off's worst hold at
@@ -30,10 +30,13 @@ under ``FLAT_HOLD_FLOOR`` (2 ps, the block's hold floor).
 Runs
 ----
 
-The three runs read the release clone's build of signoff-25 (views,
-wrapper and its SPEF from that run's model check). They were started by hand
-with the environment that the make rule sets, not through make, since the
-layout stages' stamps in another checkout would rebuild the layout.
+The runs read the release clone's build of signoff-25 (views, wrapper and
+its SPEF from that run's model check). The first three were started by hand
+with the environment that the make rule sets, since the layout stages'
+stamps in another checkout would rebuild the layout. For the last two the
+release clone was checked out at ``e67b930`` and ran ``make
+check-flat-hold`` and ``make check-flat-hold-bad``; make redid no stage, and
+each run took about 10 s.
 
 ============ ====================================== ===============================
 run          what                                   result
@@ -45,6 +48,9 @@ flathold-0   first script, without the crossing     -89.4 ps at
                                                     cut for hold
 flathold-1   ``scripts/flat_hold.tcl``, floor 2 ps  PASS, worst +4.669 ps
 flathold-b1  the same, floor 1000 ps                FAIL, as it must
+flathold-2   ``make check-flat-hold``               PASS, worst +4.669 ps
+flathold-b2  ``make check-flat-hold-bad``           the run FAILs at 1000 ps and
+                                                    the target passes
 ============ ====================================== ===============================
 
 In flathold-1 the worst hold inside the block is +4.669 ps, at the scan input
