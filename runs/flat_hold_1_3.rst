@@ -1,4 +1,4 @@
-Hold inside the block under die-side flat timing, release 1.3 (flathold-0 to flathold-b2)
+Hold inside the block under die-side flat timing, release 1.3 (flathold-0 to signoff-26)
 =========================================================================================
 
 The block's hold floor is judged on the block alone: sign-off's worst hold at
@@ -73,6 +73,11 @@ Worst five endpoints of flathold-1 (ps; all ``clk`` to ``clk``)::
     4.910  u_nbr.g_pipe[1].g_slot[1].u_gather.entries[12]/SI
     4.944  u_load.port_data[43]/SI
 
-Not run: the check at SS (hold is signed off at FF), and through
-``make signoff``, which runs it among the project checks from commit
-``03c00a1`` on; release 1.3's whole run predates it.
+``make signoff`` runs the check among the project checks from commit
+``03c00a1`` on; release 1.3's whole run ``signoff-25`` predates it. The
+first whole run with it, ``signoff-26`` (``make signoff`` on a clean clone
+of ``4d7ed42``, empty HOME, 75 minutes), ended SIGNOFF PASS with 29 checks,
+rebuilt the layout with the netlist, SPEF and DEF checksums and the GDS
+digest of ``flow-36``, and passed every project check, the flat hold check
+with +4.669 ps again. Not run: the check at SS, since hold is signed off at
+FF.
