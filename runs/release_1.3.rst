@@ -102,7 +102,15 @@ with ``--record``: SIGNOFF PASS, 28 checks, frozen 11 of 11 with no change,
 setup +15.4 ps at SS, hold +3.38 ps at FF, logic energy 67.77 pJ, drop
 1.47% and 1.34% at TT). Its row in ``runs/signoff.csv`` came after the
 release commit. It is a trial of the flow and changes nothing of the
-product.
+product. After the release the trial ran again in the clone of
+``signoff-26`` (``4d7ed42``, the layout rebuilt equal to ``flow-36``):
+``eco-trial-13`` wrote the ECO's DEF and netlist byte for byte equal to
+``eco-trial-12``'s (SHA-256 ``55685ed2...`` and ``fc2fe7a5...``), in 54 s,
+with the SPEF check passing, and ``eco-sign-8``, the configuration's whole
+run without ``--record``, ended SIGNOFF PASS with 29 checks, the record check
+passing 22 of 22 against the committed row, frozen 11 of 11, setup
++15.428 ps, hold +3.383 ps, 146.17 mW with 47.91 mW in the SRAMs (67.77 pJ of
+logic energy a cycle).
 
 CI time
 -------
