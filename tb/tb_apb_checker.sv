@@ -50,8 +50,9 @@ module tb_apb_checker (
       low_edges = 0;
     end
 
-    // the reset window runs from the fourth edge after presetn falls to the first edge after it rises
-    in_reset = (low_edges >= 4) || (live && high_edges == 1);
+    // the reset window runs from the second edge after presetn falls, which shows what the first one
+    // registered, to the first edge after it rises
+    in_reset = (low_edges >= 2) || (live && high_edges == 1);
     settling = (low_edges > 0) || (high_edges <= 3);
 
     if (apb_sel === 1'b1 && apb_enable === 1'b1)

@@ -126,7 +126,7 @@ module tb_core_port_checker (
         live = 1'b1;
       low_edges = 0;
     end
-    in_reset = (low_edges >= 4) || (live && high_edges == 1);
+    in_reset = (low_edges >= 2) || (live && high_edges == 1);
 
     if (live) begin
       if ($isunknown({ld_ready, res_valid}))
