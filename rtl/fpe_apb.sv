@@ -26,6 +26,7 @@ module fpe_apb #(
 
   output logic        cmd_request,
   input  logic        cmd_acknowledge,
+  output logic        cmd_clearing,
   output logic [6:0]  hold_command,
   output logic [7:0]  hold_engine,
   output logic [31:0] hold_eps2,
@@ -125,6 +126,25 @@ module fpe_apb #(
   logic queued;
   assign queued = cmd_request ^ acknowledge_synced;
 
+  // The hold registers and the request toggle have no reset of their own. They
+  // are cleared while both resets are seen, but only from the second cycle of
+  // that, because the core must first see the clearing flag and follow the
+  // toggle again. The flag falls a cycle after the last clear, and a start is
+  // refused while it is up, so no start can flip the toggle while the core
+  // still follows it. Both margins are a pclk period against three clk periods.
+  logic clearing;
+  logic clear_hold;
+
+  always_ff @(posedge pclk)
+    clearing <= prst & core_reset_seen;
+
+  assign cmd_clearing = clearing;
+  assign clear_hold = clearing & prst & core_reset_seen;
+
+  // the core as STATUS shows it
+  logic core_reset;
+  assign core_reset = core_reset_seen | clearing;
+
   // core reset window and queue history
   logic reset_seen_d1;
   logic reset_seen_d2;
@@ -133,7 +153,7 @@ module fpe_apb #(
   logic queued_d3;
 
   always_ff @(posedge pclk) begin
-    reset_seen_d1 <= core_reset_seen;
+    reset_seen_d1 <= core_reset;
     reset_seen_d2 <= reset_seen_d1;
     queued_d1 <= queued;
     queued_d2 <= queued_d1;
@@ -143,10 +163,10 @@ module fpe_apb #(
   logic ignore_core;
   logic dropped_event;
 
-  assign ignore_core = core_reset_seen | reset_seen_d1 | reset_seen_d2;
+  assign ignore_core = core_reset | reset_seen_d1 | reset_seen_d2;
   // A reset first seen in the cycle the queue empties, or up to two cycles
   // later, drops the command: the last queued cycle is then up to three back.
-  assign dropped_event = core_reset_seen & ~reset_seen_d1 & (queued | queued_d1 | queued_d2 | queued_d3);
+  assign dropped_event = core_reset & ~reset_seen_d1 & (queued | queued_d1 | queued_d2 | queued_d3);
 
   // counter changes
   logic [15:0] sweeps_previous;
@@ -177,8 +197,8 @@ module fpe_apb #(
   logic start_refused;
 
   assign start_write = write_now & (addr_q == ADDR_START);
-  assign start_refused = start_write & (queued | core_reset_seen);
-  assign start_taken = start_write & ~queued & ~core_reset_seen;
+  assign start_refused = start_write & (queued | core_reset);
+  assign start_taken = start_write & ~queued & ~core_reset;
 
   // configuration registers
   logic [7:0]  engine;
@@ -216,14 +236,10 @@ module fpe_apb #(
     end
   end
 
-  // Hold registers and the request toggle have no reset of their own. They are
-  // cleared only while the core is also seen in reset, so that the core, which
-  // follows the request during its reset, never sees a toggle edge from it.
-  logic clear_hold;
+  // hold registers and request toggle
   logic hold_enable;
   logic hold_clk;
 
-  assign clear_hold = prst & core_reset_seen;
   assign hold_enable = clear_hold | start_taken;
 
   fpe_clock_gate u_hold_gate (.clk(pclk), .enable(hold_enable), .scan_en(scan_en), .gclk(hold_clk));
@@ -268,7 +284,7 @@ module fpe_apb #(
   logic [2:0]  irq_enable_next;
 
   assign error_set = {predict_sat_event, load_overrun_event, load_target_event, list_iset_event,
-                      dropped_event, start_refused & core_reset_seen, start_refused & queued};
+                      dropped_event, start_refused & core_reset, start_refused & queued};
   assign error_clear = (write_now && addr_q == ADDR_ERROR) ? wdata_q[6:0] : 7'd0;
   assign irq_set = {|error_set, readback_event, sweep_event};
   assign irq_clear = (write_now && addr_q == ADDR_IRQ) ? wdata_q[2:0] : 3'd0;
@@ -297,7 +313,7 @@ module fpe_apb #(
   logic [31:0] status;
   logic [31:0] read_value;
 
-  assign status = {21'd0, levels_synced[8:2], core_reset_seen, levels_synced[1:0], queued};
+  assign status = {21'd0, levels_synced[8:2], core_reset, levels_synced[1:0], queued};
 
   always_comb begin
     read_value = 32'd0;

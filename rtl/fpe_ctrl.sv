@@ -14,6 +14,7 @@ module fpe_ctrl (
 
   input  logic        cmd_request,
   output logic        cmd_acknowledge,
+  input  logic        cmd_clearing,
   input  logic [6:0]  hold_command,
   input  logic [7:0]  hold_engine,
   input  logic [31:0] hold_eps2,
@@ -64,6 +65,12 @@ module fpe_ctrl (
 
   fpe_sync #(.WIDTH(1)) u_request_sync (.clk(clk), .d(cmd_request), .q(request_synced));
 
+  // While the APB side clears the toggle we follow it as in our own reset, since
+  // that clear can come after our reset has ended.
+  logic clearing_synced;
+
+  fpe_sync #(.WIDTH(1)) u_clearing_sync (.clk(clk), .d(cmd_clearing), .q(clearing_synced));
+
   // state
   logic held;
   logic running;
@@ -72,7 +79,7 @@ module fpe_ctrl (
   logic copy;
 
   assign idle = ~held & ~running & ~reading;
-  assign copy = idle & (request_synced != request_seen);
+  assign copy = idle & ~clearing_synced & (request_synced != request_seen);
 
   // Command registers, loaded from the hold words. The take rules use their
   // own copies of the set numbers and flags, and the lane tails keep copies of
@@ -161,6 +168,11 @@ module fpe_ctrl (
     end else begin
       sweep_start <= start;
       held_before <= held & ~take;
+
+      if (clearing_synced) begin
+        request_seen <= request_synced;
+        cmd_acknowledge <= request_synced;
+      end
 
       if (copy) begin
         request_seen <= request_synced;

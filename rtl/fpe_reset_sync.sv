@@ -13,6 +13,9 @@ module fpe_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst = stage2;
+  // Assertion comes straight from the pin, so that the first edge after the fall
+  // registers reset values. The stages hold the reset on after the pin rises, so
+  // only the release is synchronized.
+  assign rst = stage2 | ~rst_n_in;
 
 endmodule

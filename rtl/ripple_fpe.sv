@@ -47,6 +47,7 @@ module ripple_fpe #(
   // command crossing and status
   logic        cmd_request;
   logic        cmd_acknowledge;
+  logic        cmd_clearing;
   logic [6:0]  hold_command;
   logic [7:0]  hold_engine;
   logic [31:0] hold_eps2;
@@ -76,6 +77,7 @@ module ripple_fpe #(
     .apb_irq         (apb_irq),
     .cmd_request     (cmd_request),
     .cmd_acknowledge (cmd_acknowledge),
+    .cmd_clearing    (cmd_clearing),
     .hold_command    (hold_command),
     .hold_engine     (hold_engine),
     .hold_eps2       (hold_eps2),
@@ -165,6 +167,7 @@ module ripple_fpe #(
     .scan_en         (scan_en),
     .cmd_request     (cmd_request),
     .cmd_acknowledge (cmd_acknowledge),
+    .cmd_clearing    (cmd_clearing),
     .hold_command    (hold_command),
     .hold_engine     (hold_engine),
     .hold_eps2       (hold_eps2),
