@@ -85,14 +85,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# Asynchronous resets. Each reset pin meets only the first stage of its domain's reset
-# synchronizer, so it is bounded like a crossing and has no hold relation.
+# Asynchronous resets. Each reset pin asserts its domain's reset directly, through an OR with
+# the last stage of its two-stage synchronizer, and is released only through the stages. The
+# fall must reach every register that it resets within one core period, which is the margin
+# that the specification asks of a fall before the edge that first registers it.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 
 # rst_n has no clock, so no hold relation.
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn meets only the first stage of the pclk reset synchronizer.
+# presetn asserts the pclk domain's reset the same way, within the same bound.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn]
 
 # presetn has no clock, so no hold relation.
