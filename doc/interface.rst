@@ -109,9 +109,11 @@ reduction tree adds them word by word. The list packet's length is
 passed through the tree unsummed, so the host separates the engines' lists by
 the ``engine`` field and each slot's words by the stored counts. The sum
 packet's words follow each other in consecutive cycles while ``res_ready`` is
-high. In the list packet a particle with no stored entries costs one idle
-cycle, and after ``res_ready`` has been low the words resume after up to
-three idle cycles. ``res_data`` is not reset and holds no meaning while ``res_valid`` is
+high. The list packet's header follows the sum packet's last word in the
+next cycle while ``res_ready`` is high. In the list packet a particle with no
+stored entries costs one idle cycle, and each fall of ``res_ready`` from the
+sum packet's last 16 words on can add up to three idle cycles to the list
+packet. ``res_data`` is not reset and holds no meaning while ``res_valid`` is
 low.
 
 APB
@@ -122,8 +124,10 @@ two wait states: ``apb_ready`` is high in the third cycle of the access phase
 and low otherwise, with ``apb_slverr`` and, for a read, ``apb_rdata`` valid
 in that cycle. ``apb_rdata`` holds its value between reads. A transfer must
 have its setup phase, as the APB protocol requires. A transfer whose setup
-phase falls in the first cycle after ``presetn`` rises is answered normally. Addresses not listed read
-as 0 and ignore writes, without error.
+phase falls in the first cycle after ``presetn`` rises is answered normally.
+A write takes effect at the ``pclk`` edge that raises ``apb_ready``.
+Addresses not listed read as 0 and ignore writes, without error. Bits outside
+a register's fields read 0 and ignore writes.
 
 ========= ============ ====== ===========================================
 Address   Name         Access Fields
@@ -203,8 +207,10 @@ even when its ERROR bit is already set, and an event wins over a write of 1 to
 the same bit in the same cycle.
 
 A command is taken no sooner than two core cycles after the synchronized
-request shows it, and a sweep waiting on a burst count no sooner than three
-core cycles after that burst's ``ld_last`` beat has been parsed.
+request shows it, and exactly then where the conditions of Sweep start hold
+and no burst has closed in the two cycles before. A sweep waiting on a burst
+count is taken no sooner than three core cycles after that burst's
+``ld_last`` beat has been parsed.
 
 IRQ bit 0 is set when SWEEPS changes, bit 1 when a readback ends, and bit 2
 when any ERROR bit is set. ``apb_irq`` is high while ``IRQ & IRQ_ENABLE`` is
@@ -219,9 +225,9 @@ Case                                             Outcome at the ports
 j-set header while that j-set is under sweep     ``ld_ready`` falls, the header waits, and it is taken when
                                                  the sweep's last pair has been read from the j-set
 i-set header while a sweep runs                  held in the same way until the sweep ends
-header waiting when a sweep ends, command queued the load is taken first, and the sweep starts after its
-                                                 burst closes; a header that reaches the head of the
-                                                 port in the cycle of a take also goes first
+header waiting when a sweep ends, command queued the load is taken first, and the sweep then starts by
+                                                 the rules of Sweep start; a header that reaches the
+                                                 head of the port in the cycle of a take also goes first
 queued sweep whose j-set or i-set is open        waits until the burst closes
 start while a command is queued                  ``apb_slverr``, nothing changes, REFUSED counts it,
                                                  ``refused_full`` is set

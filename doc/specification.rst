@@ -32,8 +32,7 @@ without it adds to them, so two passes over both j-sets accumulate onto one
 i-set while the host loads the idle j-set.
 
 Commands queue one deep. A start written while a command is already queued
-completes at once with ``apb_slverr``, changes nothing and is counted as
-refused. The queued command is taken by the core when the running sweep and
+is answered with ``apb_slverr``, changes nothing and is counted as refused. The queued command is taken by the core when the running sweep and
 its readback have ended and its own conditions hold (see Sweep start). A
 sweep with the readback flag streams the results of its i-set on the result
 port when it ends, and the next sweep starts after the readback.
@@ -341,11 +340,14 @@ A core reset alone
   tree's input are reset with ``rst_n``),
 * clears the open flags, burst counts, the lists' i-set and the core's
   counters,
-* keeps the APB registers, and keeps the memories' contents, which are no
-  longer reliable as sweep results.
+* keeps the APB registers,
+* keeps the j- and i-records of every burst that the burst counts show as
+  closed, drops a burst still open or waiting at the port with the beats
+  already written left in place, and keeps the sums, count words and lists,
+  which are no sweep results.
 
 While the APB side sees the core in reset (``STATUS.core_reset``) a start
-completes at once with ``apb_slverr`` and is counted as refused. A command
+is answered with ``apb_slverr`` and is counted as refused. A command
 that was queued, or had just been taken, when the core reset was seen is
 reported by ``ERROR.dropped``. A sweep that had been running for longer is
 aborted without an error bit. The host sees it from SWEEPS, which the reset
@@ -354,7 +356,8 @@ returns to zero, and from the missing readback.
 An APB reset alone clears the APB registers (configuration, interrupt
 enables, error flags, the refused count) and holds ``apb_ready`` and
 ``apb_irq`` low. A running sweep finishes and a queued command stays queued
-and starts as normal.
+and starts as normal. An event that reaches the APB side during the APB reset
+is not recorded.
 
 Command crossing
 ~~~~~~~~~~~~~~~~
