@@ -112,17 +112,20 @@ before it. The die SDC in the hand-off times the die against each instance's
 Liberty view, or, with ``fpe_budgets`` set, against these budgets before the
 views are in use.
 
-``rst_n`` and ``presetn`` each meet only the first stage of their own
-synchronizer, so they carry no budget. The block bounds their internal
-wiring to one core period, and the die needs no timing relation for them.
+``rst_n`` and ``presetn`` carry no budget. Each asserts its domain's reset
+straight from the pin, and the block bounds the paths from the pin to its
+registers to one core period, so a fall takes effect at the first edge that
+comes at least 690 ps after it at the pin. The die needs no timing relation
+for them.
 
 .. include:: generated/budgets.rst
 
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins, and each is taken
-through a two-stage synchronizer of its own domain. The rules are those of
+Both resets are active low and asynchronous at the pins. Each takes effect
+at the first edge of its own clock after the fall and is released through a
+two-stage synchronizer of its own domain. The rules are those of
 the Ripple-FPE specification, Clocks and resets. At power-up the die must:
 
 1. run ``clk`` and ``pclk``, which must keep running through every reset;

@@ -325,9 +325,14 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``pclk`` are asynchronous. Each reset pin (``rst_n`` for the core,
-``presetn`` for APB) is an active-low asynchronous input, taken through a
-two-stage synchronizer of its own domain. All other registers are reset
-synchronously, and each clock must run during its reset.
+``presetn`` for APB) is an active-low asynchronous input. Each reset takes
+effect at the first edge of its own clock after its pin falls, and is
+released through a two-stage synchronizer of its domain. The fall must reach
+the pin at least 690 ps before that edge, because the layout bounds its paths
+to the registers to one core period. A start whose transfer the APB reset
+cuts takes effect only if ``apb_ready`` rose before ``presetn`` fell. All
+other registers are reset synchronously, and each clock must run during its
+reset.
 
 Minimum lengths are 64 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for
 ``presetn``. At power-up both resets must be asserted together, each for at
@@ -374,6 +379,14 @@ synchronized request as both its last-seen request and its acknowledge, so a
 command outstanding at a core reset is consumed without running. The APB
 side's request toggle and hold registers have no reset of their own. They are
 cleared only while both resets are active, which defines them at power-up.
+The APB side raises a clearing flag one ``pclk`` cycle before its first clear
+and drops it one cycle after its last. The flag crosses to the core through a
+two-stage synchronizer, and while the core sees it, it follows the request as
+in its own reset and takes no command. This matters when ``presetn`` falls in
+the last cycles of a core reset, since the clear then comes after the core's
+own reset has ended. ``STATUS.core_reset`` reads 1 while the flag is up, so no
+start can flip the toggle before the core has stopped following it. The
+ordering needs a ``pclk`` period of more than three ``clk`` periods.
 
 Core status returns through two-stage synchronizers. Single-bit states cross
 as levels. Counters cross in Gray code. The APB side raises its error and
@@ -430,7 +443,7 @@ Instance              Module         Clock Contents
 ``u_core_reset_sync`` fpe_reset_sync clk   ``rst`` from ``rst_n``
 ``u_apb_reset_sync``  fpe_reset_sync pclk  ``prst`` from ``presetn``
 ``u_core_reset_seen`` fpe_reset_sync pclk  ``core_reset_seen`` from ``rst_n``, the APB side's
-                                           view of the core reset
+                                           view of the core reset pin
 ``u_apb``             fpe_apb        pclk  APB registers, hold registers and request toggle,
                                            synchronizers of the core's status
 ``u_load``            fpe_load       clk   load port registers, two-entry skid buffer, burst
@@ -465,7 +478,8 @@ fpe_rf_64x64     fakeregfile_64x64 1R1W register file, both ports on ``clk``, ev
                                    write bit enabled, ``u_macro``
 fpe_clock_gate   ICGx1_ASAP7_75t_R passes the clock while ``scan_en`` is high, ``u_icg``
 fpe_sync         two registers     synchronizer of ``WIDTH`` bits, no reset
-fpe_reset_sync   two registers     active-low pin in, active-high reset out
+fpe_reset_sync   two registers     active-low pin in, active-high reset out, asserted
+                                   from the pin and released by the registers
 ================ ================= ==================================================
 
 Memories as placed
@@ -506,6 +520,8 @@ Signal                Width Direction         Meaning
                                               ``u_ctrl.u_request_sync``
 ``cmd_acknowledge``   1     u_ctrl to u_apb   toggle, one edge when the command is taken,
                                               synchronized by ``u_apb.u_acknowledge_sync``
+``cmd_clearing``      1     u_apb to u_ctrl   the clearing flag, a level, synchronized by
+                                              ``u_ctrl.u_clearing_sync``
 ``hold_command``      7     u_apb to u_ctrl   the START word
 ``hold_engine``       8     u_apb to u_ctrl   ENGINE
 ``hold_eps2``         32    u_apb to u_ctrl   EPS2

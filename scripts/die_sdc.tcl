@@ -254,7 +254,7 @@ foreach {port value} $cases {
 set asynchronous [lmap port $hold_free { expr {$port in $unclocked && ![dict exists $delays $port] ? $port : [continue]} }]
 set held [lmap port $hold_free { expr {$port ni $asynchronous ? $port : [continue]} }]
 if {[llength $asynchronous]} {
-  puts $out "  # asynchronous inputs, which meet only a synchronizer's first stage inside the block"
+  puts $out "  # asynchronous inputs, bounded inside the block"
   puts $out "  set_false_path -through \[fpe_pins \$instance [list [fold $asynchronous]]\]"
 }
 if {[llength $held]} {
