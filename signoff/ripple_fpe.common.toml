@@ -36,21 +36,21 @@ lib = { slow = "build/macros/fakeram_256x64.lib", typical = "build/macros/fakera
 model = ["models/fakeram_256x64.sv"]
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, taken through its own two-stage synchronizer"
+reason = "core reset pin: it asserts rst, and the APB side's core_reset_seen, through an OR with the last stage of its two-stage synchronizer, so that the first edge after the fall registers reset values, and release passes only through the stages; the pin's paths are bounded to one core period, and the testbench checks the ports from the second edge after each fall"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["presetn"]
 modes = ["func"]
-reason = "APB reset pin, taken through its own two-stage synchronizer"
+reason = "APB reset pin: it asserts prst through an OR with the last stage of its two-stage synchronizer, so that the first edge after the fall registers reset values, and release passes only through the stages; the pin's paths are bounded to one core period, and the testbench checks the ports from the second edge after each fall"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.cmd_request", "u_ctrl.cmd_acknowledge"]
-reason = "command request and acknowledge toggles, one edge per command"
+from = ["u_apb.cmd_request", "u_ctrl.cmd_acknowledge", "u_apb.clearing"]
+reason = "command request and acknowledge toggles, one edge per command, and the toggle's clearing flag, a level"
 
 [[crossing]]
 scheme = "synchroniser"
