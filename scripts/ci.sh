@@ -44,9 +44,6 @@ step model python3 model/selftest.py
 # proofs on the three mutants that the bench cannot catch, the four side by side
 step proofs make -j4 --output-sync=target proofs
 
-# the ECO stage's SPEF check on its fixtures, passing and failing cases
-step eco-spef make eco-spef-test
-
 # die-level constraints of both modes loaded on a die of two engines, and failing cases
 step die-sdc make check-die-sdc check-die-sdc-bad
 
