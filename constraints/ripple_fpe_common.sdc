@@ -86,16 +86,17 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets. Each reset pin asserts its domain's reset directly, through an OR with
-# the last stage of its two-stage synchronizer, and is released only through the stages. The
-# fall must reach every register that it resets within one core period, which is the margin
-# that the specification asks of a fall before the edge that first registers it.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+# the last stage of its two-stage synchronizer, and is released only through the stages. A
+# fall must reach every register that it resets within 550 ps, the margin that the
+# specification asks of a fall before the edge at which it takes effect.
+set reset_bound 550
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 
 # rst_n has no clock, so no hold relation.
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn asserts the pclk domain's reset the same way, within the same bound.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports presetn]
 
 # presetn has no clock, so no hold relation.
 set_false_path -hold -from [get_ports presetn]

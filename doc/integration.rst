@@ -114,9 +114,9 @@ views are in use.
 
 ``rst_n`` and ``presetn`` carry no budget. Each asserts its domain's reset
 straight from the pin, and the block bounds the paths from the pin to its
-registers to one core period, so a fall takes effect at the first edge that
-comes at least 690 ps after it at the pin. The die needs no timing relation
-for them.
+registers to 550 ps, so a fall must reach the pin at least 550 ps before the
+edge at which it is to take effect. The die needs no timing relation for
+them.
 
 .. include:: generated/budgets.rst
 

@@ -328,8 +328,8 @@ Clocks and resets
 ``presetn`` for APB) is an active-low asynchronous input. Each reset takes
 effect at the first edge of its own clock after its pin falls, and is
 released through a two-stage synchronizer of its domain. The fall must reach
-the pin at least 690 ps before that edge, because the layout bounds its paths
-to the registers to one core period. A start whose transfer the APB reset
+the pin at least 550 ps before that edge, because the layout bounds the paths
+from the pin to the registers to 550 ps. A start whose transfer the APB reset
 cuts takes effect only if ``apb_ready`` rose before ``presetn`` fell. All
 other registers are reset synchronously, and each clock must run during its
 reset.

@@ -39,13 +39,13 @@ model = ["models/fakeram_256x64.sv"]
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin: it asserts rst, and the APB side's core_reset_seen, through an OR with the last stage of its two-stage synchronizer, so that the first edge after the fall registers reset values, and release passes only through the stages; the pin's paths are bounded to one core period, and the testbench checks the ports from the second edge after each fall"
+reason = "core reset pin: it asserts rst, and the APB side's core_reset_seen, through an OR with the last stage of its two-stage synchronizer, so that the first edge after the fall registers reset values, and release passes only through the stages; the pin's paths are bounded to 550 ps, and the testbench checks the ports from the second edge after each fall"
 
 [[crossing]]
 scheme = "other"
 from = ["presetn"]
 modes = ["func"]
-reason = "APB reset pin: it asserts prst through an OR with the last stage of its two-stage synchronizer, so that the first edge after the fall registers reset values, and release passes only through the stages; the pin's paths are bounded to one core period, and the testbench checks the ports from the second edge after each fall"
+reason = "APB reset pin: it asserts prst through an OR with the last stage of its two-stage synchronizer, so that the first edge after the fall registers reset values, and release passes only through the stages; the pin's paths are bounded to 550 ps, and the testbench checks the ports from the second edge after each fall"
 
 [[crossing]]
 scheme = "synchroniser"
