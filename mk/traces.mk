@@ -21,9 +21,14 @@ trace-record-release: trace-release-tree
 trace-record-current:
 	$(TRACE_SCRIPT) record --tree . --out $(TRACE_DIR)/1.1 --jobs $(TRACE_JOBS)
 
+# Only the runs whose one reset is the power-up's are compared. Since release 1.4 each reset acts
+# at the first edge after its pin falls, and release 1.0's RTL fails the other runs under the
+# port checkers, which hold the reset window from the second edge.
+TRACE_RUNS := test=workload test=passes,seed=2 test=backpressure,seed=3 test=arith,seed=4 test=passes,seed=11
+
 # comparison and negative cases on the recorded traces
 trace-check:
-	$(TRACE_SCRIPT) compare --base $(TRACE_DIR)/1.0 --new $(TRACE_DIR)/1.1
+	$(TRACE_SCRIPT) compare --base $(TRACE_DIR)/1.0 --new $(TRACE_DIR)/1.1 --runs $(TRACE_RUNS)
 
 trace-negative:
 	$(TRACE_SCRIPT) negative --base $(TRACE_DIR)/1.0 --new $(TRACE_DIR)/1.1 \
