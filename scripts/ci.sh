@@ -49,6 +49,7 @@ step die-sdc make check-die-sdc check-die-sdc-bad
 
 # four-state reset check
 step xcheck make xcheck
+step reset-bench make reset-bench
 
 # synthesis and its equivalence with the RTL
 step synthesis make synth

@@ -968,6 +968,35 @@ def apb_reset():
 
 # run: both resets together, from a random start
 
+# Core cycles from the fall of presetn to the core cycle whose edge releases rst_n, latest
+# fall last. The bench moves presetn 50 ps after a pclk edge and rst_n 50 ps after a clk edge,
+# so a lead of L puts the fall between L and L + 1 core cycles, plus 50 ps, before the release:
+# from 36.6 ns to 0.05 ns at the extremes, the last four pclk cycles of the core reset.
+OVERLAP_LEADS = (52, 44, 40) + tuple(range(36, 4, -2)) + (4, 3, 2, 1, 0)
+OVERLAP_CORE_CYCLES = 160
+
+
+def late_apb_reset(run, lead):
+    """Both resets, presetn falling 'lead' core cycles before rst_n rises, or just after it
+    rises for a lead of None, while the request toggle is 1 and no command is queued."""
+    run.op(OP_CORE_ASSERT)
+    if lead is None:
+        run.wait_clk(OVERLAP_CORE_CYCLES - 2)
+        run.op(OP_CORE_RELEASE)
+        run.op(OP_APB_ASSERT)
+    else:
+        # the APB reset's own wait for a pclk edge adds 0 to 15 core cycles
+        run.wait_clk(OVERLAP_CORE_CYCLES - 8 - lead)
+        run.op(OP_APB_ASSERT)
+        run.wait_clk(lead)
+        run.op(OP_CORE_RELEASE)
+    run.wait_pclk(4)
+    run.op(OP_APB_RELEASE)
+    run.budget_ns += OVERLAP_CORE_CYCLES * CLK_NS + 8 * PCLK_NS
+    run.model.core_reset()
+    run.apb_cleared()
+
+
 def reset_both():
     run = Run('reset_both', 707)
     rnd = run.rnd
@@ -1010,6 +1039,41 @@ def reset_both():
     run.wait_loaded()
     run.run(run.start(1, 1, 1, 0))
     run.run(run.start(0, 1, 0, 1))
+    run.wait_readbacks()
+    run.settle()
+    run.check_registers()
+
+    # Each step clears the request toggle with both resets together, as at power-up, and runs
+    # one start to the end of its readback, which leaves the toggle at 1 and no command queued.
+    # It then drops both resets again with presetn falling late in the core reset. A reset
+    # never creates a toggle edge (the specification, Command crossing), so no command may
+    # follow: a start of 0 taken from a cleared toggle would be refused for the lists' i-set
+    # and set ERROR.list_iset and IRQ bit 2.
+    settings = dict(ENGINE=0xC0, EPS2=f32(0.03), TBLK=tblk, JBASE0=0x0010, JBASE1=0x0020,
+                    IRQ_ENABLE=0x7)
+    for lead in OVERLAP_LEADS + (None,):
+        run.note()
+        run.op(OP_BOTH_RESET, 64, 4)
+        run.budget_ns += 64 * CLK_NS + 4 * PCLK_NS + 100
+        run.model.core_reset()
+        run.apb_cleared()
+        run.read(ID, ID_VALUE)
+        run.config(**dict(settings, ENGINE=settings['ENGINE'] + run.notes))
+        run.run(run.start(0, 0, 1, 1))
+        run.wait_readbacks()
+        run.settle()
+        late_apb_reset(run, lead)
+        run.no_result(3000)
+        run.read(ERROR, 0)
+        run.read(IRQ, 0)
+        run.read(STATUS, 0)
+        run.read(SWEEPS, 0)
+        run.check_registers()
+
+    # a clean start after all of them
+    run.note()
+    run.config(**settings)
+    run.run(run.start(1, 0, 1, 1))
     run.wait_readbacks()
     run.settle()
     run.check_registers()
