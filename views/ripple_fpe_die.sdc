@@ -25,7 +25,7 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # functional mode
 foreach instance $fpe_instances {
   set_case_analysis 0 [fpe_pins $instance scan_en]
-  # asynchronous inputs, which meet only a synchronizer's first stage inside the block
+  # asynchronous inputs, bounded inside the block
   set_false_path -through [fpe_pins $instance {rst_n presetn}]
 }
 
