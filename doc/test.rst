@@ -19,7 +19,12 @@ them. Release 1.3 (layout ``flow-36``) keeps the chains' ports, clocks and
 lengths; its chain definition in ``views/`` and its testability (run
 ``cop-5``, end of Random-pattern testability) are of ``flow-36``, which has
 264 spare flops, and its scan shift and capture ran in the release's
-project checks.
+project checks. Release 1.4 (layout ``flow-38``) adds the register of the
+command crossing's clearing flag to chain 15, which holds 545 flops, while
+chains 0 to 14 hold 1,625 or 1,626. Its chain definition in ``views/`` and
+its testability (run ``cop-6``) are of ``flow-38``, which has 246 spare
+flops, and its scan shift and capture ran in the project checks
+``checks-12``.
 The testability of release 1.1 (layout ``flow-32``) is given beside them.
 The figures of the earlier layouts ``flow-11`` and ``flow-23`` are kept in
 ``runs/test_handoff.rst``.
@@ -348,7 +353,14 @@ uncollapsed, shift path and spares left out 92.54%     94.16%
 collapsed                                   81.61%     82.96%
 =========================================== ========== ==========
 
-``runs/testability.txt`` is its excerpt, with the figures by unit.
+Run ``cop-6`` on layout ``flow-38`` (commit ``b066d35``), the base of
+release 1.4, counts 933,682 faults on 466,841 pins (715,579 collapsed),
+106,776 on the shift path, and 10,626 on the 5,313 pins of its 2,745 tied
+spare cells in 246 clusters. It estimates 85.21% of all faults at 10^5
+patterns (83.68% at 10^4), 86.19% with the tied spares left out, 94.20% with
+the shift path left out as well, and 83.20% collapsed. Its excerpt,
+with the figures by unit, is ``runs/testability.txt``. The figures below
+are those of ``cop-5``.
 
 Of the 92,614 faults that COP gives no chance in capture, 11,818 are on the
 tied spares, 79,692 on the shift path, 902 on constant nets (tie cells and
