@@ -106,9 +106,33 @@ power, peak window             146.17 mW                 150.39 mW (``so-a``)   
 logic energy, at most 70.9 pJ  67.77 pJ                  70.73 pJ (``so-a``)       70.12 pJ (``so-b``)
 ============================== ========================= ========================= =========================
 
-The rise in power is not traced. The reset pins do not toggle in the power
-window, so the reset network itself draws no switching power there, and the
-difference is more likely the placement's, which moved in every unit.
+The reset pins do not toggle in the power window, so the reset network
+draws no switching power there. To find the rise, ``flow-36`` was rebuilt at
+``96938c6`` on this machine and its power run repeated (``base36-1``:
+146.17 mW, as in ``signoff-25``, on a layout that make rebuilt stage for
+stage). Against ``flow-38`` the two power reports
+give, in mW at TT over the peak window:
+
+============================ ========= ========= ==========
+Cells                        flow-36   flow-38   difference
+============================ ========= ========= ==========
+LVT                          19.49     46.88     +27.39
+RVT                          42.10     15.38     -26.72
+SLVT                         36.67     39.40     +2.73
+internal power, all cells    56.15     58.47     +2.32
+switching power, all cells   42.72     43.67     +0.95
+leakage, all cells           0.30      0.40      +0.10
+============================ ========= ========= ==========
+
+Every unit draws a little more, the pipelines 0.9 and 1.1 mW. The
+cause lies in the floorplan stage's first setup repair. On ``flow-36`` its
+sizing step resized 58,979 instances, 48,777 of them to another threshold
+voltage, and moved most of synthesis's LVT cells to RVT. On ``flow-38`` the
+same step started 17.4 ps short against 46.9 ps, changed no cell, and left
+the LVT cells in place (122,396 LVT instances against 76,144, fillers and
+taps included). The later repairs swapped the threshold voltage of 47,008
+and 18,110 cells (56,243 and 997 on ``flow-36``). No fix was tried, since
+the power goal holds with 0.78 pJ to spare.
 
 What was not checked
 --------------------
