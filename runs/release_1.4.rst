@@ -55,6 +55,12 @@ Release runs
        check, power and drop at SS and FF (``make signoff-corners``), then
        every project check
      - SIGNOFF PASS, 29 checks, the record check among them (22 of 22); SS and FF each SIGNOFF PARTIAL with both items passed; project checks all pass; 93 minutes
+   * - ``release-5``
+     - ``signoff run signoff/ripple_fpe.toml --release -j 8 --out
+       build/signoff_release`` in the same clone, started once the whole
+       run of ``signoff-28`` had ended, beside its corner runs and project
+       checks
+     - SIGNOFF PASS, 29 checks, the record check among them, 43 minutes
    * - ``checks-12``
      - ``make project-checks`` on the build of ``signoff-27``
      - every project check passes
