@@ -42,7 +42,10 @@ module ripple_fpe #(
 
   fpe_reset_sync u_core_reset_sync (.clk(clk),  .rst_n_in(rst_n),   .rst(rst));
   fpe_reset_sync u_apb_reset_sync  (.clk(pclk), .rst_n_in(presetn), .rst(prst));
-  fpe_reset_sync u_core_reset_seen (.clk(pclk), .rst_n_in(rst_n),   .rst(core_reset_seen));
+
+  // rst_n is asynchronous to pclk, so the APB side sees the core reset only
+  // through both stages of a synchronizer, its assertion included.
+  fpe_sync #(.WIDTH(1)) u_core_reset_seen (.clk(pclk), .d(~rst_n), .q(core_reset_seen));
 
   // command crossing and status
   logic        cmd_request;

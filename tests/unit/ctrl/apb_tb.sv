@@ -17,7 +17,7 @@ module apb_tb;
 
   fpe_reset_sync u_core_reset_sync (.clk(clk),  .rst_n_in(rst_n),   .rst(rst));
   fpe_reset_sync u_apb_reset_sync  (.clk(pclk), .rst_n_in(presetn), .rst(prst));
-  fpe_reset_sync u_core_reset_seen (.clk(pclk), .rst_n_in(rst_n),   .rst(core_reset_seen));
+  fpe_sync #(.WIDTH(1)) u_core_reset_seen (.clk(pclk), .d(~rst_n), .q(core_reset_seen));
 
   logic        apb_sel = 1'b0;
   logic        apb_enable = 1'b0;
