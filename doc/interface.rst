@@ -164,9 +164,10 @@ Bit   Name            Meaning
 0     ``queued``      a command is queued (request and acknowledge differ)
 1     ``running``     a sweep runs
 2     ``readback``    a readback runs
-3     ``core_reset``  the core is in reset, from the first ``pclk`` edge after
-                      ``rst_n`` falls to the second after it rises, or the
-                      APB side is clearing the request toggle
+3     ``core_reset``  the core is in reset, from the second ``pclk`` edge
+                      after ``rst_n`` falls to the second after it rises
+                      (one edge later where the pin changes close to an
+                      edge), or the APB side is clearing the request toggle
 4     ``open_j0``     a burst is open into j-set 0
 5     ``open_j1``     j-set 1
 6     ``open_i0``     i-set 0

@@ -329,7 +329,9 @@ Clocks and resets
 effect at the first edge of its own clock after its pin falls, and is
 released through a two-stage synchronizer of its domain. The fall must reach
 the pin at least 550 ps before that edge, because the layout bounds the paths
-from the pin to the registers to 550 ps. A start whose transfer the APB reset
+from the pin to the registers to 550 ps. The APB side sees the core reset
+through a two-stage synchronizer of ``rst_n`` on ``pclk``, for the assertion
+as well as the release, since ``rst_n`` is asynchronous to ``pclk``. A start whose transfer the APB reset
 cuts takes effect only if ``apb_ready`` rose before ``presetn`` fell. All
 other registers are reset synchronously, and each clock must run during its
 reset.
@@ -424,15 +426,17 @@ macros' models are estimates.
 Units and internal interfaces
 -----------------------------
 
-The top level, ``ripple_fpe``, holds three reset synchronizers and seven
-units. Synthesis maps the units as modules of their own and writes one flat
-netlist, in which every cell is named by its RTL instance path with a dot
-between the levels, so that the j-record bank of set 0, bank 2 is the macro
-``u_pred.g_set[0].g_bank[2].u_jmem.u_macro``. The layout, the timing reports,
-the clock report and the sign-off configuration use these paths. DEF and the
-layout scripts escape the brackets (``u_pred.g_set\[0\].g_bank\[2\]...``).
-Registers keep their RTL names with a suffix that gives their kind, for
-example ``u_core_reset_sync.stage1$_DFF_P_``.
+The top level, ``ripple_fpe``, holds two reset synchronizers, the APB side's
+synchronizer of the core reset and seven units. Synthesis maps the units as
+modules of their own and writes one flat netlist, in which every cell is
+named by its RTL instance path with a dot between the levels, so that the
+j-record bank of set 0, bank 2 is the macro
+``u_pred.g_set[0].g_bank[2].u_jmem.u_macro``. The layout, the timing
+reports, the clock report and the sign-off configuration use these paths.
+DEF and the layout scripts escape the brackets
+(``u_pred.g_set\[0\].g_bank\[2\]...``). Registers keep their RTL names with
+a suffix that gives their kind, for example
+``u_core_reset_sync.stage1$_DFF_P_``.
 
 Units
 ~~~~~
@@ -442,8 +446,8 @@ Instance              Module         Clock Contents
 ===================== ============== ===== ====================================================
 ``u_core_reset_sync`` fpe_reset_sync clk   ``rst`` from ``rst_n``
 ``u_apb_reset_sync``  fpe_reset_sync pclk  ``prst`` from ``presetn``
-``u_core_reset_seen`` fpe_reset_sync pclk  ``core_reset_seen`` from ``rst_n``, the APB side's
-                                           view of the core reset pin
+``u_core_reset_seen`` fpe_sync       pclk  ``core_reset_seen``, ``~rst_n`` through two stages,
+                                           the APB side's view of the core reset
 ``u_apb``             fpe_apb        pclk  APB registers, hold registers and request toggle,
                                            synchronizers of the core's status
 ``u_load``            fpe_load       clk   load port registers, two-entry skid buffer, burst
