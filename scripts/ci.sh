@@ -51,6 +51,9 @@ step die-sdc make check-die-sdc check-die-sdc-bad
 step xcheck make xcheck
 step reset-bench make reset-bench
 
+# gate-level sweep of a core reset fall against pclk
+step reset-sweep make reset-sweep
+
 # synthesis and its equivalence with the RTL
 step synthesis make synth
 step equivalence make equiv
