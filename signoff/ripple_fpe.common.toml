@@ -36,16 +36,25 @@ lib = { slow = "build/macros/fakeram_256x64.lib", typical = "build/macros/fakera
 model = ["models/fakeram_256x64.sv"]
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset_seen.stage1"]
+modes = ["func"]
+reason = "core reset pin into the APB side's view of the core reset, a two-stage synchronizer on pclk, for assertion and release alike"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
+to = ["u_core_reset_sync.*", "u_load.*", "u_ctrl.*", "u_pred.*", "u_pipe0.*", "g_pipe1.*", "u_nbr.*", "u_acc.*"]
 modes = ["func"]
-reason = "core reset pin: it asserts rst, and the APB side's core_reset_seen, through an OR with the last stage of its two-stage synchronizer, so that the first edge after the fall registers reset values, and release passes only through the stages; the pin's paths are bounded to 550 ps, and the testbench checks the ports from the second edge after each fall"
+reason = "core reset pin into the clk domain: it asserts rst through an OR with the last stage of its two-stage synchronizer, so that the first edge after the fall registers reset values, and release passes only through the stages; the pin's paths are bounded to 550 ps, and the testbench checks the ports from the second edge after each fall"
 
 [[crossing]]
 scheme = "other"
 from = ["presetn"]
+to = ["u_apb_reset_sync.*", "u_apb.*"]
 modes = ["func"]
-reason = "APB reset pin: it asserts prst through an OR with the last stage of its two-stage synchronizer, so that the first edge after the fall registers reset values, and release passes only through the stages; the pin's paths are bounded to 550 ps, and the testbench checks the ports from the second edge after each fall"
+reason = "APB reset pin into the pclk domain: it asserts prst through an OR with the last stage of its two-stage synchronizer, so that the first edge after the fall registers reset values, and release passes only through the stages; the pin's paths are bounded to 550 ps, and the testbench checks the ports from the second edge after each fall"
 
 [[crossing]]
 scheme = "synchroniser"
