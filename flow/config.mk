@@ -33,6 +33,7 @@ export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/parasitics.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL          = $(LAYOUT_DIR)/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL          = $(LAYOUT_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL          = $(LAYOUT_DIR)/pins.tcl
 export IO_PLACER_H            = M4
