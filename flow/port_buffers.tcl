@@ -2,8 +2,8 @@
 
 # Timing-driven placement can rebuffer the net of an input port and leave logic on the port
 # itself (rst_n in flow-39), so a port that drives anything but one buffer or inverter gets a
-# buffer back. Every input port's net is then kept from later repairs, which could do the same
-# again.
+# buffer back, and its net is kept from later repairs. Other port nets stay open to repair,
+# which shortens long port wires (scan_in[2] in flow-40).
 set port_buffer_cell BUFx6f_ASAP7_75t_SL
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -13,7 +13,6 @@ foreach clock [all_clocks] {
 }
 
 set restored {}
-set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
@@ -32,10 +31,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {!$buffered} {
     insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer \
       -net_name port_buffered
+    $net setDoNotTouch 1
     lappend restored [$bterm getName]
   }
-  $net setDoNotTouch 1
-  incr kept
 }
-puts "port_buffers: [llength $restored] input ports given their buffer back ([join $restored {, }]),\
-  $kept port nets kept"
+puts "port_buffers: [llength $restored] input ports given their buffer back and kept\
+  ([join $restored {, }])"
