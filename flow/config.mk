@@ -55,10 +55,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # corner's extracted parasitics, as sign-off times them.
 export HOLD_SLACK_MARGIN      = 0
 
-# The ECO stage repairs hold to 4.5 ps on its own extraction, which read the ten worst hold
-# ends at FF 1.2 to 2.5 ps better than sign-off (median 2.0, run slack-1), so that sign-off
-# keeps about 2 ps.
-export ECO_HOLD_MARGIN        = 4.5
+# The ECO stage repairs hold to 5.5 ps on its own extraction. It read the ten worst hold ends
+# at FF 1.2 to 2.5 ps better than sign-off in run slack-1, and flow-41's worst at least 2.7 ps
+# better (4.64 ps against 1.9), so that sign-off keeps about 2 ps.
+export ECO_HOLD_MARGIN        = 5.5
 
 # It repairs setup to 12 ps on its own extraction, which reads the worst setup at SS 3.3 to
 # 6.3 ps below sign-off (flow-25 8.3 against 14.6 ps, flow-34 11.98 against 15.3 ps), so that
