@@ -131,7 +131,7 @@ check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(SMALL_VIEWS)) $(ROUTED_DEF) $(GRI
 
 # Spare-cell view of the final layout, for the die team's ECOs; name the layout run
 SPARE_VIEW := views/$(TOP)_spares.csv
-SPARE_VIEW_LAYOUT ?= flow-41
+SPARE_VIEW_LAYOUT ?= flow-42
 .PHONY: spare-view check-spare-view check-spare-view-bad
 spare-view: scripts/spare_view.py
 	$(call need_file,$(ROUTED_DEF),spare-view)
