@@ -5,20 +5,20 @@ ripple_fpe,bench_iset_cycles,9524
 ripple_fpe,bench_peak_end_ns,9666
 ripple_fpe,bench_peak_start_ns,8960
 ripple_fpe,bench_sweep_cycles,4170
-ripple_fpe,cell_area_um2,19465.5
+ripple_fpe,cell_area_um2,19524.7
 ripple_fpe,core_area_um2,55918.3
 ripple_fpe,die_area_um2,58008.9
-ripple_fpe,excepted_endpoints,4596
+ripple_fpe,excepted_endpoints,3996
 ripple_fpe,exceptions,10
-ripple_fpe,hold_slack_ns,0.002508
-ripple_fpe,logic_energy_pj,70.1158
+ripple_fpe,hold_slack_ns,0.002102
+ripple_fpe,logic_energy_pj,70.736
 ripple_fpe,max_delays_ns,1.2397
 ripple_fpe,period_ns,0.6897
-ripple_fpe,power_mw,149.542
-ripple_fpe,setup_slack_ns,0.017067
-ripple_fpe,synth_cells,107965
+ripple_fpe,power_mw,150.479
+ripple_fpe,setup_slack_ns,0.017087
+ripple_fpe,synth_cells,109091
 ripple_fpe,timed_endpoints,105900
-ripple_fpe,wire_length_um,963003
+ripple_fpe,wire_length_um,1.00728e+06
 ripple_fpe_list_drop,bench_idle_end_ns,17616
 ripple_fpe_list_drop,bench_idle_start_ns,16416
 ripple_fpe_list_drop,bench_iset_cycles,9524
