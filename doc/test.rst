@@ -358,9 +358,16 @@ release 1.4, counts 933,682 faults on 466,841 pins (715,579 collapsed),
 106,776 on the shift path, and 10,626 on the 5,313 pins of its 2,745 tied
 spare cells in 246 clusters. It estimates 85.21% of all faults at 10^5
 patterns (83.68% at 10^4), 86.19% with the tied spares left out, 94.20% with
-the shift path left out as well, and 83.20% collapsed. Its excerpt,
-with the figures by unit, is ``runs/testability.txt``. The figures below
-are those of ``cop-5``.
+the shift path left out as well, and 83.20% collapsed.
+
+Run ``cop-9`` on layout ``flow-42`` (commit ``b1f04b8``), the base of
+release 1.5, counts 934,588 faults on 467,294 pins (715,620 collapsed),
+107,092 on the shift path, and 11,510 on the 5,755 pins of its 2,976 tied
+spare cells in 265 clusters. It estimates 85.15% of all faults at 10^5
+patterns (83.65% at 10^4), 86.21% with the tied spares left out, 94.22% with
+the shift path left out as well, and 83.09% collapsed. Its excerpt, with the
+figures by unit, is ``runs/testability.txt``. The figures below are those of
+``cop-5``.
 
 Of the 92,614 faults that COP gives no chance in capture, 11,818 are on the
 tied spares, 79,692 on the shift path, 902 on constant nets (tie cells and

@@ -21,9 +21,9 @@ idle-power: $(MACRO_VIEWS)
 
 # Generated parts of the integration notes. Name the layout, its commit and the sign-off run
 # that the build folder holds, as the runs table names them.
-NOTES_LAYOUT ?= flow-38
-NOTES_COMMIT ?= b066d35
-NOTES_SIGNOFF ?= signoff-27
+NOTES_LAYOUT ?= flow-42
+NOTES_COMMIT ?= e3609bd
+NOTES_SIGNOFF ?= signoff-32
 
 integration-notes:
 	python3 scripts/integration_figures.py --layout $(NOTES_LAYOUT) --commit $(NOTES_COMMIT) \

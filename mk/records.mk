@@ -7,7 +7,7 @@ GRT_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
 GRT_LOG ?= $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_1_grt.log
 CONGESTION_PICTURE := runs/ripple_fpe_congestion.png
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
-SIGNOFF_RUN ?= sign-off run signoff-20 of commit 5e08db6 (layout flow-33)
+SIGNOFF_RUN ?= sign-off run signoff-32 of commit e3609bd (layout flow-42)
 PATH_EXCERPTS := runs/signoff_paths.rst
 
 .PHONY: picture-units picture-congestion path-excerpts

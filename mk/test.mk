@@ -10,8 +10,8 @@ CAPTURE_PATTERNS ?= 8
 TESTABILITY_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 TESTABILITY_EXCERPT := runs/testability.txt
 # Name the layout run and commit of the netlist, as the runs table names them.
-TESTABILITY_LAYOUT ?= flow-38
-TESTABILITY_COMMIT ?= b066d35
+TESTABILITY_LAYOUT ?= flow-42
+TESTABILITY_COMMIT ?= b1f04b8
 
 .PHONY: scan-def scan-def-view scan-capture scan-capture-bad testability
 
