@@ -77,6 +77,10 @@ Release runs
      - ``.ci/run`` on a clean clone of ``b1f04b8``, empty HOME, beside
        ``signoff-32`` and ``checks-16``
      - 17 of 17 steps, 44.1 minutes
+   * - ``ci-21``
+     - ``.ci/run`` on a clean clone of ``9e3d74f``, empty HOME, beside the
+       project checks of ``signoff-33`` for its first 14 minutes
+     - 17 of 17 steps, 36.8 minutes
 
 The figures of ``signoff-33`` equal those of ``signoff-32`` on the same
 layout: setup +17.1 ps at SS (0.017087 ns) and hold +2.1 ps (0.002102 ns) at
